@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, with
+only the requirements and the plan. Each finding below comes with the case that
+fails, the fix that the plan now carries, and the test or run that covers it.
+Findings R1 to R10 come from the first review, and S1 to S4 from a second review
+of the plan. The last column says where the check stands; a check that has not
+run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - serious
+     - A noise bin's chain of dependent sums is far longer than 96 cycles, so one
+       bin at a time per lane never reaches 96/LANES cycles a bin.
+     - Bins are dealt round-robin to the lanes. Each lane carries its bins end to
+       end and interleaves two of them in a static 192-step schedule, with a
+       working store per bin. The schedule is generated and checked for one, two
+       and three lanes.
+     - ``model/mwf_schedule.py`` (checks every resource for LANES = 1, 2 and 3
+       and reports the bin period); ``bin_cycles`` of ``test=workload`` against
+       the goal lane_cycles_per_bin ≤ 96.
+   * - R2
+     - serious
+     - ``rx_ready`` rises while frame n is still in process, so frame n+1's flags
+       and a parameter write reach bins of frame n that are still in flight.
+     - Two flag sets and two parameter shadow sets, selected by a frame parity bit
+       that travels with each bin. A bin's x stays in its lane from load to output.
+       A write captured on the copy cycle takes effect on the next frame.
+     - ``test=workload``: alternating flag patterns and a parameter write inside
+       every frame, compared word for word with the model.
+   * - R3
+     - serious
+     - With x = 0 a noise bin does P ← P/λ and P overflows its exponent; when the
+       signal returns P turns indefinite.
+     - P has a ceiling per microphone (CEIL_E), exponents saturate and flush, and
+       zero has one encoding. See also S1.
+     - ``test=dropout`` (microphones 2 and 3 silent at the smallest λ until the
+       ceiling, then restored); ``test=silence`` (whole silent frames).
+   * - R4
+     - serious
+     - The gain is unbounded just above a zero denominator (Ry = 0.76·Rn with
+       μ = 1 gives y = −4.6·x₀), and λ + βxᴴg and the reset values are unguarded.
+     - w = 0 whenever tr(P·Ry) − 4 ≤ 0, so the denominator is at least μ. μ has a
+       floor and λ a legal range, both clamped on use, with legal reset values.
+       xᴴg is clamped at zero.
+     - ``test=guard`` (speech at 0.76 times the learned noise; first frames after
+       reset without an SPI write); ``test=spi`` (clamped λ and μ).
+   * - R5
+     - serious
+     - BIST started while a frame arrives or a burst is sent overwrites the frame
+       SRAM and sends March data; with ``rx_clk`` stopped ``rx_ready`` cannot fall.
+     - BIST start is a request: ``rx_ready`` falls, frames already started and
+       bursts complete, state clears, BIST runs, the initialization pass follows.
+       See S3 for how ``rx_ready`` falls.
+     - ``test=bist`` (request mid-frame and mid-burst); ``test=rxstop``
+       (``rx_clk`` stopped and restarted around a request).
+   * - R6
+     - moderate
+     - A soft reset that clears the core half of the SPI handshake makes the core
+       take the held soft-reset word again; a soft reset mid-burst cuts the burst.
+     - The core half of the handshake, the parameter sets and the divider are
+       outside the soft reset. The transmitter ends a burst before it enters
+       reset.
+     - ``test=soft`` (soft reset after a drain and mid-burst, then a write and
+       read-back, then a clean frame).
+   * - R7
+     - serious
+     - The first floorplan put 25,700 cells into a 0.47 mm² spine while 0.7 mm²
+       beside the banks held nothing.
+     - The bank columns stand against the west and east core edges. The spine
+       holds only the lanes, the rest of the datapath sits in the band below.
+     - The floorplan check in CI (macro positions, spine density below 65%); the
+       placed run's density map.
+   * - R8
+     - serious
+     - ``spi_miso`` launched on the falling edge leaves 2 ns for a 3.4 ns pad.
+     - ``spi_miso`` is launched on the rising edge and sampled by the host on the
+       next one, with one turnaround bit.
+     - STA of ``spi_miso`` in ``func`` and ``bist``; the bench's SPI master samples
+       as specified in every run.
+   * - R9
+     - moderate
+     - The SRAMs need up to 1.06 ns of hold on their inputs at the slow corner, so
+       a register beside the pins misses by about 0.8 ns.
+     - Every SRAM input is launched from a falling-edge register beside the
+       macro, which gives half a period of hold.
+     - Hold on the SRAM pins at the slow and fast corners in the placed and routed
+       runs (not run yet).
+   * - R10
+     - moderate
+     - The 16 mA output pad's Liberty maximum capacitance is below the 5 pF load.
+     - The output pads' outside pins are listed under ``[[timing.macro_pin]]``
+       with that reason and held to their tables' range.
+     - The electrical check of the whole sign-off run (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - serious
+     - A ceiling that skips the 1/λ scaling for a whole bin stops the working
+       microphones forgetting too. With microphones 2 and 3 silent, their
+       diagonals reach the ceiling, the local block of Rn stops forgetting and
+       grows about elevenfold over 1,000 hops, the trace falls and w becomes 0.
+     - The ceiling is per microphone: entry (i, j) is scaled by 1/λ only when
+       neither microphone is at the ceiling. The scaling matrix is positive
+       semidefinite, so P stays positive definite.
+     - ``test=dropout``; the case generator asserts that the local entries kept
+       forgetting after the ceiling was reached.
+   * - S2
+     - serious
+     - A loud noise bin after quiet ones makes the new diagonal of P a difference
+       of nearly equal numbers, and rounding can leave it at −1 LSB. With xᴴg
+       clamped at zero, P then only grows more negative and the bin stays muted.
+     - After the update, a diagonal that is not positive replaces all of that
+       bin's P with P0 before it is used or written back, so the bin relearns
+       instead of staying muted.
+     - ``test=loud``.
+   * - S3
+     - serious
+     - ``rx_ready`` cleared asynchronously for a BIST request can change while the
+       host samples it, and a host that saw it high may still start a frame the
+       chip no longer expects.
+     - ``rx_ready`` is an ``rx_clk`` register. A request lowers it on an
+       ``rx_clk`` edge, and ``rx_sof`` is still taken for four cycles after that
+       edge. A core timeout forces it low when ``rx_clk`` has stopped, and the
+       force is kept until the link has closed. Resets still clear it
+       asynchronously.
+     - ``test=bist`` (request while the link is idle and ready); ``test=rxstop``.
+   * - S4
+     - serious
+     - An accumulator exponent fixed one stage ahead cannot take a larger later
+       term: with a first product at exponent 0 and a third at 10, the third
+       overflows the 44-bit accumulator.
+     - The lane scans the exponents of all terms of a sum before its first product
+       is aligned, and holds the maximum for the whole sum. The scan has its own
+       read ports and its cycles are part of the static schedule.
+     - The model's sum definition and its order-independence test; the lane unit
+       test against the model; every bench run compares exactly.

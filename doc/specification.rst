@@ -179,10 +179,10 @@ Guards and bounds
   otherwise. Microphones that still carry signal keep forgetting, and the
   entry-wise scaling matrix is a sum of positive semidefinite rank-one matrices,
   so P stays positive definite (Schur product theorem).
-- If any updated diagonal of P is not positive (``diag``), the whole of P of
-  that bin is replaced by P0 before it is used or written back. This is a coarse
-  recovery from rounding that has made P indefinite. The bin relearns its noise
-  within about 1/β noise frames.
+- If any updated diagonal of P is not positive (``diag``), that bin's P is
+  written back as P0 and its output takes w = 0. This is a coarse recovery from
+  rounding that has made P indefinite. The bin relearns its noise within about
+  1/β noise frames, instead of staying muted.
 - Exponents saturate at 255 and flush to zero at 0.
 
 Per-bin programs
@@ -205,8 +205,7 @@ Noise bin:
 7. for each bank b = (i, j): P[b] = S_ij·P[b] − K_ij·conj(G_j), where S_ij is
    LINV and K_ij is HL_i when neither i nor j is at the ceiling, and S_ij is ONE
    and K_ij is H_i otherwise. Diagonals are ``real`` and ``diag``.
-8. if any ``diag`` failed, P = P0
-9. P is written back
+8. P is written back, as P0 if any ``diag`` failed
 
 Speech bin:
 
@@ -223,7 +222,8 @@ Both, after the update:
 3. VX = Σ_i conj(V_i)·X_i
 4. DEN = T4·ONE + MU·ONE, ``real``
 5. SX = OMETA·VX
-6. RD = recip(DEN), forced to zero when ``pos`` of T4 is clear
+6. RD = recip(DEN), forced to zero when ``pos`` of T4 is clear or a ``diag``
+   of this bin failed
 7. Y = RD·SX + ETA·X_0, converted to two output samples
 
 T4 uses tr(P·Ry) = Σ_i P_ii·Ry_ii + 2·Σ_(i<k) Re(P_ik·conj(Ry_ik)), which holds
@@ -334,12 +334,19 @@ Lanes and the static schedule
 
 Each lane does one complex multiply-accumulate a cycle. A noise bin's chain of
 dependent sums (G, Q, D, reciprocal, H, P update, V and T4, DEN, reciprocal,
-Y) is far longer than 96 cycles, so a lane interleaves two bins: it starts a
-bin every 96 cycles, and every bin runs for exactly 192 cycles (its program's
-steps 0 to 191). In each 96-cycle period the lane runs steps 0 to 95 of the bin
-that started in it (the young bin) and steps 96 to 191 of the bin that started
-in the previous period (the old bin). Each bin has its own context: working
+Y) is about 176 cycles long with the exponent scan, far longer than 96, so a
+lane interleaves bins: it starts a bin every 96 cycles, and every bin runs for
+exactly 288 cycles (its program's steps 0 to 287). In each 96-cycle period the
+lane runs steps 0 to 95 of the bin that started in it (the young bin), steps 96
+to 191 of the bin that started one period earlier (the middle bin) and steps 192
+to 287 of the one before (the old bin). Each bin has its own context: working
 store, flags, bin number, parity and type.
+
+The plan first had two bins in flight and 192 steps. The schedule check showed
+that this cannot work for two noise bins in a row: the multiplier is busy for 91
+of the 96 cycles of a period, and the V and T4 sums of the older bin fall on
+the cycles that the G and Q sums of the younger bin need, whatever their order.
+A third context gives the schedule room to place the blocks apart.
 
 The bin period is therefore 96/LANES cycles whatever the lane count, and lane l
 starts its periods at slot 96·l/LANES of a global 96-slot counter. All lanes run
@@ -349,18 +356,19 @@ a fixed pattern of requests.
 Microcode
 ~~~~~~~~~
 
-Each program (noise and speech) is a table of 192 microwords generated from the
+Each program (noise and speech) is a table of 288 microwords generated from the
 program data by ``model/mwf_schedule.py`` into ``rtl/mwf_lane_program.v``. In
-each cycle the lane reads the young bin's word at its step t and the old bin's
-word at step t+96, and the scheduler has made sure that the two words never use
-the same resource. A microword has these fields, each of which can be idle:
+each cycle the lane reads the young bin's word at its step t, the middle bin's at
+t+96 and the old bin's at t+192, and the scheduler has made sure that the three
+words never use the same resource. A microword has these fields, each of which can be idle:
 
 ==========  =========================================================================
 field       action
 ==========  =========================================================================
-scan        read the exponents of one term's operands (two exponent read ports), add
-            them with ``dbl``, keep the running maximum and a live flag, and at the
-            last term of the sum push E into the exponent queue
+scan        read the exponents of up to two terms' operands (four exponent read
+            ports), add them with ``dbl``, keep the context's running maximum and a
+            live flag, and at the last word of the sum push E into the context's
+            exponent queue
 mac         read one term's operands (ports A and B), with flags conj_a, conj_b, neg,
             dbl, first and last of the sum, destination, and the sum's
             post-processing flags (real, clamp, diag, pos, out)
@@ -369,7 +377,6 @@ load        request a bank read (bank, P or Ry) or a frame SRAM read (word 0 or 
 store       read a P or Ry entry (port C) and write it to its bank
 recip       read an operand (port C), send it to the reciprocal unit, and give the
             result a destination and the guard flag
-preset      replace P with P0 if the context's diag flag is set
 ==========  =========================================================================
 
 Operand addresses are 6 bits: 0 to 39 address the context's working store and 40
@@ -400,7 +407,6 @@ load write                 +4     the working store write cycle of a load
 load readable              +5     bank or frame data in the working store
 bank or frame SRAM cycle   +2     of a load or a store
 reciprocal result          +12    readable by any port
-preset                     +1     P0 readable
 =========================  =====  =================================================
 
 The multiply-accumulate pipeline is: operand registers, two multiplier stages,
@@ -413,19 +419,22 @@ Exponent scan
 
 The sum exponent is the maximum over all terms (see Numbers), so the lane scans
 each sum's operand exponents before its first term is aligned. The scan has its
-own two exponent read ports and runs one sum ahead of the multiplier. It adds
-the scan's length to a dependent sum's wait but costs no multiplier cycles. The
-scan order equals the issue order, and the exponent queue is two deep.
+own four exponent read ports and takes two terms a step, ahead of the
+multiplier. It adds half the sum's length to a dependent sum's wait but costs no
+multiplier cycles. Each context keeps its own running maximum and a two-deep
+exponent queue, and scans its sums in the order they issue. One term a step
+would have kept the scan busy for 91 of the 96 steps of a period, as busy as the
+multiplier, and the two could not be scheduled together.
 
 Resources the scheduler checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Per lane, with the young word at t and the old word at t+96, for every mix of
-program types: one scan, one mac, one load, one port C read, and one working
+Per lane, with the young word at t, the middle word at t+96 and the old word at
+t+192, for every mix of program types: one scan word (two terms), one mac, one load, one port C read, and one working
 store write (sum results and reciprocal results share it) a cycle. Across lanes,
 for LANES = 1, 2 and 3 with lane offsets of 96·l/LANES: one access a cycle on
 each bank, one frame SRAM read a cycle, and one reciprocal request a cycle. A
-bin's every read and working store write falls within its steps 0 to 191, so a
+bin's every read and working store write falls within its steps 0 to 287, so a
 context is free when the next bin takes it. ``model/mwf_schedule.py`` checks
 all of these and reports the bin period. ``doc/schedule.rst`` lists the two
 programs step by step and the cross-lane occupancy for each lane count; it is

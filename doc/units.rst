@@ -19,6 +19,7 @@ u_core.u_spi                mwf_spi_regs
 u_core.u_link_rx            mwf_link_rx                  u_frame_ram (mwf_sram)
 u_core.u_sequencer          mwf_sequencer
 u_core.g_lane[l].u_lane     mwf_cmac_lane #(LANE, LANES)  u_program_young,
+                                                          u_program_middle,
                                                           u_program_old
                                                           (mwf_lane_program)
 u_core.u_reciprocal         mwf_reciprocal
@@ -116,7 +117,7 @@ y_valid                   out  1       registered
 y_entry                   out  48      registered
 y_bin                     out  7
 y_parity                  out  1
-busy                      out  1       either context holds a bin
+busy                      out  1       any context holds a bin
 ========================  ===  ======  =====================================================
 
 Cycle relations: a load issued in step c drives bank_read_valid (or
@@ -132,20 +133,23 @@ Outputs that are idle are zero, so the core combines the lanes' buses with OR.
 mwf_lane_program (generated)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Combinational. Inputs ``step`` (8 bits, 0..191) and ``speech``. Outputs, one per
-microword field: scan_en, scan_a[5:0], scan_b[5:0], scan_dbl, scan_pick,
-scan_entry[3:0], scan_first, scan_last; mac_en, mac_a[5:0], mac_b[5:0],
+Combinational. Inputs ``step`` (9 bits, 0..287) and ``speech``. Outputs, one per
+microword field: scan0_en, scan0_a[5:0], scan0_b[5:0], scan0_dbl,
+scan0_pick, scan0_entry[3:0], scan1_en, scan1_a[5:0], scan1_b[5:0], scan1_dbl,
+scan1_pick, scan1_entry[3:0], scan_first, scan_last; mac_en, mac_a[5:0], mac_b[5:0],
 mac_conj_a, mac_conj_b, mac_neg, mac_dbl, mac_pick, mac_entry[3:0], mac_first,
 mac_last, mac_dst[5:0], mac_real, mac_clamp, mac_diag, mac_pos, mac_out; load_en,
 load_frame, load_bank[3:0], load_ry, load_word; store_en, store_bank[3:0],
-store_ry; recip_en, recip_src[5:0], recip_dst[5:0], recip_guard; preset_en.
+store_ry; recip_en, recip_src[5:0], recip_dst[5:0], recip_guard.
 
 Semantics of the fields are in the specification (Microcode). In addition:
 
 - ``pick`` applies to operand A: address a becomes a+1 when neither microphone
   of entry ``entry`` is at the ceiling. Code 49 (SCALE) uses the same entry.
-- ``scan_first`` starts a new running maximum, ``scan_last`` pushes it. A scan
-  of one term has both.
+- ``scan_first`` starts a new running maximum of the word's context,
+  ``scan_last`` pushes it into that context's exponent queue. A scan of one word
+  has both. ``scan1`` is used only together with ``scan0``, and both terms of a
+  word belong to one sum.
 - A load with load_frame = 1 reads frame SRAM word {bin, load_word} and writes
   X[2·load_word] and X[2·load_word + 1]. A load with load_frame = 0 reads bank
   load_bank at {load_ry, bin} and writes working store address 10·load_ry +
@@ -154,6 +158,10 @@ Semantics of the fields are in the specification (Microcode). In addition:
 - A store reads working store address 10·store_ry + store_bank through port C.
 - The young context's flags (pos, diag, ceiling) are cleared when it takes a
   bin.
+- A store of a P entry writes the entry's P0 value (diagonal banks: e = 145,
+  mr = 0x40000; others zero) instead of the working store value when the
+  context's diag flag is set, and a guarded reciprocal returns zero when pos is
+  clear or the diag flag is set.
 
 Reciprocal
 ----------

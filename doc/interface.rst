@@ -80,8 +80,8 @@ the pad until the next rising edge (output delay 9.6 ns, minimum 0). A result
 frame is 256 consecutive words with ``tx_sof`` high on the first: for bins 0 to
 127, the real and then the imaginary part of y. Between frames ``tx_data`` is 0
 and ``tx_sof`` low. The host must take every word; there is no flow control on
-this link. ``tx_clk`` runs whenever ``clk`` runs and the chip is not in
-``test_mode``.
+this link. ``tx_clk`` runs whenever ``clk`` runs. In ``test_mode`` it carries ``clk``
+itself, since the divider is bypassed there.
 
 Result frames come out in the order their input frames were taken. A result
 frame starts after the last bin of its input frame is computed.
@@ -92,9 +92,10 @@ SPI
 The chip is an SPI slave with ``spi_sclk`` idle low. ``spi_mosi`` is sampled
 on rising edges of ``spi_sclk``. ``spi_miso`` is launched on rising edges and
 the host samples it on the next rising edge (a read has one turnaround bit).
-Inputs must be valid 45 ns before and until the rising edge; ``spi_miso`` is
-valid at most 45 ns after the launching edge and holds until the next rising
-edge. Transactions are framed by ``spi_cs_n`` low, and ``spi_sclk`` is low when
+The host changes ``spi_mosi`` and ``spi_cs_n`` between 0 and 45 ns after a
+rising edge of ``spi_sclk``, and the chip samples them on the next rising edge.
+``spi_miso`` is valid at the pad at most 55 ns after its launching edge, so the
+host has 45 ns before the edge that samples it, and it holds until that edge. Transactions are framed by ``spi_cs_n`` low, and ``spi_sclk`` is low when
 ``spi_cs_n`` changes.
 
 Every transaction is 25 rising edges, MSB first:

@@ -43,3 +43,99 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Timing and crossings
+
+[[timing.macro_pin]]
+name = ["u_pad_rx_ready/pad", "u_pad_spi_miso/pad", "u_pad_tx_clk/pad", "u_pad_tx_sof/pad",
+        "g_link_pads*.u_pad_tx_data/pad"]
+reason = "every output drives the 5 pF board load, above the 16 mA pad's Liberty limit of 2.1 pF, while its delay tables reach 15 pF"
+
+# Test modes come first, since they bypass the reset synchronizers and hold the tester's pins
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n"]
+reason = "in test mode every reset comes straight from rst_n through the synchronizers' bypass, driven by the tester against clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rx_sof", "rx_data", "spi_cs_n", "spi_mosi"]
+reason = "the tester holds its inputs steady around the launch and capture pulses"
+
+# Resets
+[[crossing]]
+scheme = "static"
+modes = ["func", "bist"]
+from = ["rst_n"]
+to = ["u_core/u_spi/*"]
+reason = "the SPI domain is reset straight from rst_n, which is released only while spi_cs_n is high and spi_sclk is stopped"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n"]
+reason = "reset pin, asserted asynchronously and released through a two-flop synchronizer in each running domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_spi/soft_reset_bit*"]
+to = ["u_core/u_clock_reset/u_soft_reset_sync/*"]
+reason = "soft reset level into core_clk for the transmit hold"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core/u_spi/soft_reset_bit*"]
+reason = "soft reset level, which asserts the core and receive reset synchronizers and is released through them"
+
+# rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_link_rx/write_gray", "u_core/u_link_rx/closed_reg", "u_core/u_link_rx/overrun_toggle"]
+reason = "receive FIFO write pointer in Gray code, closed level and overrun toggle into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_link_rx/fifo_word*"]
+reason = "receive FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_link_rx/read_gray", "u_core/u_link_rx/read_pointer", "u_core/u_link_rx/grant_toggle",
+        "u_core/u_link_rx/stop_request"]
+reason = "receive FIFO read pointer in Gray code (synthesis may merge its top bit with the binary pointer's), frame grant toggle and stop level into rx_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core/u_link_rx/force_low"]
+to = ["rx_ready"]
+reason = "the rx_ready force sets only after rx_clk has been silent for 256 core cycles and clears only once the receive side has closed with rx_ready low"
+
+# spi_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_spi/write_toggle"]
+reason = "SPI write request toggle into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_spi/lambda_reg*", "u_core/u_spi/mu_reg*", "u_core/u_spi/eta_reg*", "u_core/u_spi/held_param_write",
+        "u_core/u_spi/held_bist_start", "u_core/u_spi/held_overrun_clear"]
+reason = "written values, held for 25 spi_sclk edges and taken once the synchronized write toggle has changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/bist_done_flag", "u_core/u_sequencer/state_bist", "u_core/u_mbist/state", "u_core/u_sequencer/state_init",
+        "u_core/u_link_rx/overrun_flag*", "u_core/u_sequencer/busy"]
+reason = "status levels into spi_clk for STATUS reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_mbist/result_reg*"]
+reason = "BIST result, held while BIST_DONE is set and read only once the synchronized done bit shows it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow stitches the scan chains after synthesis, and scan_en is low in operation"

@@ -343,7 +343,9 @@ def case_bist(lanes):
         case.frame(flags, frame_data(scene, flags, 2000, 5000), inside=inside, at=24)
     flags = alternating(0)
     case.frame(flags, frame_data(scene, flags, 2000, 5000))
-    case.commands += [WAIT_SOF, spi_write(REG_CTRL, 0x0002)]
+    # The write runs beside the link, so the next frame waits until the request
+    # has surely lowered rx_ready; otherwise it is a frame already started.
+    case.commands += [WAIT_SOF, spi_write(REG_CTRL, 0x0002), idle(PARAM_IDLE)]
     for n in range(2):
         flags = alternating(n)
         case.frame(flags, frame_data(scene, flags, 2000, 5000))

@@ -1,0 +1,936 @@
+// Complex multiply-accumulate lane: carries a bin from its loads to its result.
+// Three contexts hold three bins at once. In each 96-cycle period the young bin
+// runs steps 0 to 95, the middle bin steps 96 to 191 and the old bin steps 192
+// to 287 of their programs, and the three microwords are merged field by field,
+// because the schedule never gives two of them the same resource in one cycle.
+// Every field executes with the fixed latencies of the pipeline timing table.
+module mwf_cmac_lane #(
+    parameter LANE  = 0,
+    parameter LANES = 2
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         period_start,
+    input  wire         start_valid,
+    input  wire [6:0]   start_bin,
+    input  wire         start_parity,
+    input  wire         start_speech,
+    input  wire [335:0] params_even,
+    input  wire [335:0] params_odd,
+    output reg          bank_read_valid,
+    output reg  [3:0]   bank_read_bank,
+    output reg  [7:0]   bank_read_address,
+    output reg          bank_write_valid,
+    output reg  [3:0]   bank_write_bank,
+    output reg  [7:0]   bank_write_address,
+    output reg  [47:0]  bank_write_data,
+    input  wire [479:0] bank_read_data,
+    output reg          frame_read_valid,
+    output reg  [7:0]   frame_read_address,
+    input  wire [63:0]  frame_read_data,
+    output reg          recip_valid,
+    output reg  [47:0]  recip_operand,
+    input  wire [47:0]  recip_result,
+    output reg          y_valid,
+    output reg  [47:0]  y_entry,
+    output reg  [6:0]   y_bin,
+    output reg          y_parity,
+    output wire         busy
+);
+
+    localparam TAG_WIDTH        = 19;
+    localparam CEILING_EXPONENT = 8'd161;
+    localparam [47:0] P0_DIAGONAL = {8'd145, 20'h40000, 20'd0};
+
+    // microphones (i, j) of an upper-triangle entry are at the ceiling
+    function ceiled;
+        input [3:0] ceiling;
+        input [3:0] entry;
+        begin
+            case (entry)
+                4'd0:    ceiled = ceiling[0];
+                4'd1:    ceiled = ceiling[0] | ceiling[1];
+                4'd2:    ceiled = ceiling[0] | ceiling[2];
+                4'd3:    ceiled = ceiling[0] | ceiling[3];
+                4'd4:    ceiled = ceiling[1];
+                4'd5:    ceiled = ceiling[1] | ceiling[2];
+                4'd6:    ceiled = ceiling[1] | ceiling[3];
+                4'd7:    ceiled = ceiling[2];
+                4'd8:    ceiled = ceiling[2] | ceiling[3];
+                default: ceiled = ceiling[3];
+            endcase
+        end
+    endfunction
+
+    // context numbers rotate 0, 2, 1 so that the old context becomes the young one
+    function [1:0] next_context;
+        input [1:0] number;
+        begin
+            next_context = (number == 2'd0) ? 2'd2 : number - 2'd1;
+        end
+    endfunction
+
+    // step counter, wrapping by itself when no period start comes
+    reg  [6:0] step_count;
+    reg  [8:0] step_middle_count;
+    reg  [8:0] step_old_count;
+    reg        period_wrap;
+    reg  [1:0] young;
+
+    wire       new_period  = period_start | period_wrap;
+    wire [6:0] step_now    = period_start ? 7'd0 : step_count;
+    wire [8:0] step_middle = period_start ? 9'd96 : step_middle_count;
+    wire [8:0] step_old    = period_start ? 9'd192 : step_old_count;
+    wire       step_end    = (step_now == 7'd95);
+    wire [1:0] young_now   = new_period ? next_context(young) : young;
+    wire [1:0] old_now     = next_context(young_now);
+    wire [1:0] middle_now  = next_context(old_now);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_count        <= 7'd0;
+            step_middle_count <= 9'd96;
+            step_old_count    <= 9'd192;
+            period_wrap       <= 1'b0;
+            young             <= 2'd0;
+        end else begin
+            step_count        <= step_end ? 7'd0 : step_now + 7'd1;
+            step_middle_count <= step_end ? 9'd96 : step_middle + 9'd1;
+            step_old_count    <= step_end ? 9'd192 : step_old + 9'd1;
+            period_wrap       <= step_end;
+            young             <= young_now;
+        end
+    end
+
+    // context registers
+    reg  [2:0] context_valid;
+    reg  [2:0] context_parity;
+    reg  [2:0] context_speech;
+    reg  [2:0] context_pos;
+    reg  [2:0] context_pinv;
+    reg  [6:0] context_bin     [0:2];
+    reg  [3:0] context_ceiling [0:2];
+
+    // a context that takes a bin is seen with its new values in that cycle
+    wire       young_valid   = new_period ? (period_start & start_valid) : context_valid[young];
+    wire       young_speech  = new_period ? start_speech : context_speech[young];
+    wire [6:0] young_bin     = new_period ? start_bin : context_bin[young];
+    wire       young_parity  = new_period ? start_parity : context_parity[young];
+    wire       young_pos     = ~new_period & context_pos[young];
+    wire       young_pinv    = ~new_period & context_pinv[young];
+    wire [3:0] young_ceiling = new_period ? 4'd0 : context_ceiling[young];
+
+    wire       middle_valid   = context_valid[middle_now];
+    wire       middle_speech  = context_speech[middle_now];
+    wire [6:0] middle_bin     = context_bin[middle_now];
+    wire       middle_parity  = context_parity[middle_now];
+    wire       middle_pos     = context_pos[middle_now];
+    wire       middle_pinv    = context_pinv[middle_now];
+    wire [3:0] middle_ceiling = context_ceiling[middle_now];
+
+    wire       old_valid   = context_valid[old_now];
+    wire       old_speech  = context_speech[old_now];
+    wire [6:0] old_bin     = context_bin[old_now];
+    wire       old_parity  = context_parity[old_now];
+    wire       old_pos     = context_pos[old_now];
+    wire       old_pinv    = context_pinv[old_now];
+    wire [3:0] old_ceiling = context_ceiling[old_now];
+
+    // microcode of the three bins
+    wire       young_scan0_en;
+    wire [5:0] young_scan0_a;
+    wire [5:0] young_scan0_b;
+    wire       young_scan0_dbl;
+    wire       young_scan0_pick;
+    wire [3:0] young_scan0_entry;
+    wire       young_scan1_en;
+    wire [5:0] young_scan1_a;
+    wire [5:0] young_scan1_b;
+    wire       young_scan1_dbl;
+    wire       young_scan1_pick;
+    wire [3:0] young_scan1_entry;
+    wire       young_scan_first;
+    wire       young_scan_last;
+    wire       young_mac_en;
+    wire [5:0] young_mac_a;
+    wire [5:0] young_mac_b;
+    wire       young_mac_conj_a;
+    wire       young_mac_conj_b;
+    wire       young_mac_neg;
+    wire       young_mac_dbl;
+    wire       young_mac_pick;
+    wire [3:0] young_mac_entry;
+    wire       young_mac_first;
+    wire       young_mac_last;
+    wire [5:0] young_mac_dst;
+    wire       young_mac_real;
+    wire       young_mac_clamp;
+    wire       young_mac_diag;
+    wire       young_mac_pos;
+    wire       young_mac_out;
+    wire       young_load_en;
+    wire       young_load_frame;
+    wire [3:0] young_load_bank;
+    wire       young_load_ry;
+    wire       young_load_word;
+    wire       young_store_en;
+    wire [3:0] young_store_bank;
+    wire       young_store_ry;
+    wire       young_recip_en;
+    wire [5:0] young_recip_src;
+    wire [5:0] young_recip_dst;
+    wire       young_recip_guard;
+
+    wire       middle_scan0_en;
+    wire [5:0] middle_scan0_a;
+    wire [5:0] middle_scan0_b;
+    wire       middle_scan0_dbl;
+    wire       middle_scan0_pick;
+    wire [3:0] middle_scan0_entry;
+    wire       middle_scan1_en;
+    wire [5:0] middle_scan1_a;
+    wire [5:0] middle_scan1_b;
+    wire       middle_scan1_dbl;
+    wire       middle_scan1_pick;
+    wire [3:0] middle_scan1_entry;
+    wire       middle_scan_first;
+    wire       middle_scan_last;
+    wire       middle_mac_en;
+    wire [5:0] middle_mac_a;
+    wire [5:0] middle_mac_b;
+    wire       middle_mac_conj_a;
+    wire       middle_mac_conj_b;
+    wire       middle_mac_neg;
+    wire       middle_mac_dbl;
+    wire       middle_mac_pick;
+    wire [3:0] middle_mac_entry;
+    wire       middle_mac_first;
+    wire       middle_mac_last;
+    wire [5:0] middle_mac_dst;
+    wire       middle_mac_real;
+    wire       middle_mac_clamp;
+    wire       middle_mac_diag;
+    wire       middle_mac_pos;
+    wire       middle_mac_out;
+    wire       middle_load_en;
+    wire       middle_load_frame;
+    wire [3:0] middle_load_bank;
+    wire       middle_load_ry;
+    wire       middle_load_word;
+    wire       middle_store_en;
+    wire [3:0] middle_store_bank;
+    wire       middle_store_ry;
+    wire       middle_recip_en;
+    wire [5:0] middle_recip_src;
+    wire [5:0] middle_recip_dst;
+    wire       middle_recip_guard;
+
+    wire       old_scan0_en;
+    wire [5:0] old_scan0_a;
+    wire [5:0] old_scan0_b;
+    wire       old_scan0_dbl;
+    wire       old_scan0_pick;
+    wire [3:0] old_scan0_entry;
+    wire       old_scan1_en;
+    wire [5:0] old_scan1_a;
+    wire [5:0] old_scan1_b;
+    wire       old_scan1_dbl;
+    wire       old_scan1_pick;
+    wire [3:0] old_scan1_entry;
+    wire       old_scan_first;
+    wire       old_scan_last;
+    wire       old_mac_en;
+    wire [5:0] old_mac_a;
+    wire [5:0] old_mac_b;
+    wire       old_mac_conj_a;
+    wire       old_mac_conj_b;
+    wire       old_mac_neg;
+    wire       old_mac_dbl;
+    wire       old_mac_pick;
+    wire [3:0] old_mac_entry;
+    wire       old_mac_first;
+    wire       old_mac_last;
+    wire [5:0] old_mac_dst;
+    wire       old_mac_real;
+    wire       old_mac_clamp;
+    wire       old_mac_diag;
+    wire       old_mac_pos;
+    wire       old_mac_out;
+    wire       old_load_en;
+    wire       old_load_frame;
+    wire [3:0] old_load_bank;
+    wire       old_load_ry;
+    wire       old_load_word;
+    wire       old_store_en;
+    wire [3:0] old_store_bank;
+    wire       old_store_ry;
+    wire       old_recip_en;
+    wire [5:0] old_recip_src;
+    wire [5:0] old_recip_dst;
+    wire       old_recip_guard;
+
+    mwf_lane_program u_program_young (
+        .step        ({2'b00, step_now}),
+        .speech      (young_speech),
+        .scan0_en    (young_scan0_en),
+        .scan0_a     (young_scan0_a),
+        .scan0_b     (young_scan0_b),
+        .scan0_dbl   (young_scan0_dbl),
+        .scan0_pick  (young_scan0_pick),
+        .scan0_entry (young_scan0_entry),
+        .scan1_en    (young_scan1_en),
+        .scan1_a     (young_scan1_a),
+        .scan1_b     (young_scan1_b),
+        .scan1_dbl   (young_scan1_dbl),
+        .scan1_pick  (young_scan1_pick),
+        .scan1_entry (young_scan1_entry),
+        .scan_first  (young_scan_first),
+        .scan_last   (young_scan_last),
+        .mac_en      (young_mac_en),
+        .mac_a       (young_mac_a),
+        .mac_b       (young_mac_b),
+        .mac_conj_a  (young_mac_conj_a),
+        .mac_conj_b  (young_mac_conj_b),
+        .mac_neg     (young_mac_neg),
+        .mac_dbl     (young_mac_dbl),
+        .mac_pick    (young_mac_pick),
+        .mac_entry   (young_mac_entry),
+        .mac_first   (young_mac_first),
+        .mac_last    (young_mac_last),
+        .mac_dst     (young_mac_dst),
+        .mac_real    (young_mac_real),
+        .mac_clamp   (young_mac_clamp),
+        .mac_diag    (young_mac_diag),
+        .mac_pos     (young_mac_pos),
+        .mac_out     (young_mac_out),
+        .load_en     (young_load_en),
+        .load_frame  (young_load_frame),
+        .load_bank   (young_load_bank),
+        .load_ry     (young_load_ry),
+        .load_word   (young_load_word),
+        .store_en    (young_store_en),
+        .store_bank  (young_store_bank),
+        .store_ry    (young_store_ry),
+        .recip_en    (young_recip_en),
+        .recip_src   (young_recip_src),
+        .recip_dst   (young_recip_dst),
+        .recip_guard (young_recip_guard)
+    );
+
+    mwf_lane_program u_program_middle (
+        .step        (step_middle),
+        .speech      (middle_speech),
+        .scan0_en    (middle_scan0_en),
+        .scan0_a     (middle_scan0_a),
+        .scan0_b     (middle_scan0_b),
+        .scan0_dbl   (middle_scan0_dbl),
+        .scan0_pick  (middle_scan0_pick),
+        .scan0_entry (middle_scan0_entry),
+        .scan1_en    (middle_scan1_en),
+        .scan1_a     (middle_scan1_a),
+        .scan1_b     (middle_scan1_b),
+        .scan1_dbl   (middle_scan1_dbl),
+        .scan1_pick  (middle_scan1_pick),
+        .scan1_entry (middle_scan1_entry),
+        .scan_first  (middle_scan_first),
+        .scan_last   (middle_scan_last),
+        .mac_en      (middle_mac_en),
+        .mac_a       (middle_mac_a),
+        .mac_b       (middle_mac_b),
+        .mac_conj_a  (middle_mac_conj_a),
+        .mac_conj_b  (middle_mac_conj_b),
+        .mac_neg     (middle_mac_neg),
+        .mac_dbl     (middle_mac_dbl),
+        .mac_pick    (middle_mac_pick),
+        .mac_entry   (middle_mac_entry),
+        .mac_first   (middle_mac_first),
+        .mac_last    (middle_mac_last),
+        .mac_dst     (middle_mac_dst),
+        .mac_real    (middle_mac_real),
+        .mac_clamp   (middle_mac_clamp),
+        .mac_diag    (middle_mac_diag),
+        .mac_pos     (middle_mac_pos),
+        .mac_out     (middle_mac_out),
+        .load_en     (middle_load_en),
+        .load_frame  (middle_load_frame),
+        .load_bank   (middle_load_bank),
+        .load_ry     (middle_load_ry),
+        .load_word   (middle_load_word),
+        .store_en    (middle_store_en),
+        .store_bank  (middle_store_bank),
+        .store_ry    (middle_store_ry),
+        .recip_en    (middle_recip_en),
+        .recip_src   (middle_recip_src),
+        .recip_dst   (middle_recip_dst),
+        .recip_guard (middle_recip_guard)
+    );
+
+    mwf_lane_program u_program_old (
+        .step        (step_old),
+        .speech      (old_speech),
+        .scan0_en    (old_scan0_en),
+        .scan0_a     (old_scan0_a),
+        .scan0_b     (old_scan0_b),
+        .scan0_dbl   (old_scan0_dbl),
+        .scan0_pick  (old_scan0_pick),
+        .scan0_entry (old_scan0_entry),
+        .scan1_en    (old_scan1_en),
+        .scan1_a     (old_scan1_a),
+        .scan1_b     (old_scan1_b),
+        .scan1_dbl   (old_scan1_dbl),
+        .scan1_pick  (old_scan1_pick),
+        .scan1_entry (old_scan1_entry),
+        .scan_first  (old_scan_first),
+        .scan_last   (old_scan_last),
+        .mac_en      (old_mac_en),
+        .mac_a       (old_mac_a),
+        .mac_b       (old_mac_b),
+        .mac_conj_a  (old_mac_conj_a),
+        .mac_conj_b  (old_mac_conj_b),
+        .mac_neg     (old_mac_neg),
+        .mac_dbl     (old_mac_dbl),
+        .mac_pick    (old_mac_pick),
+        .mac_entry   (old_mac_entry),
+        .mac_first   (old_mac_first),
+        .mac_last    (old_mac_last),
+        .mac_dst     (old_mac_dst),
+        .mac_real    (old_mac_real),
+        .mac_clamp   (old_mac_clamp),
+        .mac_diag    (old_mac_diag),
+        .mac_pos     (old_mac_pos),
+        .mac_out     (old_mac_out),
+        .load_en     (old_load_en),
+        .load_frame  (old_load_frame),
+        .load_bank   (old_load_bank),
+        .load_ry     (old_load_ry),
+        .load_word   (old_load_word),
+        .store_en    (old_store_en),
+        .store_bank  (old_store_bank),
+        .store_ry    (old_store_ry),
+        .recip_en    (old_recip_en),
+        .recip_src   (old_recip_src),
+        .recip_dst   (old_recip_dst),
+        .recip_guard (old_recip_guard)
+    );
+
+    // scan field
+    wire       young_scan   = young_scan0_en & young_valid;
+    wire       middle_scan  = middle_scan0_en & middle_valid;
+    wire       old_scan     = old_scan0_en & old_valid;
+    wire       scan_valid   = young_scan | middle_scan | old_scan;
+    wire [1:0] scan_context = (young_now & {2{young_scan}}) | (middle_now & {2{middle_scan}}) | (old_now & {2{old_scan}});
+    wire [5:0] scan0_a      = (young_scan0_a & {6{young_scan}}) | (middle_scan0_a & {6{middle_scan}}) | (old_scan0_a & {6{old_scan}});
+    wire [5:0] scan0_b      = (young_scan0_b & {6{young_scan}}) | (middle_scan0_b & {6{middle_scan}}) | (old_scan0_b & {6{old_scan}});
+    wire       scan0_dbl    = (young_scan0_dbl & young_scan) | (middle_scan0_dbl & middle_scan) | (old_scan0_dbl & old_scan);
+    wire       scan0_pick   = (young_scan0_pick & young_scan) | (middle_scan0_pick & middle_scan) | (old_scan0_pick & old_scan);
+    wire [3:0] scan0_entry  = (young_scan0_entry & {4{young_scan}}) | (middle_scan0_entry & {4{middle_scan}}) | (old_scan0_entry & {4{old_scan}});
+    wire       scan1_en     = (young_scan1_en & young_scan) | (middle_scan1_en & middle_scan) | (old_scan1_en & old_scan);
+    wire [5:0] scan1_a      = (young_scan1_a & {6{young_scan}}) | (middle_scan1_a & {6{middle_scan}}) | (old_scan1_a & {6{old_scan}});
+    wire [5:0] scan1_b      = (young_scan1_b & {6{young_scan}}) | (middle_scan1_b & {6{middle_scan}}) | (old_scan1_b & {6{old_scan}});
+    wire       scan1_dbl    = (young_scan1_dbl & young_scan) | (middle_scan1_dbl & middle_scan) | (old_scan1_dbl & old_scan);
+    wire       scan1_pick   = (young_scan1_pick & young_scan) | (middle_scan1_pick & middle_scan) | (old_scan1_pick & old_scan);
+    wire [3:0] scan1_entry  = (young_scan1_entry & {4{young_scan}}) | (middle_scan1_entry & {4{middle_scan}}) | (old_scan1_entry & {4{old_scan}});
+    wire       scan_first   = (young_scan_first & young_scan) | (middle_scan_first & middle_scan) | (old_scan_first & old_scan);
+    wire       scan_last    = (young_scan_last & young_scan) | (middle_scan_last & middle_scan) | (old_scan_last & old_scan);
+
+    // mac field
+    wire       young_mac   = young_mac_en & young_valid;
+    wire       middle_mac  = middle_mac_en & middle_valid;
+    wire       old_mac     = old_mac_en & old_valid;
+    wire       mac_valid   = young_mac | middle_mac | old_mac;
+    wire [1:0] mac_context = (young_now & {2{young_mac}}) | (middle_now & {2{middle_mac}}) | (old_now & {2{old_mac}});
+    wire [5:0] mac_a       = (young_mac_a & {6{young_mac}}) | (middle_mac_a & {6{middle_mac}}) | (old_mac_a & {6{old_mac}});
+    wire [5:0] mac_b       = (young_mac_b & {6{young_mac}}) | (middle_mac_b & {6{middle_mac}}) | (old_mac_b & {6{old_mac}});
+    wire       mac_conj_a  = (young_mac_conj_a & young_mac) | (middle_mac_conj_a & middle_mac) | (old_mac_conj_a & old_mac);
+    wire       mac_conj_b  = (young_mac_conj_b & young_mac) | (middle_mac_conj_b & middle_mac) | (old_mac_conj_b & old_mac);
+    wire       mac_neg     = (young_mac_neg & young_mac) | (middle_mac_neg & middle_mac) | (old_mac_neg & old_mac);
+    wire       mac_dbl     = (young_mac_dbl & young_mac) | (middle_mac_dbl & middle_mac) | (old_mac_dbl & old_mac);
+    wire       mac_pick    = (young_mac_pick & young_mac) | (middle_mac_pick & middle_mac) | (old_mac_pick & old_mac);
+    wire [3:0] mac_entry   = (young_mac_entry & {4{young_mac}}) | (middle_mac_entry & {4{middle_mac}}) | (old_mac_entry & {4{old_mac}});
+    wire       mac_first   = (young_mac_first & young_mac) | (middle_mac_first & middle_mac) | (old_mac_first & old_mac);
+    wire       mac_last    = (young_mac_last & young_mac) | (middle_mac_last & middle_mac) | (old_mac_last & old_mac);
+    wire [5:0] mac_dst     = (young_mac_dst & {6{young_mac}}) | (middle_mac_dst & {6{middle_mac}}) | (old_mac_dst & {6{old_mac}});
+    wire       mac_real    = (young_mac_real & young_mac) | (middle_mac_real & middle_mac) | (old_mac_real & old_mac);
+    wire       mac_clamp   = (young_mac_clamp & young_mac) | (middle_mac_clamp & middle_mac) | (old_mac_clamp & old_mac);
+    wire       mac_diag    = (young_mac_diag & young_mac) | (middle_mac_diag & middle_mac) | (old_mac_diag & old_mac);
+    wire       mac_pos     = (young_mac_pos & young_mac) | (middle_mac_pos & middle_mac) | (old_mac_pos & old_mac);
+    wire       mac_out     = (young_mac_out & young_mac) | (middle_mac_out & middle_mac) | (old_mac_out & old_mac);
+
+    // load field
+    wire       young_load   = young_load_en & young_valid;
+    wire       middle_load  = middle_load_en & middle_valid;
+    wire       old_load     = old_load_en & old_valid;
+    wire       load_valid   = young_load | middle_load | old_load;
+    wire [1:0] load_context = (young_now & {2{young_load}}) | (middle_now & {2{middle_load}}) | (old_now & {2{old_load}});
+    wire       load_frame   = (young_load_frame & young_load) | (middle_load_frame & middle_load) | (old_load_frame & old_load);
+    wire [3:0] load_bank    = (young_load_bank & {4{young_load}}) | (middle_load_bank & {4{middle_load}}) | (old_load_bank & {4{old_load}});
+    wire       load_ry      = (young_load_ry & young_load) | (middle_load_ry & middle_load) | (old_load_ry & old_load);
+    wire       load_word    = (young_load_word & young_load) | (middle_load_word & middle_load) | (old_load_word & old_load);
+
+    // store field
+    wire       young_store   = young_store_en & young_valid;
+    wire       middle_store  = middle_store_en & middle_valid;
+    wire       old_store     = old_store_en & old_valid;
+    wire       store_valid   = young_store | middle_store | old_store;
+    wire [1:0] store_context = (young_now & {2{young_store}}) | (middle_now & {2{middle_store}}) | (old_now & {2{old_store}});
+    wire [3:0] store_bank    = (young_store_bank & {4{young_store}}) | (middle_store_bank & {4{middle_store}}) | (old_store_bank & {4{old_store}});
+    wire       store_ry      = (young_store_ry & young_store) | (middle_store_ry & middle_store) | (old_store_ry & old_store);
+
+    // recip field
+    wire       young_recip   = young_recip_en & young_valid;
+    wire       middle_recip  = middle_recip_en & middle_valid;
+    wire       old_recip     = old_recip_en & old_valid;
+    wire       recip_request = young_recip | middle_recip | old_recip;
+    wire [1:0] recip_context = (young_now & {2{young_recip}}) | (middle_now & {2{middle_recip}}) | (old_now & {2{old_recip}});
+    wire [5:0] recip_src     = (young_recip_src & {6{young_recip}}) | (middle_recip_src & {6{middle_recip}}) | (old_recip_src & {6{old_recip}});
+    wire [5:0] recip_dst     = (young_recip_dst & {6{young_recip}}) | (middle_recip_dst & {6{middle_recip}}) | (old_recip_dst & {6{old_recip}});
+    wire       recip_guard   = (young_recip_guard & young_recip) | (middle_recip_guard & middle_recip) | (old_recip_guard & old_recip);
+
+    // context view of each field
+    wire [6:0] load_bin     = (young_bin & {7{young_load}}) | (middle_bin & {7{middle_load}}) | (old_bin & {7{old_load}});
+    wire [6:0] store_bin    = (young_bin & {7{young_store}}) | (middle_bin & {7{middle_store}}) | (old_bin & {7{old_store}});
+    wire       store_pinv   = (young_pinv & young_store) | (middle_pinv & middle_store) | (old_pinv & old_store);
+    wire [6:0] mac_bin      = (young_bin & {7{young_mac}}) | (middle_bin & {7{middle_mac}}) | (old_bin & {7{old_mac}});
+    wire       mac_parity   = (young_parity & young_mac) | (middle_parity & middle_mac) | (old_parity & old_mac);
+    wire [3:0] mac_ceiling  = (young_ceiling & {4{young_mac}}) | (middle_ceiling & {4{middle_mac}}) | (old_ceiling & {4{old_mac}});
+    wire       scan_parity  = (young_parity & young_scan) | (middle_parity & middle_scan) | (old_parity & old_scan);
+    wire [3:0] scan_ceiling = (young_ceiling & {4{young_scan}}) | (middle_ceiling & {4{middle_scan}}) | (old_ceiling & {4{old_scan}});
+    wire       recip_parity = (young_parity & young_recip) | (middle_parity & middle_recip) | (old_parity & old_recip);
+    wire       recip_pos    = (young_pos & young_recip) | (middle_pos & middle_recip) | (old_pos & old_recip);
+    wire       recip_pinv   = (young_pinv & young_recip) | (middle_pinv & middle_recip) | (old_pinv & old_recip);
+
+    wire [335:0] mac_params   = mac_parity ? params_odd : params_even;
+    wire [335:0] scan_params  = scan_parity ? params_odd : params_even;
+    wire [335:0] recip_params = recip_parity ? params_odd : params_even;
+
+    // pick and SCALE follow the ceiling flags of the term's entry
+    wire       mac_ceiled    = ceiled(mac_ceiling, mac_entry);
+    wire       scan0_ceiled  = ceiled(scan_ceiling, scan0_entry);
+    wire       scan1_ceiled  = ceiled(scan_ceiling, scan1_entry);
+    wire [5:0] mac_address   = (mac_pick & ~mac_ceiled) ? mac_a + 6'd1 : mac_a;
+    wire [5:0] scan0_address = (scan0_pick & ~scan0_ceiled) ? scan0_a + 6'd1 : scan0_a;
+    wire [5:0] scan1_address = (scan1_pick & ~scan1_ceiled) ? scan1_a + 6'd1 : scan1_a;
+
+    // port C serves a store or a reciprocal operand
+    wire [1:0] port_c_context = store_valid ? store_context : recip_context;
+    wire [5:0] port_c_address = store_valid ? (store_ry ? 6'd10 : 6'd0) + {2'b00, store_bank} : recip_src;
+
+    // working store
+    wire        result_write;
+    wire [1:0]  result_context;
+    wire [5:0]  result_address;
+    wire [47:0] result_data;
+    wire        load_write;
+    wire [1:0]  load_write_context;
+    wire        load_write_frame;
+    wire        load_write_ry;
+    wire        load_write_word;
+    wire [3:0]  load_write_bank;
+    wire [47:0] frame_even;
+    wire [47:0] frame_odd;
+    wire [47:0] stored_a;
+    wire [47:0] stored_b;
+    wire [47:0] stored_c;
+    wire [7:0]  stored_scan0_a;
+    wire [7:0]  stored_scan0_b;
+    wire [7:0]  stored_scan1_a;
+    wire [7:0]  stored_scan1_b;
+
+    mwf_lane_store u_store (
+        .clk             (clk),
+        .result_write    (result_write),
+        .result_context  (result_context),
+        .result_address  (result_address),
+        .result_data     (result_data),
+        .load_write      (load_write & ~load_write_frame),
+        .load_context    (load_write_context),
+        .load_ry         (load_write_ry),
+        .load_bank       (load_write_bank),
+        .bank_data       (bank_read_data),
+        .frame_write     (load_write & load_write_frame),
+        .frame_context   (load_write_context),
+        .frame_word      (load_write_word),
+        .frame_even      (frame_even),
+        .frame_odd       (frame_odd),
+        .a_context       (mac_context),
+        .a_address       (mac_address),
+        .a_data          (stored_a),
+        .b_context       (mac_context),
+        .b_address       (mac_b),
+        .b_data          (stored_b),
+        .c_context       (port_c_context),
+        .c_address       (port_c_address),
+        .c_data          (stored_c),
+        .scan_context    (scan_context),
+        .scan0_a_address (scan0_address),
+        .scan0_b_address (scan0_b),
+        .scan1_a_address (scan1_address),
+        .scan1_b_address (scan1_b),
+        .scan0_a_data    (stored_scan0_a),
+        .scan0_b_data    (stored_scan0_b),
+        .scan1_a_data    (stored_scan1_a),
+        .scan1_b_data    (stored_scan1_b)
+    );
+
+    // operands, constants and parameters
+    wire [47:0] operand_a;
+    wire [47:0] operand_b;
+    wire [47:0] operand_c;
+    wire [47:0] scan0_operand_a;
+    wire [47:0] scan0_operand_b;
+    wire [47:0] scan1_operand_a;
+    wire [47:0] scan1_operand_b;
+
+    mwf_lane_operand u_operand_a (
+        .code       (mac_address),
+        .stored     (stored_a),
+        .parameters (mac_params),
+        .scale_one  (mac_ceiled),
+        .value      (operand_a)
+    );
+
+    mwf_lane_operand u_operand_b (
+        .code       (mac_b),
+        .stored     (stored_b),
+        .parameters (mac_params),
+        .scale_one  (mac_ceiled),
+        .value      (operand_b)
+    );
+
+    mwf_lane_operand u_operand_c (
+        .code       (port_c_address),
+        .stored     (stored_c),
+        .parameters (recip_params),
+        .scale_one  (1'b0),
+        .value      (operand_c)
+    );
+
+    mwf_lane_operand u_scan0_operand_a (
+        .code       (scan0_address),
+        .stored     ({stored_scan0_a, 40'd0}),
+        .parameters (scan_params),
+        .scale_one  (scan0_ceiled),
+        .value      (scan0_operand_a)
+    );
+
+    mwf_lane_operand u_scan0_operand_b (
+        .code       (scan0_b),
+        .stored     ({stored_scan0_b, 40'd0}),
+        .parameters (scan_params),
+        .scale_one  (scan0_ceiled),
+        .value      (scan0_operand_b)
+    );
+
+    mwf_lane_operand u_scan1_operand_a (
+        .code       (scan1_address),
+        .stored     ({stored_scan1_a, 40'd0}),
+        .parameters (scan_params),
+        .scale_one  (scan1_ceiled),
+        .value      (scan1_operand_a)
+    );
+
+    mwf_lane_operand u_scan1_operand_b (
+        .code       (scan1_b),
+        .stored     ({stored_scan1_b, 40'd0}),
+        .parameters (scan_params),
+        .scale_one  (scan1_ceiled),
+        .value      (scan1_operand_b)
+    );
+
+    // exponent scan
+    wire       pop;
+    wire [1:0] pop_context;
+    wire [9:0] queue_head;
+
+    mwf_lane_scan u_scan (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_valid    (scan_valid),
+        .scan_context  (scan_context),
+        .exponent0_a   (scan0_operand_a[47:40]),
+        .exponent0_b   (scan0_operand_b[47:40]),
+        .dbl0          (scan0_dbl),
+        .second_valid  (scan1_en),
+        .exponent1_a   (scan1_operand_a[47:40]),
+        .exponent1_b   (scan1_operand_b[47:40]),
+        .dbl1          (scan1_dbl),
+        .scan_first    (scan_first),
+        .scan_last     (scan_last),
+        .clear         (new_period),
+        .clear_context (young_now),
+        .pop           (pop),
+        .pop_context   (pop_context),
+        .head          (queue_head)
+    );
+
+    // multiply-accumulate and normalize
+    wire [TAG_WIDTH-1:0] mac_tag = {mac_bin, mac_parity, mac_out, mac_pos, mac_diag, mac_clamp, mac_real, mac_dst};
+
+    wire                 sum_valid;
+    wire [1:0]           sum_context;
+    wire [43:0]          sum_real;
+    wire [43:0]          sum_imag;
+    wire [9:0]           sum_exponent;
+    wire [TAG_WIDTH-1:0] sum_tag;
+
+    mwf_lane_mac #(
+        .TAG_WIDTH (TAG_WIDTH)
+    ) u_mac (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .issue_valid   (mac_valid),
+        .issue_context (mac_context),
+        .operand_a     (operand_a),
+        .operand_b     (operand_b),
+        .conj_a        (mac_conj_a),
+        .conj_b        (mac_conj_b),
+        .neg           (mac_neg),
+        .dbl           (mac_dbl),
+        .first         (mac_first),
+        .last          (mac_last),
+        .tag           (mac_tag),
+        .pop           (pop),
+        .pop_context   (pop_context),
+        .queue_head    (queue_head),
+        .sum_valid     (sum_valid),
+        .sum_context   (sum_context),
+        .sum_real      (sum_real),
+        .sum_imag      (sum_imag),
+        .sum_exponent  (sum_exponent),
+        .sum_tag       (sum_tag)
+    );
+
+    wire                 normal_valid;
+    wire [1:0]           normal_context;
+    wire [47:0]          normal_entry;
+    wire                 normal_positive;
+    wire [TAG_WIDTH-1:0] normal_tag;
+
+    mwf_lane_normalize #(
+        .TAG_WIDTH (TAG_WIDTH)
+    ) u_normalize (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .sum_valid       (sum_valid),
+        .sum_context     (sum_context),
+        .sum_real        (sum_real),
+        .sum_imag        (sum_imag),
+        .sum_exponent    (sum_exponent),
+        .real_only       (sum_tag[6]),
+        .clamp           (sum_tag[7]),
+        .sum_tag         (sum_tag),
+        .result_valid    (normal_valid),
+        .result_context  (normal_context),
+        .result_entry    (normal_entry),
+        .result_positive (normal_positive),
+        .result_tag      (normal_tag)
+    );
+
+    wire [5:0] normal_dst    = normal_tag[5:0];
+    wire       normal_diag   = normal_tag[8];
+    wire       normal_pos    = normal_tag[9];
+    wire       normal_out    = normal_tag[10];
+    wire       normal_parity = normal_tag[11];
+    wire [6:0] normal_bin    = normal_tag[18:12];
+
+    // loads: request in c+1, data written at the end of c+4
+    reg [4:1]  load_pipe_valid;
+    reg [7:0]  load_pipe_context;
+    reg [4:1]  load_pipe_frame;
+    reg [4:1]  load_pipe_ry;
+    reg [4:1]  load_pipe_word;
+    reg [15:0] load_pipe_bank;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_pipe_valid <= 4'd0;
+        end else begin
+            load_pipe_valid <= {load_pipe_valid[3:1], load_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        load_pipe_context <= {load_pipe_context[5:0], load_context};
+        load_pipe_frame   <= {load_pipe_frame[3:1], load_frame};
+        load_pipe_ry      <= {load_pipe_ry[3:1], load_ry};
+        load_pipe_word    <= {load_pipe_word[3:1], load_word};
+        load_pipe_bank    <= {load_pipe_bank[11:0], load_bank};
+    end
+
+    assign load_write         = load_pipe_valid[4];
+    assign load_write_context = load_pipe_context[7:6];
+    assign load_write_frame   = load_pipe_frame[4];
+    assign load_write_ry      = load_pipe_ry[4];
+    assign load_write_word    = load_pipe_word[4];
+    assign load_write_bank    = load_pipe_bank[15:12];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_read_valid    <= 1'b0;
+            bank_read_bank     <= 4'd0;
+            bank_read_address  <= 8'd0;
+            frame_read_valid   <= 1'b0;
+            frame_read_address <= 8'd0;
+        end else begin
+            bank_read_valid    <= load_valid & ~load_frame;
+            bank_read_bank     <= (load_valid & ~load_frame) ? load_bank : 4'd0;
+            bank_read_address  <= (load_valid & ~load_frame) ? {load_ry, load_bin} : 8'd0;
+            frame_read_valid   <= load_valid & load_frame;
+            frame_read_address <= (load_valid & load_frame) ? {load_bin, load_word} : 8'd0;
+        end
+    end
+
+    mwf_lane_frame u_frame_even (
+        .sample_real (frame_read_data[63:48]),
+        .sample_imag (frame_read_data[47:32]),
+        .entry       (frame_even)
+    );
+
+    mwf_lane_frame u_frame_odd (
+        .sample_real (frame_read_data[31:16]),
+        .sample_imag (frame_read_data[15:0]),
+        .entry       (frame_odd)
+    );
+
+    // a loaded diagonal of P sets the ceiling flag of its microphone
+    wire       ceiling_write = load_write & ~load_write_frame & ~load_write_ry;
+    wire [3:0] ceiling_hit   = {bank_read_data[48*9+40 +: 8] >= CEILING_EXPONENT,
+                                bank_read_data[48*7+40 +: 8] >= CEILING_EXPONENT,
+                                bank_read_data[48*4+40 +: 8] >= CEILING_EXPONENT,
+                                bank_read_data[40 +: 8] >= CEILING_EXPONENT};
+
+    reg  [1:0] ceiling_microphone;
+    reg        ceiling_diagonal;
+
+    always @* begin
+        ceiling_diagonal   = 1'b1;
+        ceiling_microphone = 2'd0;
+        case (load_write_bank)
+            4'd0:    ceiling_microphone = 2'd0;
+            4'd4:    ceiling_microphone = 2'd1;
+            4'd7:    ceiling_microphone = 2'd2;
+            4'd9:    ceiling_microphone = 2'd3;
+            default: ceiling_diagonal   = 1'b0;
+        endcase
+    end
+
+    // stores: request and data in c+1, P written back as P0 after a failed diagonal
+    wire        store_diagonal = (store_bank == 4'd0) | (store_bank == 4'd4) | (store_bank == 4'd7) | (store_bank == 4'd9);
+    wire        store_preset   = ~store_ry & store_pinv;
+    wire [47:0] store_data     = store_preset ? (store_diagonal ? P0_DIAGONAL : 48'd0) : operand_c;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write_valid   <= 1'b0;
+            bank_write_bank    <= 4'd0;
+            bank_write_address <= 8'd0;
+            bank_write_data    <= 48'd0;
+        end else begin
+            bank_write_valid   <= store_valid;
+            bank_write_bank    <= store_valid ? store_bank : 4'd0;
+            bank_write_address <= store_valid ? {store_ry, store_bin} : 8'd0;
+            bank_write_data    <= store_valid ? store_data : 48'd0;
+        end
+    end
+
+    // reciprocal: operand in c+1, result written at the end of c+11; a guarded
+    // one sends a zero operand, whose reciprocal is zero
+    wire  recip_zero = recip_guard & (~recip_pos | recip_pinv);
+
+    reg [11:1] recip_pipe_valid;
+    reg [21:0] recip_pipe_context;
+    reg [65:0] recip_pipe_dst;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recip_valid      <= 1'b0;
+            recip_operand    <= 48'd0;
+            recip_pipe_valid <= 11'd0;
+        end else begin
+            recip_valid      <= recip_request;
+            recip_operand    <= (recip_request & ~recip_zero) ? operand_c : 48'd0;
+            recip_pipe_valid <= {recip_pipe_valid[10:1], recip_request};
+        end
+    end
+
+    always @(posedge clk) begin
+        recip_pipe_context <= {recip_pipe_context[19:0], recip_context};
+        recip_pipe_dst     <= {recip_pipe_dst[59:0], recip_dst};
+    end
+
+    // one working store write a cycle, sums and reciprocals share it
+    wire  recip_write = recip_pipe_valid[11];
+
+    assign result_write   = recip_write | (normal_valid & ~normal_out);
+    assign result_context = recip_write ? recip_pipe_context[21:20] : normal_context;
+    assign result_address = recip_write ? recip_pipe_dst[65:60] : normal_dst;
+    assign result_data    = recip_write ? recip_result : normal_entry;
+
+    // context registers and flags
+    integer index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_valid  <= 3'd0;
+            context_parity <= 3'd0;
+            context_speech <= 3'd0;
+            context_pos    <= 3'd0;
+            context_pinv   <= 3'd0;
+            for (index = 0; index < 3; index = index + 1) begin
+                context_bin[index]     <= 7'd0;
+                context_ceiling[index] <= 4'd0;
+            end
+        end else begin
+            for (index = 0; index < 3; index = index + 1) begin
+                if (new_period && young_now == index) begin
+                    context_valid[index]   <= period_start & start_valid;
+                    context_parity[index]  <= start_parity;
+                    context_speech[index]  <= start_speech;
+                    context_bin[index]     <= start_bin;
+                    context_pos[index]     <= 1'b0;
+                    context_pinv[index]    <= 1'b0;
+                    context_ceiling[index] <= 4'd0;
+                end else begin
+                    if (normal_valid && normal_pos && normal_context == index) begin
+                        context_pos[index] <= normal_positive;
+                    end
+                    if (normal_valid && normal_diag && !normal_positive && normal_context == index) begin
+                        context_pinv[index] <= 1'b1;
+                    end
+                    if (ceiling_write && ceiling_diagonal && load_write_context == index) begin
+                        context_ceiling[index][ceiling_microphone] <= ceiling_hit[ceiling_microphone];
+                    end
+                end
+            end
+        end
+    end
+
+    // y to the mixer in c+7
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_valid  <= 1'b0;
+            y_entry  <= 48'd0;
+            y_bin    <= 7'd0;
+            y_parity <= 1'b0;
+        end else begin
+            y_valid  <= normal_valid & normal_out;
+            y_entry  <= (normal_valid & normal_out) ? normal_entry : 48'd0;
+            y_bin    <= (normal_valid & normal_out) ? normal_bin : 7'd0;
+            y_parity <= normal_valid & normal_out & normal_parity;
+        end
+    end
+
+    // busy until the last y of a retired bin has left
+    reg [7:0] mac_recent;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac_recent <= 8'd0;
+        end else begin
+            mac_recent <= {mac_recent[6:0], mac_valid};
+        end
+    end
+
+    assign busy = (context_valid != 3'd0) | (mac_recent != 8'd0) | bank_write_valid;
+
+endmodule

@@ -405,7 +405,7 @@ CASES = (case_workload, case_virus, case_dropout, case_guard, case_silence, case
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 3))
     parser.add_argument("--out", default=None)
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args(argv)

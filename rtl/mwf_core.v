@@ -4,7 +4,7 @@
 // buses and decodes its own bank. Read data, frame data and reciprocal results
 // go back to all lanes.
 module mwf_core #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -816,8 +816,8 @@ module mwf_cmac_lane #(
 
     // stores: request and data in c+1, P written back as P0 after a failed diagonal
     wire        store_diagonal = (store_bank == 4'd0) | (store_bank == 4'd4) | (store_bank == 4'd7) | (store_bank == 4'd9);
-    wire        store_preset   = ~store_ry & store_pinv;
-    wire [47:0] store_data     = store_preset ? (store_diagonal ? P0_DIAGONAL : 48'd0) : operand_c;
+    wire        store_p0   = ~store_ry & store_pinv;
+    wire [47:0] store_data     = store_p0 ? (store_diagonal ? P0_DIAGONAL : 48'd0) : operand_c;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -1,10 +1,11 @@
 // Multiply-align-accumulate pipeline of a lane, one complex term a cycle.
 // The operands are registered, the four 20x20 products are formed in two
 // stages (carry-save products, then their signed combination into pr and pi),
-// each product is shifted right by E - et against the sum exponent E of its
-// context, and the accumulate stage holds only the 44-bit add and the select
-// between starting and continuing a sum. A sum leaves one cycle after its last
-// term has been accumulated.
+// each product is shifted right by E - et against the sum exponent E, and the
+// accumulate stage holds only the 44-bit add and the select between starting
+// and continuing a sum. The terms of a sum issue on consecutive steps, so one
+// accumulator serves every context. A sum leaves one cycle after its last term
+// has been accumulated.
 module mwf_lane_mac #(
     parameter TAG_WIDTH = 16
 ) (
@@ -196,10 +197,10 @@ module mwf_lane_mac #(
     wire [40:0] product_real = combine(m_rr_sum, m_rr_carry, m_negate_rr, m_ii_sum, m_ii_carry, m_negate_ii);
     wire [40:0] product_imag = combine(m_ri_sum, m_ri_carry, m_negate_ri, m_ir_sum, m_ir_carry, m_negate_ir);
 
-    // sum exponent: the queue head for a first term, then held per context
-    reg  [9:0]  held_exponent [0:2];
+    // sum exponent: the queue head for a first term, then held for the sum
+    reg  [9:0]  held_exponent;
 
-    wire [9:0]  exponent_now = m_first ? queue_head : held_exponent[m_context];
+    wire [9:0]  exponent_now = m_first ? queue_head : held_exponent;
     wire [10:0] difference   = {1'b0, exponent_now} - {1'b0, m_exponent};
     wire [5:0]  shift        = (difference > 11'd43) ? 6'd43 : difference[5:0];
 
@@ -208,7 +209,7 @@ module mwf_lane_mac #(
 
     always @(posedge clk) begin
         if (m_valid) begin
-            held_exponent[m_context] <= exponent_now;
+            held_exponent <= exponent_now;
         end
     end
 
@@ -276,17 +277,17 @@ module mwf_lane_mac #(
         g_tag      <= p_tag;
     end
 
-    // accumulate, one accumulator per context
-    reg  [43:0] accumulator_real [0:2];
-    reg  [43:0] accumulator_imag [0:2];
+    // accumulate
+    reg  [43:0] accumulator_real;
+    reg  [43:0] accumulator_imag;
 
-    wire [43:0] base_real = g_first ? 44'd0 : accumulator_real[g_context];
-    wire [43:0] base_imag = g_first ? 44'd0 : accumulator_imag[g_context];
+    wire [43:0] base_real = g_first ? 44'd0 : accumulator_real;
+    wire [43:0] base_imag = g_first ? 44'd0 : accumulator_imag;
 
     always @(posedge clk) begin
         if (g_valid) begin
-            accumulator_real[g_context] <= base_real + g_real;
-            accumulator_imag[g_context] <= base_imag + g_imag;
+            accumulator_real <= base_real + g_real;
+            accumulator_imag <= base_imag + g_imag;
         end
     end
 
@@ -304,7 +305,7 @@ module mwf_lane_mac #(
         sum_tag      <= g_tag;
     end
 
-    assign sum_real = accumulator_real[sum_context];
-    assign sum_imag = accumulator_imag[sum_context];
+    assign sum_real = accumulator_real;
+    assign sum_imag = accumulator_imag;
 
 endmodule

@@ -1,4 +1,4 @@
-// Sum bench: scans and issues sums back to back, both contexts, and prints each result
+// Sum bench: scans and issues sums back to back in three contexts, and prints each result
 #include <cstdint>
 #include <cstdio>
 #include <vector>

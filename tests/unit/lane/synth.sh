@@ -1,7 +1,8 @@
 #!/bin/bash
 # Synthesis and timing of the lane or the reciprocal for IHP SG13G2 at the slow corner.
 # Usage: synth.sh mwf_cmac_lane | mwf_reciprocal
-# REPAIR_TIMING=MARGIN also sizes for setup with that margin in ns.
+# REPAIR_TIMING=MARGIN also sizes for setup with that margin in ns, SKIP_YOSYS=1 reuses
+# the last netlist, ABC_DELAY sets the ABC delay target in ps (7000).
 set -euo pipefail
 
 top=$1
@@ -51,6 +52,7 @@ link_design $top
 read_sdc $build/constraints.sdc
 set_dont_use [get_lib_cells sg13g2_IOPad*]
 source /opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl
+set_max_fanout 16 [current_design]
 repair_design
 if {[info exists ::env(REPAIR_TIMING)]} {
     repair_timing -setup -setup_margin $::env(REPAIR_TIMING)
@@ -69,7 +71,6 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-
 STA
 sta -no_init -exit "$build/sta.tcl" > "$build/sta.log" 2>&1
 grep -A3 "Chip area" "$build/yosys.log" | head -3

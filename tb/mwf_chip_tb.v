@@ -378,9 +378,13 @@ module mwf_chip_tb;
     reg [24:0] bits;
     integer    edge_n;
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    #(1.0);
+    // spi_cs_n rises once at 0.5 ns, so the transaction registers, which the
+    // high level clears asynchronously, see an edge from any start state.
+    spi_cs_n = 1'b0;
+    #(0.5);
+    spi_cs_n = 1'b1;
+    #(0.5);
     forever begin
       wait (spi_go);
       spi_busy = 1'b1;
@@ -1077,10 +1081,17 @@ module mwf_chip_tb;
     index = $urandom(32'h4D57_4621);
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    // rst_n is raised at time 0 and falls 1 ns later, because a reset that
-    // is low from the start gives no edge to the SPI domain, whose clock is
-    // stopped.
+    // Power-up. A simulated asynchronous reset acts only on its edge, and a
+    // register starts at a random value. rst_n therefore falls at 1 ns, which
+    // clears the SPI domain (its clock is stopped) and with it the soft reset
+    // level, and falls again after a release long enough for every running
+    // clock to fill its synchronizer, so that every reset register sees an
+    // edge from a known state.
     #(1.0);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    #(RESET_MIN_NS);
     rst_n = 1'b0;
     checks_on = 1'b1;
 

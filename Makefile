@@ -2,7 +2,7 @@
 PYTHON ?= python3
 LANES ?= 1
 
-.PHONY: all model schedule cases test-model test-units bench check-early signoff clean
+.PHONY: all model schedule cases test-model test-units bench check-bench check-early check-floorplan check-placed test-checks ci signoff clean
 
 all: cases
 
@@ -25,8 +25,8 @@ bench:
 	bash tb/run.sh
 
 # sign-off
-check-early:
-	signoff run signoff/mwf_chip.toml --only lock,design,bench
+check-bench:
+	signoff run signoff/mwf_chip.toml --only lock,design,bench,mutants --out build/signoff/ci_bench -j 8
 
 signoff:
 	signoff run signoff/mwf_chip.toml
@@ -62,6 +62,36 @@ placed_image: place
 flow-%:
 	$(FLOW_MAKE) $*
 # end of flow
+
+# checks on the placed chip
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+SLOW_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_slow_1p08V_125C.lib)
+
+check-early: place
+	signoff run signoff/mwf_chip.toml --early $(PLACED_ODB) --out build/signoff/ci_early -j 8
+
+check-floorplan: place
+	ODB=$(PLACED_ODB) FLOW_CONFIG=flow/config.mk PENDING=signoff/pending openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-placed: place
+	ODB=$(PLACED_ODB) SDC=$(FLOW_SDC) LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_init scripts/check_placed.tcl
+
+# the own checks, each seen to fail on a deliberately broken input
+test-checks: place
+	mkdir -p build/checks
+	ODB=$(PLACED_ODB) BAD_ODB=build/checks/bad_floorplan.odb openroad -exit -no_init tests/checks/bad_floorplan.tcl
+	! ODB=build/checks/bad_floorplan.odb FLOW_CONFIG=flow/config.mk PENDING=signoff/pending \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > build/checks/bad_floorplan.log
+	grep -q "^FAIL bank_3" build/checks/bad_floorplan.log
+	! ODB=$(PLACED_ODB) SDC=tests/checks/bad_names.sdc LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -exit -no_init scripts/check_placed.tcl > build/checks/bad_names.log
+	grep -q "^FAIL sdc" build/checks/bad_names.log
+
+# continuous integration: every check that a landing must pass
+ci: test-model test-units check-bench place check-placed check-early check-floorplan test-checks
 
 clean:
 	rm -rf build/flow build/signoff

@@ -373,21 +373,29 @@ mac         read one term's operands (ports A and B), with flags conj_a, conj_b,
             dbl, first and last of the sum, destination, and the sum's
             post-processing flags (real, clamp, diag, pos, out)
 load        request a bank read (bank, P or Ry) or a frame SRAM read (word 0 or 1);
-            the data lands in the working store at the fixed address of that entry
+            the data lands in the working store register the word names
 store       read a P or Ry entry (port C) and write it to its bank
 recip       read an operand (port C), send it to the reciprocal unit, and give the
             result a destination and the guard flag
 ==========  =========================================================================
 
-Operand addresses are 6 bits: 0 to 39 address the context's working store and 40
-to 49 select a constant or a parameter of the context's parity set (ONE, FOUR,
+Operand addresses are 7 bits: 0 to N−1 are logical working store registers and
+64 to 73 select a constant or a parameter of the context's parity set (ONE, FOUR,
 LAMBDA, BETA, LINV, LOB, MU, ETA, OMETA, and SCALE, which is LINV or ONE by the
 ceiling flags of the term's entry). A ``pick`` flag with an entry number selects
-between two adjacent working store entries by the same ceiling flags (H_i or
-HL_i).
+between the two registers of an even-odd pair by the same ceiling flags (H_i or
+HL_i). Loads carry their destination (``load_dst``) and stores their source
+(``store_src``).
 
-Working store map per context: P[b] at b (0 to 9), R[b] at 10 + b, X_m at
-20 + m, temporaries at 24 to 39 as the scheduler allocates them.
+The working store is one file of N = 56 entries per lane, shared by the three
+bins in flight. A bin's logical register r is the physical entry
+(r + base) mod N, where base grows by the stride S = 2 every period and is fixed
+for a bin when it is dispatched. The scheduler allocates the logical registers
+so that no two values that are live at the same time, in any of the three bins
+and for any mix of programs, share a physical entry, and its checker proves
+that by running ten bins in a row. Fifty-six is the largest number of values
+live at once. The first version held three private stores of 40 entries, which
+synthesis showed to be about 67,000 cells a lane (see ``runs/``).
 
 Pipeline timing
 ~~~~~~~~~~~~~~~

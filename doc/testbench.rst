@@ -18,9 +18,13 @@ drifts through every value in about 55 µs. The bench can stop ``rx_clk`` (low)
 and restart it at any phase. ``spi_sclk`` runs at 100 ns only during a
 transaction.
 
-Every run drives ``rst_n`` high at time 0 and low 1 ns later. A reset that is
-low from the start gives no falling edge, and the SPI registers, whose clock
-does not run during reset, would then never be reset in simulation.
+At power-up every run drives ``rst_n`` high at time 0, low at 1 ns, high
+again after 100 ns and low once more after another 100 ns, and raises
+``spi_cs_n`` once at 0.5 ns. A simulated asynchronous reset acts only on its
+edge and a register may start at any value, so the first pulse clears the SPI
+domain (whose clock does not run during reset) and with it the soft reset
+level, and the second gives every reset synchronizer an edge from a known
+state. With this, every run passes from random and all-ones start states.
 
 The host launches ``rx_data`` and ``rx_sof`` 3 ns after each rising edge of
 ``rx_clk`` and drives 0 on every edge that carries no word. It samples

@@ -134,13 +134,13 @@ mwf_lane_program (generated)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Combinational. Inputs ``step`` (9 bits, 0..287) and ``speech``. Outputs, one per
-microword field: scan0_en, scan0_a[5:0], scan0_b[5:0], scan0_dbl,
-scan0_pick, scan0_entry[3:0], scan1_en, scan1_a[5:0], scan1_b[5:0], scan1_dbl,
-scan1_pick, scan1_entry[3:0], scan_first, scan_last; mac_en, mac_a[5:0], mac_b[5:0],
+microword field: scan0_en, scan0_a[6:0], scan0_b[6:0], scan0_dbl,
+scan0_pick, scan0_entry[3:0], scan1_en, scan1_a[6:0], scan1_b[6:0], scan1_dbl,
+scan1_pick, scan1_entry[3:0], scan_first, scan_last; mac_en, mac_a[6:0], mac_b[6:0],
 mac_conj_a, mac_conj_b, mac_neg, mac_dbl, mac_pick, mac_entry[3:0], mac_first,
-mac_last, mac_dst[5:0], mac_real, mac_clamp, mac_diag, mac_pos, mac_out; load_en,
-load_frame, load_bank[3:0], load_ry, load_word; store_en, store_bank[3:0],
-store_ry; recip_en, recip_src[5:0], recip_dst[5:0], recip_guard.
+mac_last, mac_dst[6:0], mac_real, mac_clamp, mac_diag, mac_pos, mac_out; load_en,
+load_frame, load_bank[3:0], load_ry, load_word, load_dst[6:0]; store_en, store_bank[3:0],
+store_ry, store_src[6:0]; recip_en, recip_src[6:0], recip_dst[6:0], recip_guard.
 
 Semantics of the fields are in the specification (Microcode). In addition:
 
@@ -151,11 +151,15 @@ Semantics of the fields are in the specification (Microcode). In addition:
   has both. ``scan1`` is used only together with ``scan0``, and both terms of a
   word belong to one sum.
 - A load with load_frame = 1 reads frame SRAM word {bin, load_word} and writes
-  X[2·load_word] and X[2·load_word + 1]. A load with load_frame = 0 reads bank
-  load_bank at {load_ry, bin} and writes working store address 10·load_ry +
-  load_bank. Loading a diagonal bank of P (0, 4, 7, 9) also sets the ceiling flag
-  of its microphone.
-- A store reads working store address 10·store_ry + store_bank through port C.
+  registers load_dst and load_dst + 1 (X[2·load_word] and X[2·load_word + 1]).
+  A load with load_frame = 0 reads bank load_bank at {load_ry, bin} and writes
+  register load_dst. Loading a diagonal bank of P (0, 4, 7, 9) also sets the
+  ceiling flag of its microphone.
+- A store reads register store_src through port C and writes it to bank
+  store_bank at {store_ry, bin}.
+- Every register address is logical and is rotated by the bin's base into the
+  shared file (specification, Microcode). The generated wrapper mwf_lane_file
+  passes N and S to mwf_lane_store.
 - The young context's flags (pos, diag, ceiling) are cleared when it takes a
   bin.
 - A store of a P entry writes the entry's P0 value (diagonal banks: e = 145,

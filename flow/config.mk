@@ -1,0 +1,106 @@
+# ORFS design configuration for mwf_chip
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_ROOT := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IO_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+
+export DESIGN_NAME = mwf_chip
+export PLATFORM    = ihp-sg13g2
+
+# Sources
+FILE_LIST ?= rtl/files.f
+export VERILOG_FILES = $(addprefix $(REPO_ROOT)/,$(shell sed -e 's/\#.*//' $(REPO_ROOT)/$(FILE_LIST)))
+
+# Constraints
+# ORFS copies the SDC into its results, which breaks the constraints' own relative
+# sources, so the flow reads a one-line wrapper that sources the committed file.
+FLOW_SDC ?= constraints/func.sdc
+export CONSTRAINTS_SDC = $(REPO_ROOT)/$(FLOW_SDC)
+export SDC_FILE = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)/constraints.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7398.2
+
+# Libraries
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib \
+                        $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib \
+                        $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(STDCELL_LIB)_typ_1p20V_25C.lib \
+                        $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+# The lane microcode is a 288-word table that Yosys first infers as a ROM; it is mapped
+# to logic, so the mock-memory guard must not shrink it.
+export SYNTH_MEMORY_MAX_BITS = 32768
+# ABC otherwise takes input pads for buffers.
+export DONT_USE_CELLS     = sg13g2_IOPad*
+
+# Floorplan
+# Standard cells from the synthesis report without ABC buffers (119,929 cells), grown
+# by a sixth for the clock tree, timing repair and scan, plus the twelve SRAMs, at 53%
+# of the core. This RTL gives a core of 2,276 um and a die of 3,062 um.
+SYNTH_CELL_AREA_UM2 ?= 1611000
+CELL_GROWTH         ?= 1.175
+MACRO_AREA_UM2       = 851168
+CORE_UTILIZATION_TARGET = 0.53
+# Seal ring 70, bond pad 70 and IO cell 180, then 73 um for the core ring and its pad
+# straps. The inset is a whole number of rows (3.78 um) and of sites (0.48 um).
+CORE_INSET_UM        = 393.12
+# 21 pads of 80 um on the west edge with 2 um fillers between, and the two 180 um corners.
+PAD_LIMITED_DIE_UM   = 2360
+CORE_SIDE_UM := $(shell awk 'BEGIN { side = sqrt(($(SYNTH_CELL_AREA_UM2) * $(CELL_GROWTH) + $(MACRO_AREA_UM2)) / $(CORE_UTILIZATION_TARGET)); \
+                  pad = $(PAD_LIMITED_DIE_UM) - 2 * $(CORE_INSET_UM); if (pad > side) side = pad; printf "%.2f", side }')
+DIE_SIDE_UM  := $(shell awk 'BEGIN { printf "%.2f", int($(CORE_SIDE_UM) / 3.78 + 0.999) * 3.78 + 2 * $(CORE_INSET_UM) }')
+CORE_URX_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + int($(CORE_SIDE_UM) / 0.48 + 0.999) * 0.48 }')
+CORE_URY_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + int($(CORE_SIDE_UM) / 3.78 + 0.999) * 3.78 }')
+export DIE_AREA  = 0 0 $(DIE_SIDE_UM) $(DIE_SIDE_UM)
+export CORE_AREA = $(CORE_INSET_UM) $(CORE_INSET_UM) $(CORE_URX_UM) $(CORE_URY_UM)
+
+export FOOTPRINT_TCL     = $(FLOW_DIR)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS       = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+# Sixteen chains, stitched by location after placement. scan_replace (flow/scan_replace.tcl)
+# is not run yet: the exceptions of the SDC lose their cells when it swaps the flops.
+export SCAN_CHAINS        = 16
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# Cells fill about a third of the free core at synthesis. A target of 0.5 keeps the
+# spine under 65% after the tree and repair buffers (+15-20%) and the SRAM hold cells.
+export PLACE_DENSITY = 0.50
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree, so leaves take 8 sinks at most.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

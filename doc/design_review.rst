@@ -158,3 +158,31 @@ Second review
        read ports and its cycles are part of the static schedule.
      - The model's sum definition and its order-independence test; the lane unit
        test against the model; every bench run compares exactly.
+
+Where the checks stand
+----------------------
+
+========  ===================================================================
+finding   state of its test or run
+========  ===================================================================
+R1        the schedule checker passes for one, two and three lanes with three
+          bins in flight (two could not be placed, see ``runs/``);
+          ``test=workload`` gives bin_cycles 96.0 at one lane
+R2        ``test=workload`` passes
+R3        ``test=dropout`` and ``test=silence`` pass
+R4        ``test=guard`` and ``test=spi`` pass
+R5        ``test=bist`` and ``test=rxstop`` pass
+R6        ``test=soft`` passes
+R7        the floorplan check passes the macro positions and a spine density
+          of 35.1% on the placed chip
+R8        ``spi_miso`` meets its budget at placement (spi_clk slack 46.9 ns);
+          not yet timed after routing
+R9        not run: needs the routed layout
+R10       not run: needs the whole sign-off run
+S1        ``test=dropout`` passes; the case generator asserts that the local
+          entries kept forgetting
+S2        ``test=loud`` passes, with the recovery taken in 32 bins
+S3        ``test=bist`` and ``test=rxstop`` pass
+S4        the model's order-independence test, the lane unit test against the
+          model and every bench run pass
+========  ===================================================================

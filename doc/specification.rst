@@ -360,7 +360,12 @@ Each program (noise and speech) is a table of 288 microwords generated from the
 program data by ``model/mwf_schedule.py`` into ``rtl/mwf_lane_program.v``. In
 each cycle the lane reads the young bin's word at its step t, the middle bin's at
 t+96 and the old bin's at t+192, and the scheduler has made sure that the three
-words never use the same resource. A microword has these fields, each of which can be idle:
+words never use the same resource. The lane fetches the words one step ahead
+into registers, and forms the physical store addresses a step ahead too, which
+keeps the program ROMs and the address adder out of the operand fetch. The young
+bin's type is known only from its dispatch in step 0, so step 0 holds nothing
+but the first frame load and is the same in both programs; the checker holds
+the programs to that. A microword has these fields, each of which can be idle:
 
 ==========  =========================================================================
 field       action

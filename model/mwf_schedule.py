@@ -28,45 +28,33 @@ RECIP_READY = 12
 SCAN_TERMS = 2
 QUEUE_DEPTH = 2
 
-# Working store map
-ADDR_P = 0
-ADDR_R = 10
-ADDR_X = 20
-TEMP_FIRST = 24
-TEMP_LAST = 39
-CONST_CODE = {name: 40 + index for index, name in enumerate(model.CONSTANTS)}
+# Operand codes: logical registers below CONST_FIRST, then constants and parameters
+ADDRESS_BITS = 7
+CONST_FIRST = 64
+CONST_CODE = {name: CONST_FIRST + index for index, name in enumerate(model.CONSTANTS)}
+DISTANCES = range(1 - CONTEXTS, CONTEXTS)
 
 LANE_RESOURCES = ("scan", "mac", "load", "portc", "write")
 
-SCAN_FIELDS = (("en", 1), ("a", 6), ("b", 6), ("dbl", 1), ("pick", 1), ("entry", 4))
+SCAN_FIELDS = (("en", 1), ("a", ADDRESS_BITS), ("b", ADDRESS_BITS), ("dbl", 1), ("pick", 1),
+               ("entry", 4))
 FIELDS = (
     tuple(("scan0_" + f, w) for f, w in SCAN_FIELDS)
     + tuple(("scan1_" + f, w) for f, w in SCAN_FIELDS)
     + (("scan_first", 1), ("scan_last", 1),
-       ("mac_en", 1), ("mac_a", 6), ("mac_b", 6), ("mac_conj_a", 1), ("mac_conj_b", 1),
-       ("mac_neg", 1), ("mac_dbl", 1), ("mac_pick", 1), ("mac_entry", 4), ("mac_first", 1),
-       ("mac_last", 1), ("mac_dst", 6), ("mac_real", 1), ("mac_clamp", 1), ("mac_diag", 1),
-       ("mac_pos", 1), ("mac_out", 1),
+       ("mac_en", 1), ("mac_a", ADDRESS_BITS), ("mac_b", ADDRESS_BITS), ("mac_conj_a", 1),
+       ("mac_conj_b", 1), ("mac_neg", 1), ("mac_dbl", 1), ("mac_pick", 1), ("mac_entry", 4),
+       ("mac_first", 1), ("mac_last", 1), ("mac_dst", ADDRESS_BITS), ("mac_real", 1),
+       ("mac_clamp", 1), ("mac_diag", 1), ("mac_pos", 1), ("mac_out", 1),
        ("load_en", 1), ("load_frame", 1), ("load_bank", 4), ("load_ry", 1), ("load_word", 1),
-       ("store_en", 1), ("store_bank", 4), ("store_ry", 1),
-       ("recip_en", 1), ("recip_src", 6), ("recip_dst", 6), ("recip_guard", 1)))
+       ("load_dst", ADDRESS_BITS),
+       ("store_en", 1), ("store_bank", 4), ("store_ry", 1), ("store_src", ADDRESS_BITS),
+       ("recip_en", 1), ("recip_src", ADDRESS_BITS), ("recip_dst", ADDRESS_BITS),
+       ("recip_guard", 1)))
 
 
 class ScheduleError(Exception):
     pass
-
-
-def fixed_address(name):
-    if name in CONST_CODE:
-        return CONST_CODE[name]
-    kind, index = name[0], name[1:]
-    if kind == "P" and index.isdigit():
-        return ADDR_P + int(index)
-    if kind == "R" and index.isdigit():
-        return ADDR_R + int(index)
-    if kind == "X" and index.isdigit():
-        return ADDR_X + int(index)
-    return None
 
 
 def lane_offsets(lanes):
@@ -531,93 +519,164 @@ def critical_ranks(programs):
     return {n: -tail(n) for n in deps}, deps
 
 
-# Temporaries
+# Register allocation
 
-def lifetimes(pl):
-    """First write and last read step of every temporary value."""
+def values(pl):
+    """Every working store value of a program as (write cycle, end) and the pairs
+    of values that must sit in adjacent registers, even one first. A write lands
+    at the end of its cycle, so a register is free for the next write in the
+    cycle of its last read, and end is that cycle (the write cycle plus one for a
+    value never read)."""
     program = pl.program
     written = {}
     last = {}
-    for index, step in pl.step_of.items():
-        op = program.ops[index]
-        if isinstance(op, model.Sum) and not op.out:
-            written[op.dst] = step + len(op.terms) - 1 + SUM_WRITE
-        elif isinstance(op, model.Recip):
-            written[op.dst] = step + RECIP_WRITE
+    pairs = set()
     for index, step in pl.step_of.items():
         op = program.ops[index]
         reads = []
-        if isinstance(op, model.Sum):
+        if isinstance(op, model.Load):
+            at = step + LOAD_WRITE
+            if op.frame:
+                pairs.add(tuple(program.writes[index]))
+        elif isinstance(op, model.Sum):
+            at = step + len(op.terms) - 1 + SUM_WRITE
+            scans = pl.scan_steps[index]
             for k, term in enumerate(pl.order[index]):
-                t = op.terms[term]
-                for name in (t.a, t.b) + (("HL" + t.a[1:],) if t.pick else ()):
-                    reads.append((name, step + k))
+                items = program.term_items(index, term)
+                for item in items:
+                    reads += [(item, step + k), (item, scans[k // SCAN_TERMS])]
+                if op.terms[term].pick:
+                    pairs.add((items[0], items[-1]))
         elif isinstance(op, model.Recip):
-            reads.append((op.src, step))
-        for name, at in reads:
-            if fixed_address(name) is None:
-                last[name] = max(last.get(name, -1), at)
-    return {name: (written[name], last.get(name, written[name])) for name in written
-            if fixed_address(name) is None}
+            at = step + RECIP_WRITE
+            reads = [(program.reads[index][0], step)]
+        else:
+            at = None
+            reads = [(program.reads[index][0], step)]
+        for item in program.writes[index]:
+            written[item] = at
+        for item, when in reads:
+            last[item] = max(last.get(item, -1), when)
+    life = {item: (w, max(last.get(item, -1), w + 1)) for item, w in written.items()}
+    return life, sorted(pairs)
 
 
-def allocate(pl):
-    life = lifetimes(pl)
-    groups = []
-    for name in life:
-        if name.startswith("HL"):
-            continue
-        if name[0] == "H" and ("HL" + name[1:]) in life:
-            pair = "HL" + name[1:]
-            span = (min(life[name][0], life[pair][0]), max(life[name][1], life[pair][1]))
-            groups.append(((name, pair), span))
-        else:
-            groups.append(((name,), life[name]))
-    busy = {a: -1 for a in range(TEMP_FIRST, TEMP_LAST + 1)}
-    address = {}
-    for names, (write, last) in sorted(groups, key=lambda g: (g[1][0], g[0])):
-        width = len(names)
-        for a in range(TEMP_FIRST, TEMP_LAST + 2 - width):
-            if width == 2 and a % 2:
-                continue
-            if all(busy[a + k] < write for k in range(width)):
-                for k, name in enumerate(names):
-                    address[name] = a + k
-                    busy[a + k] = last
-                break
-        else:
-            raise ScheduleError("no temporary address for %s" % (names,))
-    return address
+def max_live(lives):
+    """Most values live in one cycle, over every mix of three program types."""
+    most = 0
+    for mix in itertools.product(PROGRAM_NAMES, repeat=CONTEXTS):
+        for t in range(PERIOD):
+            count = 0
+            for age, program in enumerate(mix):
+                at = t + PERIOD * age
+                count += sum(1 for (p, _), (w, e) in lives.items() if p == program and w <= at < e)
+            most = max(most, count)
+    return most
+
+
+class Allocator:
+    """Modulo register allocation over one rotating file. A bin started in period
+    k reads logical register r at physical (r + k S) mod N, so values u and v of
+    bins d periods apart collide when r_u = r_v + d S (mod N) and their lives
+    overlap in absolute time. Groups are single values or adjacent pairs."""
+
+    def __init__(self, placements):
+        self.lives = {}
+        pairs = []
+        for name, pl in placements.items():
+            life, program_pairs = values(pl)
+            for item, span in life.items():
+                self.lives[(name, item)] = span
+            pairs += [((name, a), (name, b)) for a, b in program_pairs]
+        grouped = {v for pair in pairs for v in pair}
+        self.groups = [tuple(pair) for pair in pairs] + [(v,) for v in sorted(self.lives)
+                                                        if v not in grouped]
+        self.constraints = [[] for _ in self.groups]
+        self.own = set()
+        for g, members in enumerate(self.groups):
+            for h, others in enumerate(self.groups):
+                for i, u in enumerate(members):
+                    for j, v in enumerate(others):
+                        for d in DISTANCES:
+                            if d == 0 and (u[0] != v[0] or g == h):
+                                continue
+                            wu, eu = self.lives[u]
+                            wv, ev = self.lives[v]
+                            if wu < ev + PERIOD * d and wv + PERIOD * d < eu:
+                                if g == h:
+                                    self.own.add((i - j, d))
+                                else:
+                                    self.constraints[g].append((h, j - i, d))
+        self.pressure = max_live(self.lives)
+
+    def order(self, key):
+        spans = [(min(self.lives[v][0] for v in g), max(self.lives[v][1] for v in g))
+                 for g in self.groups]
+        if key == "start":
+            return sorted(range(len(self.groups)), key=lambda g: (spans[g], g))
+        return sorted(range(len(self.groups)), key=lambda g: (spans[g][0] - spans[g][1], g))
+
+    def try_rotation(self, entries, stride, order):
+        if any((offset - d * stride) % entries == 0 for offset, d in self.own):
+            return None
+        base = {}
+        for g in order:
+            forbidden = {(base[h] + delta + d * stride) % entries
+                         for h, delta, d in self.constraints[g] if h in base}
+            width = len(self.groups[g])
+            for r in range(0, entries - width + 1, width):
+                if r not in forbidden:
+                    base[g] = r
+                    break
+            else:
+                return None
+        registers = {name: {} for name in PROGRAM_NAMES}
+        for g, members in enumerate(self.groups):
+            for i, (program, item) in enumerate(members):
+                registers[program][item] = base[g] + i
+        return registers
+
+    def run(self, limit=CONST_FIRST):
+        for entries in range(self.pressure, limit + 1):
+            for stride in range(1, entries):
+                for key in ("start", "length"):
+                    registers = self.try_rotation(entries, stride, self.order(key))
+                    if registers is not None:
+                        return registers, (entries, stride)
+        raise ScheduleError("no register allocation within %d entries" % limit)
 
 
 # Microcode
-
-def address_of(name, temps):
-    a = fixed_address(name)
-    return a if a is not None else temps[name]
-
 
 def term_entry(t):
     return t.entry if (t.pick or "SCALE" in (t.a, t.b)) else 0
 
 
-def microcode(pl, temps):
+def microcode(pl, registers):
     program = pl.program
+
+    def code(index, name):
+        if name in CONST_CODE:
+            return CONST_CODE[name]
+        return registers[next(it for it in program.reads[index] if it[0] == name)]
+
     words = [dict.fromkeys((f for f, _ in FIELDS), 0) for _ in range(STEPS)]
     for index, step in pl.step_of.items():
         op = program.ops[index]
         w = words[step]
         if isinstance(op, model.Load):
-            w.update(load_en=1, load_frame=int(op.frame), load_ry=int(op.ry))
+            w.update(load_en=1, load_frame=int(op.frame), load_ry=int(op.ry),
+                     load_dst=registers[program.writes[index][0]])
             if op.frame:
                 w["load_word"] = op.index
             else:
                 w["load_bank"] = op.index
         elif isinstance(op, model.Store):
-            w.update(store_en=1, store_bank=op.bank, store_ry=int(op.ry))
+            w.update(store_en=1, store_bank=op.bank, store_ry=int(op.ry),
+                     store_src=code(index, op.src))
         elif isinstance(op, model.Recip):
-            w.update(recip_en=1, recip_src=address_of(op.src, temps),
-                     recip_dst=address_of(op.dst, temps), recip_guard=int(bool(op.guard)))
+            w.update(recip_en=1, recip_src=code(index, op.src),
+                     recip_dst=registers[program.writes[index][0]], recip_guard=int(bool(op.guard)))
         elif isinstance(op, model.Sum):
             n = len(op.terms)
             scans = pl.scan_steps[index]
@@ -625,16 +684,16 @@ def microcode(pl, temps):
                 t = op.terms[pl.order[index][k]]
                 s = words[scans[k // SCAN_TERMS]]
                 slot = "scan%d_" % (k % SCAN_TERMS)
-                s.update({slot + "en": 1, slot + "a": address_of(t.a, temps),
-                          slot + "b": address_of(t.b, temps), slot + "dbl": int(t.dbl),
+                s.update({slot + "en": 1, slot + "a": code(index, t.a),
+                          slot + "b": code(index, t.b), slot + "dbl": int(t.dbl),
                           slot + "pick": int(t.pick), slot + "entry": term_entry(t)})
                 m = words[step + k]
-                m.update(mac_en=1, mac_a=address_of(t.a, temps), mac_b=address_of(t.b, temps),
+                m.update(mac_en=1, mac_a=code(index, t.a), mac_b=code(index, t.b),
                          mac_conj_a=int(t.conj_a), mac_conj_b=int(t.conj_b), mac_neg=int(t.neg),
                          mac_dbl=int(t.dbl), mac_pick=int(t.pick), mac_entry=term_entry(t),
                          mac_first=int(k == 0), mac_last=int(k == n - 1))
                 if k == n - 1:
-                    m.update(mac_dst=0 if op.out else address_of(op.dst, temps),
+                    m.update(mac_dst=0 if op.out else registers[program.writes[index][0]],
                              mac_real=int(op.real), mac_clamp=int(op.clamp),
                              mac_diag=int(op.diag), mac_pos=int(op.pos), mac_out=int(op.out))
             words[scans[0]]["scan_first"] = 1
@@ -649,7 +708,7 @@ KEEP_BEST = 5
 
 def build(seed=7, tries=400, verbose=False):
     """Searches issue orders and delays until a placement passes, and returns
-    the microcode tables, the temporaries and the placements."""
+    the microcode tables, the rotation (entries, stride) and the allocation."""
     rng = random.Random(seed)
     programs = {name: Program(name) for name in PROGRAM_NAMES}
     rank, deps = critical_ranks(programs)
@@ -667,23 +726,25 @@ def build(seed=7, tries=400, verbose=False):
         scheduler = Scheduler(delays)
         try:
             placements = scheduler.run(order)
-            temps = {name: allocate(pl) for name, pl in placements.items()}
+            allocator = Allocator(placements)
+            registers, rotation = allocator.run()
         except ScheduleError as exc:
             key = str(exc).split(" in ")[0]
             failures[key] = failures.get(key, 0) + 1
             continue
-        tables = {name: microcode(placements[name], temps[name]) for name in PROGRAM_NAMES}
-        errors = Checker(tables).run()
+        tables = {name: microcode(placements[name], registers[name]) for name in PROGRAM_NAMES}
+        errors = Checker(tables, rotation).run()
         if errors:
             failures["checker: " + errors[0]] = failures.get("checker: " + errors[0], 0) + 1
             continue
         y = placements["noise"].step_of[placements["noise"].program.sum_of["Y"]]
-        score = (y, max(len(set(t.values())) for t in temps.values()))
+        score = (rotation[0], y)
         if best is None or score < best[0]:
-            best = (score, tables, temps, placements, attempt)
+            allocation = Allocation(allocator, registers, placements)
+            best = (score, tables, rotation, allocation, attempt)
         successes += 1
         if verbose:
-            print("attempt %d: y term at %d, temporaries %d" % (attempt, score[0], score[1]))
+            print("attempt %d: %d registers, y term at %d" % (attempt, score[0], score[1]))
         if successes >= KEEP_BEST:
             break
     if best is None:
@@ -691,6 +752,16 @@ def build(seed=7, tries=400, verbose=False):
         raise ScheduleError("no schedule in %d tries; most frequent failures: %s"
                             % (tries, "; ".join("%s (%d)" % kv for kv in common)))
     return best[1], best[2], best[3]
+
+
+class Allocation:
+    """What the documents report of a register allocation."""
+
+    def __init__(self, allocator, registers, placements):
+        self.pressure = allocator.pressure
+        self.lives = allocator.lives
+        self.registers = registers
+        self.placements = placements
 
 
 # Checker
@@ -722,11 +793,13 @@ class Checker:
     """Checks microcode tables against the program data and every resource rule,
     using nothing but the tables, the programs and the timing figures."""
 
-    def __init__(self, tables):
+    def __init__(self, tables, rotation):
         self.tables = tables
+        self.entries, self.stride = rotation
         self.errors = []
         self.uses = {}
         self.shared = {}
+        self.accesses = {}
 
     def error(self, text):
         self.errors.append(text)
@@ -737,8 +810,10 @@ class Checker:
             return self.errors
         for name in PROGRAM_NAMES:
             self.check_program(Program(name), self.tables[name])
+        self.check_start()
         self.check_fold()
         self.check_shared()
+        self.check_rotation()
         return self.errors
 
     def use(self, program, resource, step):
@@ -765,23 +840,35 @@ class Checker:
         self.check_scans(name, words, groups, scans)
         writes = {}
         flags = {}
+        reads = []
+        self.accesses[name] = (writes, reads)
 
-        def write(cycle, address, item):
+        def write(cycle, address, item, port):
             if not 0 <= cycle < STEPS:
                 self.error("%s: write of %s at %d outside the program" % (name, item, cycle))
+            if not 0 <= address < self.entries:
+                self.error("%s: write of %s to register %d" % (name, item, address))
+            if cycle < 1:
+                self.error("%s: write of %s at step 0, before the context takes its base" % (name, item))
             if (cycle, address) in writes:
-                self.error("%s: two writes of address %d at %d" % (name, address, cycle))
-            writes[(cycle, address)] = item
+                self.error("%s: two writes of register %d at %d" % (name, address, cycle))
+            writes[(cycle, address)] = (item, port)
 
         def read(step, address):
             if not 0 <= step < STEPS:
                 self.error("%s: read at %d outside the program" % (name, step))
             if address in CONST_CODE.values():
                 return next(k for k, v in CONST_CODE.items() if v == address)
+            if not 0 <= address < self.entries:
+                self.error("%s: read of code %d at %d" % (name, address, step))
+                return None
+            if step < 1:
+                self.error("%s: read at step 0, before the context takes its base" % name)
             best = None
-            for (cycle, a), item in writes.items():
+            for (cycle, a), (item, _) in writes.items():
                 if a == address and cycle < step and (best is None or cycle > best[0]):
                     best = (cycle, item)
+            reads.append((step, address, best[1] if best else None))
             return best[1] if best else None
 
         # loads
@@ -792,14 +879,15 @@ class Checker:
             self.use(name, "load", s)
             if w["load_frame"]:
                 loads.append(model.Load(True, w["load_word"]))
-                for m in (2 * w["load_word"], 2 * w["load_word"] + 1):
-                    write(s + LOAD_WRITE, ADDR_X + m, ("X%d" % m, 1))
+                for k in range(2):
+                    m = 2 * w["load_word"] + k
+                    write(s + LOAD_WRITE, (w["load_dst"] + k) % self.entries, ("X%d" % m, 1), "load")
                 self.shared_use(name, "frame", s + SRAM_CYCLE)
             else:
                 bank, ry = w["load_bank"], w["load_ry"]
                 loads.append(model.Load(False, bank, ry=bool(ry)))
                 item = (("R%d" if ry else "P%d") % bank, 1)
-                write(s + LOAD_WRITE, (ADDR_R if ry else ADDR_P) + bank, item)
+                write(s + LOAD_WRITE, w["load_dst"], item, "load")
                 self.shared_use(name, "bank%d" % bank, s + SRAM_CYCLE)
                 if not ry and bank in model.DIAG_BANKS:
                     flags[("ceiling", model.DIAG_BANKS.index(bank))] = s + LOAD_READY
@@ -847,12 +935,7 @@ class Checker:
                     if last + Y_OUT >= STEPS:
                         self.error("%s: y at %d" % (name, last + Y_OUT))
                     continue
-                dst = words[last]["mac_dst"]
-                fixed = fixed_address(op.dst)
-                if (fixed is not None and dst != fixed) or (
-                        fixed is None and not TEMP_FIRST <= dst <= TEMP_LAST):
-                    self.error("%s: %s written to address %d" % (name, op.dst, dst))
-                write(last + SUM_WRITE, dst, (op.dst, expected[index][1]))
+                write(last + SUM_WRITE, words[last]["mac_dst"], (op.dst, expected[index][1]), "result")
                 if op.diag:
                     flags[("diag", index)] = last + SUM_READY
                 if op.pos:
@@ -875,15 +958,13 @@ class Checker:
                     needed = [("pos", op.guard)] + [("diag", i) for i in program.diag_sums]
                     if any(flags.get(f, STEPS) > s for f in needed):
                         self.error("%s: flags not ready for the guard of %s at %d" % (name, op.dst, s))
-                if not TEMP_FIRST <= w["recip_dst"] <= TEMP_LAST:
-                    self.error("%s: reciprocal result address %d" % (name, w["recip_dst"]))
-                write(s + RECIP_WRITE, w["recip_dst"], (op.dst, 1))
+                write(s + RECIP_WRITE, w["recip_dst"], (op.dst, 1), "result")
             else:
                 s = data
                 w = words[s]
                 bank, ry = w["store_bank"], w["store_ry"]
                 entry = ("R%d" if ry else "P%d") % bank
-                got = read(s, (ADDR_R if ry else ADDR_P) + bank)
+                got = read(s, w["store_src"])
                 if got != (entry, program.final.get(entry, 1)):
                     self.error("%s: store of %s at %d reads %s" % (name, entry, s, got))
                 if not ry and any(flags.get(("diag", i), STEPS) > s for i in program.diag_sums):
@@ -999,7 +1080,7 @@ class Checker:
                     self.error("%s: scan at %d sees other values than the term at %d"
                                % (name, at, s))
                 if w["mac_pick"]:
-                    hl = read(at, w["mac_a"] + 1)
+                    hl = read(at, w["mac_a"] | 1)
                     if (not isinstance(a_item, tuple) or w["mac_a"] % 2
                             or hl != ("HL" + a_item[0][1:], a_item[1])):
                         self.error("%s: pick pair wrong at %d" % (name, at))
@@ -1026,6 +1107,17 @@ class Checker:
             if any(words[s]["mac_" + f] for f in ("dst", "real", "clamp", "diag", "pos", "out")):
                 self.error("%s: sum fields on an inner term at %d" % (name, s))
         return index
+
+    # the first word, fetched before the bin's type is known
+
+    def check_start(self):
+        first = self.tables[PROGRAM_NAMES[0]][0]
+        for name in PROGRAM_NAMES[1:]:
+            if self.tables[name][0] != first:
+                self.error("%s: step 0 differs from the %s program" % (name, PROGRAM_NAMES[0]))
+        others = [f for f, _ in FIELDS if first.get(f) and not f.startswith("load_")]
+        if others:
+            self.error("step 0 holds more than a load: %s" % ", ".join(others))
 
     # one lane, three contexts
 
@@ -1065,12 +1157,108 @@ class Checker:
                                    % (unit, lanes, l1, p1, c1, l2, p2, c2))
 
 
+    # one rotating file, every mix of bin types
+
+    def check_rotation(self):
+        """Runs bins started in consecutive periods, in an order that holds every mix
+        of three types, with bin k at base k S mod N, and checks that no physical
+        register is written twice in a cycle or holds two live values at once, that
+        each write port takes one field a cycle, and that every read finds the value
+        its own bin meant."""
+        if sorted(self.accesses) != sorted(PROGRAM_NAMES):
+            return
+        n = self.entries
+        if not 0 < n <= CONST_FIRST:
+            self.error("%d registers" % n)
+            return
+        types = [PROGRAM_NAMES[int(c)] for c in "0001011100"]
+        writes = {}
+        ports = {}
+        reads = []
+        for k, program in enumerate(types):
+            base = k * self.stride % n
+            start = PERIOD * k
+            program_writes, program_reads = self.accesses[program]
+            for (cycle, address), (item, port) in program_writes.items():
+                key = (start + cycle, (address + base) % n)
+                if key in writes:
+                    self.error("register %d written twice at cycle %d (bins %d and %d)"
+                               % (key[1], key[0], writes[key][0], k))
+                writes[key] = (k, item)
+                ports.setdefault((start + cycle, port), set()).add((k, cycle))
+            for step, address, item in program_reads:
+                if item is not None:
+                    reads.append((start + step, (address + base) % n, (k, item)))
+        for (cycle, port), fields in sorted(ports.items()):
+            if len(fields) > 1:
+                self.error("%s port writes %d times at cycle %d" % (port, len(fields), cycle))
+        history = {}
+        for (cycle, register), value in writes.items():
+            history.setdefault(register, []).append((cycle, value))
+        for register in history:
+            history[register].sort(key=lambda e: e[0])
+        last = {}
+        for cycle, register, want in reads:
+            held = None
+            for when, value in history.get(register, ()):
+                if when >= cycle:
+                    break
+                held = value
+            if held != want:
+                self.error("bin %d reads %s from register %d at cycle %d, which holds %s"
+                           % (want[0], want[1], register, cycle, held))
+            last[(register, want)] = max(last.get((register, want), -1), cycle)
+        for register, events in history.items():
+            spans = sorted((when, max(last.get((register, value), -1), when + 1), value)
+                           for when, value in events)
+            end, holder = -1, None
+            for when, until, value in spans:
+                if when < end:
+                    self.error("register %d holds %s of bin %d and %s of bin %d at cycle %d"
+                               % (register, holder[1], holder[0], value[1], value[0], when))
+                if until > end:
+                    end, holder = until, value
+
+
 # Emitters
 
 NOTICE = "Generated by model/mwf_schedule.py from the bin programs in model/mwf_model.py. Do not edit."
 
 
-def verilog(tables):
+FILE_PORTS = (
+    ("input", 1, "clk"), ("input", 1, "rst_n"), ("input", 1, "advance"), ("input", 2, "young"),
+    ("input", 1, "result_write"), ("input", 2, "result_context"),
+    ("input", ADDRESS_BITS, "result_address"), ("input", 48, "result_data"),
+    ("input", 1, "load_write"), ("input", 1, "load_pair"), ("input", 2, "load_context"),
+    ("input", ADDRESS_BITS, "load_address"), ("input", 48, "load_first"),
+    ("input", 48, "load_second"),
+    ("input", 2, "a_context"), ("input", ADDRESS_BITS, "a_address"), ("output", 48, "a_data"),
+    ("input", 2, "b_context"), ("input", ADDRESS_BITS, "b_address"), ("output", 48, "b_data"),
+    ("input", 2, "c_context"), ("input", ADDRESS_BITS, "c_address"), ("output", 48, "c_data"),
+    ("input", 2, "scan_context"),
+    ("input", ADDRESS_BITS, "scan0_a_address"), ("input", ADDRESS_BITS, "scan0_b_address"),
+    ("input", ADDRESS_BITS, "scan1_a_address"), ("input", ADDRESS_BITS, "scan1_b_address"),
+    ("output", 8, "scan0_a_data"), ("output", 8, "scan0_b_data"),
+    ("output", 8, "scan1_a_data"), ("output", 8, "scan1_b_data"))
+
+
+def file_verilog(rotation):
+    entries, stride = rotation
+    ports = []
+    for direction, bits, name in FILE_PORTS:
+        kind = "input  wire" if direction == "input" else "output wire"
+        ports.append("    %s %s%s" % (kind, ("[%d:0]" % (bits - 1)).ljust(7) if bits > 1 else " " * 7, name))
+    width = max(len(name) for _, _, name in FILE_PORTS)
+    connections = ["        .%s (%s)" % (name.ljust(width), name) for _, _, name in FILE_PORTS]
+    lines = ["module mwf_lane_file (", ",\n".join(ports), ");", "",
+             "    mwf_lane_store #(",
+             "        .ENTRIES (%d)," % entries,
+             "        .STRIDE  (%d)" % stride,
+             "    ) u_store (", ",\n".join(connections), "    );", "", "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+def verilog(tables, rotation):
     width = (STEPS - 1).bit_length()
     lines = ["// " + NOTICE,
              "module mwf_lane_program (",
@@ -1096,22 +1284,13 @@ def verilog(tables):
             lines.append("                end")
         lines.append("                default: ;")
         lines.append("            endcase")
-    lines += ["        end", "    end", "", "endmodule"]
-    return "\n".join(lines) + "\n"
+    lines += ["        end", "    end", "", "endmodule", "", file_verilog(rotation)]
+    return "\n".join(lines)
 
 
 def operand_text(code, pick=0):
     names = {v: k for k, v in CONST_CODE.items()}
-    if code in names:
-        text = names[code]
-    elif code < ADDR_R:
-        text = "P%d" % code
-    elif code < ADDR_X:
-        text = "R%d" % (code - ADDR_R)
-    elif code < TEMP_FIRST:
-        text = "X%d" % (code - ADDR_X)
-    else:
-        text = "t%d" % code
+    text = names[code] if code in names else "r%d" % code
     return text + ("/+1" if pick else "")
 
 
@@ -1129,6 +1308,7 @@ def word_text(w):
     if w["load_en"]:
         parts["load"] = ("frame %d" % w["load_word"] if w["load_frame"] else
                          "%s%d" % ("R" if w["load_ry"] else "P", w["load_bank"]))
+        parts["load"] += " -> " + operand_text(w["load_dst"], w["load_frame"])
     if w["scan0_en"]:
         text = ", ".join(term_text(w, slot, conj=False) for slot in ("scan0_", "scan1_")
                          if w[slot + "en"])
@@ -1144,7 +1324,8 @@ def word_text(w):
         parts["mac"] = text
     port = []
     if w["store_en"]:
-        port.append("store %s%d" % ("R" if w["store_ry"] else "P", w["store_bank"]))
+        port.append("store %s %s%d" % (operand_text(w["store_src"]), "R" if w["store_ry"] else "P",
+                                        w["store_bank"]))
     if w["recip_en"]:
         port.append("recip %s -> %s%s" % (operand_text(w["recip_src"]), operand_text(w["recip_dst"]),
                                           " guard" if w["recip_guard"] else ""))
@@ -1188,19 +1369,19 @@ def occupancy(tables, lanes):
     return slots
 
 
-def figures(tables, temps):
+def figures(tables, allocation):
     """Resource use of the schedule, for the summary and the document."""
     rows = []
     for program in PROGRAM_NAMES:
         words = tables[program]
-        used = sorted(set(temps[program].values()))
+        used = sorted(set(allocation.registers[program].values()))
         rows.append({
             "program": program,
             "products": sum(w["mac_en"] for w in words),
             "scan words": sum(w["scan0_en"] for w in words),
             "last step": max(s for s, w in enumerate(words) if any(w.values())),
             "y step": next(s + Y_OUT for s, w in enumerate(words) if w["mac_en"] and w["mac_out"]),
-            "temporaries": "%d (%d to %d)" % (len(used), used[0], used[-1]),
+            "registers": "%d of 0 to %d" % (len(used), used[-1]),
         })
     lane = {}
     for resource, test in (("mac", lambda w: w["mac_en"]), ("scan", lambda w: w["scan0_en"]),
@@ -1219,11 +1400,15 @@ def figures(tables, temps):
     return rows, lane
 
 
-def summary_lines(tables, temps):
-    rows, lane = figures(tables, temps)
-    lines = rst_table(("program", "products", "scan words", "y at step", "last step", "temporaries"),
+def summary_lines(tables, rotation, allocation):
+    rows, lane = figures(tables, allocation)
+    lines = rst_table(("program", "products", "scan words", "y at step", "last step", "registers"),
                       [(r["program"], r["products"], r["scan words"], r["y step"], r["last step"],
-                        r["temporaries"]) for r in rows])
+                        r["registers"]) for r in rows])
+    lines.append("")
+    lines += rst_table(("working store", "value"),
+                       [("entries N", rotation[0]), ("stride S", rotation[1]),
+                        ("most values live at once", allocation.pressure)])
     lines.append("")
     lines += rst_table(("lane resource", "residues used of 96"),
                        [(k, "%d (%.0f%%)" % (v, 100.0 * v / PERIOD)) for k, v in lane.items()])
@@ -1241,7 +1426,24 @@ def summary_lines(tables, temps):
     return lines
 
 
-def schedule_doc(tables, temps):
+def register_lines(allocation):
+    """Per program, every value with its register and life, in write order."""
+    lines = []
+    for program in PROGRAM_NAMES:
+        rows = []
+        registers = allocation.registers[program]
+        for (name, item), (write, end) in sorted(allocation.lives.items(),
+                                                 key=lambda kv: (kv[1], kv[0])):
+            if name == program:
+                rows.append(("%s.%d" % item, "r%d" % registers[item], write, end))
+        title = "%s values" % program.capitalize()
+        lines += [title, "~" * len(title), ""]
+        lines += rst_table(("value", "register", "write", "free from"), rows)
+        lines.append("")
+    return lines
+
+
+def schedule_doc(tables, rotation, allocation):
     lines = [".. " + NOTICE, "",
              "Lane schedule", "=============", "",
              "A lane holds three bins, each in its own context. In every cycle t of the",
@@ -1255,14 +1457,17 @@ def schedule_doc(tables, temps):
              "update term is on a step where the noise program also multiplies, so the",
              "shared units see one pattern.", "",
              "Figures", "-------", ""]
-    lines += summary_lines(tables, temps)
+    lines += summary_lines(tables, rotation, allocation)
     lines += ["", "A sum holds its place in the exponent queue from its last scan word to its",
               "first term, and the scheduler keeps at most two sums of a context there. A P",
               "store and the guarded reciprocal come at least seven steps after the last",
-              "diagonal sum, so they see the final diag flag of the context.", "",
+              "diagonal sum, so they see the final diag flag of the context. Step 0 is the",
+              "same load in both programs and holds nothing else, because the lane fetches",
+              "every word a step ahead and learns a bin's type only in its first step.", "",
               "Reading the tables", "------------------", "",
-              "An operand tN is working store address N, /+1 marks a pick between N and N + 1",
-              "by the ceiling flags, eN the entry that pick and SCALE use, and ~ a",
+              "An operand rN is logical register N of the working store, /+1 marks a pick",
+              "between N and N + 1 by the ceiling flags (and the pair that a frame load",
+              "writes), eN the entry that pick and SCALE use, and ~ a",
               "conjugated operand. Brackets mark the first and last word of a scan and the",
               "first and last term of a sum. Steps without a field are left out."]
     for program in PROGRAM_NAMES:
@@ -1275,7 +1480,15 @@ def schedule_doc(tables, temps):
                 rows.append((s, p.get("load", ""), p.get("scan", ""), p.get("mac", ""),
                              p.get("port C", "")))
         lines += rst_table(("step", "load", "scan", "mac", "port C"), rows)
-    lines += ["", "Shared units", "------------", "",
+    lines += ["", "Registers", "---------", "",
+              "Every value has a logical register from its write cycle to the cycle of its",
+              "last read, in which the register can already take the next write. A bin",
+              "started in period k finds logical register r at physical entry (r + k S) mod N,",
+              "and no two values of bins zero, one or two periods apart share an entry while",
+              "both are live, whatever the types of the bins. A value is named by its sum or",
+              "load and its version (P5.1 is the loaded entry, P5.2 the updated one).", ""]
+    lines += register_lines(allocation)
+    lines += ["Shared units", "------------", "",
               "Each row is a slot of the 96-slot counter with the units that some lane uses",
               "in it and the lanes that use it: bank b (Bb, in its SRAM cycle), the frame",
               "SRAM (F, in its SRAM cycle), the reciprocal request (recip) and y to the mixer",
@@ -1306,12 +1519,12 @@ def main(argv=None):
     args = parser.parse_args(argv)
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     try:
-        tables, temps, _ = build(args.seed, args.tries)
+        tables, rotation, allocation = build(args.seed, args.tries)
     except ScheduleError as exc:
         print("schedule: FAIL: %s" % exc)
         return 1
-    errors = Checker(tables).run()
-    print("\n".join(summary_lines(tables, temps)))
+    errors = Checker(tables, rotation).run()
+    print("\n".join(summary_lines(tables, rotation, allocation)))
     for lanes in LANE_COUNTS:
         print("lanes %d: bin period %g cycles" % (lanes, PERIOD / lanes))
     if errors:
@@ -1322,9 +1535,9 @@ def main(argv=None):
     rtl = args.rtl or os.path.join(root, "rtl", "mwf_lane_program.v")
     doc = args.doc or os.path.join(root, "doc", "schedule.rst")
     with open(rtl, "w") as f:
-        f.write(verilog(tables))
+        f.write(verilog(tables, rotation))
     with open(doc, "w") as f:
-        f.write(schedule_doc(tables, temps))
+        f.write(schedule_doc(tables, rotation, allocation))
     print("schedule: PASS, wrote %s and %s" % (os.path.relpath(rtl, root), os.path.relpath(doc, root)))
     return 0
 

@@ -3,7 +3,9 @@
 // runs steps 0 to 95, the middle bin steps 96 to 191 and the old bin steps 192
 // to 287 of their programs, and the three microwords are merged field by field,
 // because the schedule never gives two of them the same resource in one cycle.
-// Every field executes with the fixed latencies of the pipeline timing table.
+// The words of the next step are fetched, merged and turned into working store
+// entries one cycle ahead, so every field still executes in its own step with
+// the fixed latencies of the pipeline timing table.
 module mwf_cmac_lane #(
     parameter LANE  = 0,
     parameter LANES = 2
@@ -38,7 +40,7 @@ module mwf_cmac_lane #(
     output wire         busy
 );
 
-    localparam TAG_WIDTH        = 19;
+    localparam TAG_WIDTH        = 20;
     localparam CEILING_EXPONENT = 8'd161;
     localparam [47:0] P0_DIAGONAL = {8'd145, 20'h40000, 20'd0};
 
@@ -70,35 +72,36 @@ module mwf_cmac_lane #(
         end
     endfunction
 
-    // step counter, wrapping by itself when no period start comes
-    reg  [6:0] step_count;
-    reg  [8:0] step_middle_count;
-    reg  [8:0] step_old_count;
+    // step counter, one step ahead, wrapping by itself when no period start comes
+    reg  [6:0] fetch_count;
+    reg  [8:0] fetch_middle_count;
+    reg  [8:0] fetch_old_count;
     reg        period_wrap;
     reg  [1:0] young;
 
-    wire       new_period  = period_start | period_wrap;
-    wire [6:0] step_now    = period_start ? 7'd0 : step_count;
-    wire [8:0] step_middle = period_start ? 9'd96 : step_middle_count;
-    wire [8:0] step_old    = period_start ? 9'd192 : step_old_count;
-    wire       step_end    = (step_now == 7'd95);
-    wire [1:0] young_now   = new_period ? next_context(young) : young;
-    wire [1:0] old_now     = next_context(young_now);
-    wire [1:0] middle_now  = next_context(old_now);
+    wire       new_period   = period_start | period_wrap;
+    wire [6:0] fetch_step   = period_start ? 7'd1 : fetch_count;
+    wire [8:0] fetch_middle = period_start ? 9'd97 : fetch_middle_count;
+    wire [8:0] fetch_old    = period_start ? 9'd193 : fetch_old_count;
+    wire       fetch_wrap   = (fetch_step == 7'd0);
+    wire       fetch_end    = (fetch_step == 7'd95);
+    wire [1:0] young_now    = new_period ? next_context(young) : young;
+    wire [1:0] old_now      = next_context(young_now);
+    wire [1:0] middle_now   = next_context(old_now);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_count        <= 7'd0;
-            step_middle_count <= 9'd96;
-            step_old_count    <= 9'd192;
-            period_wrap       <= 1'b0;
-            young             <= 2'd0;
+            fetch_count        <= 7'd1;
+            fetch_middle_count <= 9'd97;
+            fetch_old_count    <= 9'd193;
+            period_wrap        <= 1'b0;
+            young              <= 2'd0;
         end else begin
-            step_count        <= step_end ? 7'd0 : step_now + 7'd1;
-            step_middle_count <= step_end ? 9'd96 : step_middle + 9'd1;
-            step_old_count    <= step_end ? 9'd192 : step_old + 9'd1;
-            period_wrap       <= step_end;
-            young             <= young_now;
+            fetch_count        <= fetch_end ? 7'd0 : fetch_step + 7'd1;
+            fetch_middle_count <= fetch_end ? 9'd96 : fetch_middle + 9'd1;
+            fetch_old_count    <= fetch_end ? 9'd192 : fetch_old + 9'd1;
+            period_wrap        <= fetch_wrap;
+            young              <= young_now;
         end
     end
 
@@ -110,50 +113,50 @@ module mwf_cmac_lane #(
     reg  [2:0] context_pinv;
     reg  [6:0] context_bin     [0:2];
     reg  [3:0] context_ceiling [0:2];
+    wire [3:0] ceiling_next    [0:2];
 
     // a context that takes a bin is seen with its new values in that cycle
     wire       young_valid   = new_period ? (period_start & start_valid) : context_valid[young];
     wire       young_speech  = new_period ? start_speech : context_speech[young];
-    wire [6:0] young_bin     = new_period ? start_bin : context_bin[young];
-    wire       young_parity  = new_period ? start_parity : context_parity[young];
-    wire       young_pos     = ~new_period & context_pos[young];
-    wire       young_pinv    = ~new_period & context_pinv[young];
-    wire [3:0] young_ceiling = new_period ? 4'd0 : context_ceiling[young];
+    wire       middle_valid  = context_valid[middle_now];
+    wire       middle_speech = context_speech[middle_now];
+    wire       old_valid     = context_valid[old_now];
+    wire       old_speech    = context_speech[old_now];
 
-    wire       middle_valid   = context_valid[middle_now];
-    wire       middle_speech  = context_speech[middle_now];
-    wire [6:0] middle_bin     = context_bin[middle_now];
-    wire       middle_parity  = context_parity[middle_now];
-    wire       middle_pos     = context_pos[middle_now];
-    wire       middle_pinv    = context_pinv[middle_now];
-    wire [3:0] middle_ceiling = context_ceiling[middle_now];
-
-    wire       old_valid   = context_valid[old_now];
-    wire       old_speech  = context_speech[old_now];
-    wire [6:0] old_bin     = context_bin[old_now];
-    wire       old_parity  = context_parity[old_now];
-    wire       old_pos     = context_pos[old_now];
-    wire       old_pinv    = context_pinv[old_now];
-    wire [3:0] old_ceiling = context_ceiling[old_now];
+    // Contexts of the words fetched for the next step. Before a wrap the old
+    // context is fetched as the next young one, whose bin and type are known only
+    // at the period start, so its word stays idle and the step-0 load is added
+    // in the period start cycle itself.
+    wire [1:0] young_next_context  = fetch_wrap ? old_now : young_now;
+    wire [1:0] middle_next_context = fetch_wrap ? young_now : middle_now;
+    wire [1:0] old_next_context    = fetch_wrap ? middle_now : old_now;
+    wire       young_next_valid    = ~fetch_wrap & young_valid;
+    wire       middle_next_valid   = fetch_wrap ? young_valid : middle_valid;
+    wire       old_next_valid      = fetch_wrap ? middle_valid : old_valid;
+    wire       middle_next_speech  = fetch_wrap ? young_speech : middle_speech;
+    wire       old_next_speech     = fetch_wrap ? middle_speech : old_speech;
+    wire [3:0] young_next_ceiling  = ceiling_next[young_next_context];
+    wire [3:0] middle_next_ceiling = ceiling_next[middle_next_context];
+    wire [3:0] old_next_ceiling    = ceiling_next[old_next_context];
 
     // microcode of the three bins
     wire       young_scan0_en;
-    wire [5:0] young_scan0_a;
-    wire [5:0] young_scan0_b;
+    wire [6:0] young_scan0_a;
+    wire [6:0] young_scan0_b;
     wire       young_scan0_dbl;
     wire       young_scan0_pick;
     wire [3:0] young_scan0_entry;
     wire       young_scan1_en;
-    wire [5:0] young_scan1_a;
-    wire [5:0] young_scan1_b;
+    wire [6:0] young_scan1_a;
+    wire [6:0] young_scan1_b;
     wire       young_scan1_dbl;
     wire       young_scan1_pick;
     wire [3:0] young_scan1_entry;
     wire       young_scan_first;
     wire       young_scan_last;
     wire       young_mac_en;
-    wire [5:0] young_mac_a;
-    wire [5:0] young_mac_b;
+    wire [6:0] young_mac_a;
+    wire [6:0] young_mac_b;
     wire       young_mac_conj_a;
     wire       young_mac_conj_b;
     wire       young_mac_neg;
@@ -162,7 +165,7 @@ module mwf_cmac_lane #(
     wire [3:0] young_mac_entry;
     wire       young_mac_first;
     wire       young_mac_last;
-    wire [5:0] young_mac_dst;
+    wire [6:0] young_mac_dst;
     wire       young_mac_real;
     wire       young_mac_clamp;
     wire       young_mac_diag;
@@ -173,31 +176,33 @@ module mwf_cmac_lane #(
     wire [3:0] young_load_bank;
     wire       young_load_ry;
     wire       young_load_word;
+    wire [6:0] young_load_dst;
     wire       young_store_en;
     wire [3:0] young_store_bank;
     wire       young_store_ry;
+    wire [6:0] young_store_src;
     wire       young_recip_en;
-    wire [5:0] young_recip_src;
-    wire [5:0] young_recip_dst;
+    wire [6:0] young_recip_src;
+    wire [6:0] young_recip_dst;
     wire       young_recip_guard;
 
     wire       middle_scan0_en;
-    wire [5:0] middle_scan0_a;
-    wire [5:0] middle_scan0_b;
+    wire [6:0] middle_scan0_a;
+    wire [6:0] middle_scan0_b;
     wire       middle_scan0_dbl;
     wire       middle_scan0_pick;
     wire [3:0] middle_scan0_entry;
     wire       middle_scan1_en;
-    wire [5:0] middle_scan1_a;
-    wire [5:0] middle_scan1_b;
+    wire [6:0] middle_scan1_a;
+    wire [6:0] middle_scan1_b;
     wire       middle_scan1_dbl;
     wire       middle_scan1_pick;
     wire [3:0] middle_scan1_entry;
     wire       middle_scan_first;
     wire       middle_scan_last;
     wire       middle_mac_en;
-    wire [5:0] middle_mac_a;
-    wire [5:0] middle_mac_b;
+    wire [6:0] middle_mac_a;
+    wire [6:0] middle_mac_b;
     wire       middle_mac_conj_a;
     wire       middle_mac_conj_b;
     wire       middle_mac_neg;
@@ -206,7 +211,7 @@ module mwf_cmac_lane #(
     wire [3:0] middle_mac_entry;
     wire       middle_mac_first;
     wire       middle_mac_last;
-    wire [5:0] middle_mac_dst;
+    wire [6:0] middle_mac_dst;
     wire       middle_mac_real;
     wire       middle_mac_clamp;
     wire       middle_mac_diag;
@@ -217,31 +222,33 @@ module mwf_cmac_lane #(
     wire [3:0] middle_load_bank;
     wire       middle_load_ry;
     wire       middle_load_word;
+    wire [6:0] middle_load_dst;
     wire       middle_store_en;
     wire [3:0] middle_store_bank;
     wire       middle_store_ry;
+    wire [6:0] middle_store_src;
     wire       middle_recip_en;
-    wire [5:0] middle_recip_src;
-    wire [5:0] middle_recip_dst;
+    wire [6:0] middle_recip_src;
+    wire [6:0] middle_recip_dst;
     wire       middle_recip_guard;
 
     wire       old_scan0_en;
-    wire [5:0] old_scan0_a;
-    wire [5:0] old_scan0_b;
+    wire [6:0] old_scan0_a;
+    wire [6:0] old_scan0_b;
     wire       old_scan0_dbl;
     wire       old_scan0_pick;
     wire [3:0] old_scan0_entry;
     wire       old_scan1_en;
-    wire [5:0] old_scan1_a;
-    wire [5:0] old_scan1_b;
+    wire [6:0] old_scan1_a;
+    wire [6:0] old_scan1_b;
     wire       old_scan1_dbl;
     wire       old_scan1_pick;
     wire [3:0] old_scan1_entry;
     wire       old_scan_first;
     wire       old_scan_last;
     wire       old_mac_en;
-    wire [5:0] old_mac_a;
-    wire [5:0] old_mac_b;
+    wire [6:0] old_mac_a;
+    wire [6:0] old_mac_b;
     wire       old_mac_conj_a;
     wire       old_mac_conj_b;
     wire       old_mac_neg;
@@ -250,7 +257,7 @@ module mwf_cmac_lane #(
     wire [3:0] old_mac_entry;
     wire       old_mac_first;
     wire       old_mac_last;
-    wire [5:0] old_mac_dst;
+    wire [6:0] old_mac_dst;
     wire       old_mac_real;
     wire       old_mac_clamp;
     wire       old_mac_diag;
@@ -261,16 +268,18 @@ module mwf_cmac_lane #(
     wire [3:0] old_load_bank;
     wire       old_load_ry;
     wire       old_load_word;
+    wire [6:0] old_load_dst;
     wire       old_store_en;
     wire [3:0] old_store_bank;
     wire       old_store_ry;
+    wire [6:0] old_store_src;
     wire       old_recip_en;
-    wire [5:0] old_recip_src;
-    wire [5:0] old_recip_dst;
+    wire [6:0] old_recip_src;
+    wire [6:0] old_recip_dst;
     wire       old_recip_guard;
 
     mwf_lane_program u_program_young (
-        .step        ({2'b00, step_now}),
+        .step        ({2'b00, fetch_step}),
         .speech      (young_speech),
         .scan0_en    (young_scan0_en),
         .scan0_a     (young_scan0_a),
@@ -308,9 +317,11 @@ module mwf_cmac_lane #(
         .load_bank   (young_load_bank),
         .load_ry     (young_load_ry),
         .load_word   (young_load_word),
+        .load_dst    (young_load_dst),
         .store_en    (young_store_en),
         .store_bank  (young_store_bank),
         .store_ry    (young_store_ry),
+        .store_src   (young_store_src),
         .recip_en    (young_recip_en),
         .recip_src   (young_recip_src),
         .recip_dst   (young_recip_dst),
@@ -318,8 +329,8 @@ module mwf_cmac_lane #(
     );
 
     mwf_lane_program u_program_middle (
-        .step        (step_middle),
-        .speech      (middle_speech),
+        .step        (fetch_middle),
+        .speech      (middle_next_speech),
         .scan0_en    (middle_scan0_en),
         .scan0_a     (middle_scan0_a),
         .scan0_b     (middle_scan0_b),
@@ -356,9 +367,11 @@ module mwf_cmac_lane #(
         .load_bank   (middle_load_bank),
         .load_ry     (middle_load_ry),
         .load_word   (middle_load_word),
+        .load_dst    (middle_load_dst),
         .store_en    (middle_store_en),
         .store_bank  (middle_store_bank),
         .store_ry    (middle_store_ry),
+        .store_src   (middle_store_src),
         .recip_en    (middle_recip_en),
         .recip_src   (middle_recip_src),
         .recip_dst   (middle_recip_dst),
@@ -366,8 +379,8 @@ module mwf_cmac_lane #(
     );
 
     mwf_lane_program u_program_old (
-        .step        (step_old),
-        .speech      (old_speech),
+        .step        (fetch_old),
+        .speech      (old_next_speech),
         .scan0_en    (old_scan0_en),
         .scan0_a     (old_scan0_a),
         .scan0_b     (old_scan0_b),
@@ -404,127 +417,276 @@ module mwf_cmac_lane #(
         .load_bank   (old_load_bank),
         .load_ry     (old_load_ry),
         .load_word   (old_load_word),
+        .load_dst    (old_load_dst),
         .store_en    (old_store_en),
         .store_bank  (old_store_bank),
         .store_ry    (old_store_ry),
+        .store_src   (old_store_src),
         .recip_en    (old_recip_en),
         .recip_src   (old_recip_src),
         .recip_dst   (old_recip_dst),
         .recip_guard (old_recip_guard)
     );
 
-    // scan field
-    wire       young_scan   = young_scan0_en & young_valid;
-    wire       middle_scan  = middle_scan0_en & middle_valid;
-    wire       old_scan     = old_scan0_en & old_valid;
-    wire       scan_valid   = young_scan | middle_scan | old_scan;
-    wire [1:0] scan_context = (young_now & {2{young_scan}}) | (middle_now & {2{middle_scan}}) | (old_now & {2{old_scan}});
-    wire [5:0] scan0_a      = (young_scan0_a & {6{young_scan}}) | (middle_scan0_a & {6{middle_scan}}) | (old_scan0_a & {6{old_scan}});
-    wire [5:0] scan0_b      = (young_scan0_b & {6{young_scan}}) | (middle_scan0_b & {6{middle_scan}}) | (old_scan0_b & {6{old_scan}});
-    wire       scan0_dbl    = (young_scan0_dbl & young_scan) | (middle_scan0_dbl & middle_scan) | (old_scan0_dbl & old_scan);
-    wire       scan0_pick   = (young_scan0_pick & young_scan) | (middle_scan0_pick & middle_scan) | (old_scan0_pick & old_scan);
-    wire [3:0] scan0_entry  = (young_scan0_entry & {4{young_scan}}) | (middle_scan0_entry & {4{middle_scan}}) | (old_scan0_entry & {4{old_scan}});
-    wire       scan1_en     = (young_scan1_en & young_scan) | (middle_scan1_en & middle_scan) | (old_scan1_en & old_scan);
-    wire [5:0] scan1_a      = (young_scan1_a & {6{young_scan}}) | (middle_scan1_a & {6{middle_scan}}) | (old_scan1_a & {6{old_scan}});
-    wire [5:0] scan1_b      = (young_scan1_b & {6{young_scan}}) | (middle_scan1_b & {6{middle_scan}}) | (old_scan1_b & {6{old_scan}});
-    wire       scan1_dbl    = (young_scan1_dbl & young_scan) | (middle_scan1_dbl & middle_scan) | (old_scan1_dbl & old_scan);
-    wire       scan1_pick   = (young_scan1_pick & young_scan) | (middle_scan1_pick & middle_scan) | (old_scan1_pick & old_scan);
-    wire [3:0] scan1_entry  = (young_scan1_entry & {4{young_scan}}) | (middle_scan1_entry & {4{middle_scan}}) | (old_scan1_entry & {4{old_scan}});
-    wire       scan_first   = (young_scan_first & young_scan) | (middle_scan_first & middle_scan) | (old_scan_first & old_scan);
-    wire       scan_last    = (young_scan_last & young_scan) | (middle_scan_last & middle_scan) | (old_scan_last & old_scan);
+    // merge of the next words: scan field
+    wire       young_scan        = young_scan0_en & young_next_valid;
+    wire       middle_scan       = middle_scan0_en & middle_next_valid;
+    wire       old_scan          = old_scan0_en & old_next_valid;
+    wire       next_scan_valid   = young_scan | middle_scan | old_scan;
+    wire [1:0] next_scan_context = (young_next_context & {2{young_scan}}) | (middle_next_context & {2{middle_scan}}) | (old_next_context & {2{old_scan}});
+    wire [6:0] next_scan0_a      = (young_scan0_a & {7{young_scan}}) | (middle_scan0_a & {7{middle_scan}}) | (old_scan0_a & {7{old_scan}});
+    wire [6:0] next_scan0_b      = (young_scan0_b & {7{young_scan}}) | (middle_scan0_b & {7{middle_scan}}) | (old_scan0_b & {7{old_scan}});
+    wire       next_scan0_dbl    = (young_scan0_dbl & young_scan) | (middle_scan0_dbl & middle_scan) | (old_scan0_dbl & old_scan);
+    wire       next_scan0_pick   = (young_scan0_pick & young_scan) | (middle_scan0_pick & middle_scan) | (old_scan0_pick & old_scan);
+    wire [3:0] next_scan0_entry  = (young_scan0_entry & {4{young_scan}}) | (middle_scan0_entry & {4{middle_scan}}) | (old_scan0_entry & {4{old_scan}});
+    wire       next_scan1_en     = (young_scan1_en & young_scan) | (middle_scan1_en & middle_scan) | (old_scan1_en & old_scan);
+    wire [6:0] next_scan1_a      = (young_scan1_a & {7{young_scan}}) | (middle_scan1_a & {7{middle_scan}}) | (old_scan1_a & {7{old_scan}});
+    wire [6:0] next_scan1_b      = (young_scan1_b & {7{young_scan}}) | (middle_scan1_b & {7{middle_scan}}) | (old_scan1_b & {7{old_scan}});
+    wire       next_scan1_dbl    = (young_scan1_dbl & young_scan) | (middle_scan1_dbl & middle_scan) | (old_scan1_dbl & old_scan);
+    wire       next_scan1_pick   = (young_scan1_pick & young_scan) | (middle_scan1_pick & middle_scan) | (old_scan1_pick & old_scan);
+    wire [3:0] next_scan1_entry  = (young_scan1_entry & {4{young_scan}}) | (middle_scan1_entry & {4{middle_scan}}) | (old_scan1_entry & {4{old_scan}});
+    wire       next_scan_first   = (young_scan_first & young_scan) | (middle_scan_first & middle_scan) | (old_scan_first & old_scan);
+    wire       next_scan_last    = (young_scan_last & young_scan) | (middle_scan_last & middle_scan) | (old_scan_last & old_scan);
 
     // mac field
-    wire       young_mac   = young_mac_en & young_valid;
-    wire       middle_mac  = middle_mac_en & middle_valid;
-    wire       old_mac     = old_mac_en & old_valid;
-    wire       mac_valid   = young_mac | middle_mac | old_mac;
-    wire [1:0] mac_context = (young_now & {2{young_mac}}) | (middle_now & {2{middle_mac}}) | (old_now & {2{old_mac}});
-    wire [5:0] mac_a       = (young_mac_a & {6{young_mac}}) | (middle_mac_a & {6{middle_mac}}) | (old_mac_a & {6{old_mac}});
-    wire [5:0] mac_b       = (young_mac_b & {6{young_mac}}) | (middle_mac_b & {6{middle_mac}}) | (old_mac_b & {6{old_mac}});
-    wire       mac_conj_a  = (young_mac_conj_a & young_mac) | (middle_mac_conj_a & middle_mac) | (old_mac_conj_a & old_mac);
-    wire       mac_conj_b  = (young_mac_conj_b & young_mac) | (middle_mac_conj_b & middle_mac) | (old_mac_conj_b & old_mac);
-    wire       mac_neg     = (young_mac_neg & young_mac) | (middle_mac_neg & middle_mac) | (old_mac_neg & old_mac);
-    wire       mac_dbl     = (young_mac_dbl & young_mac) | (middle_mac_dbl & middle_mac) | (old_mac_dbl & old_mac);
-    wire       mac_pick    = (young_mac_pick & young_mac) | (middle_mac_pick & middle_mac) | (old_mac_pick & old_mac);
-    wire [3:0] mac_entry   = (young_mac_entry & {4{young_mac}}) | (middle_mac_entry & {4{middle_mac}}) | (old_mac_entry & {4{old_mac}});
-    wire       mac_first   = (young_mac_first & young_mac) | (middle_mac_first & middle_mac) | (old_mac_first & old_mac);
-    wire       mac_last    = (young_mac_last & young_mac) | (middle_mac_last & middle_mac) | (old_mac_last & old_mac);
-    wire [5:0] mac_dst     = (young_mac_dst & {6{young_mac}}) | (middle_mac_dst & {6{middle_mac}}) | (old_mac_dst & {6{old_mac}});
-    wire       mac_real    = (young_mac_real & young_mac) | (middle_mac_real & middle_mac) | (old_mac_real & old_mac);
-    wire       mac_clamp   = (young_mac_clamp & young_mac) | (middle_mac_clamp & middle_mac) | (old_mac_clamp & old_mac);
-    wire       mac_diag    = (young_mac_diag & young_mac) | (middle_mac_diag & middle_mac) | (old_mac_diag & old_mac);
-    wire       mac_pos     = (young_mac_pos & young_mac) | (middle_mac_pos & middle_mac) | (old_mac_pos & old_mac);
-    wire       mac_out     = (young_mac_out & young_mac) | (middle_mac_out & middle_mac) | (old_mac_out & old_mac);
+    wire       young_mac        = young_mac_en & young_next_valid;
+    wire       middle_mac       = middle_mac_en & middle_next_valid;
+    wire       old_mac          = old_mac_en & old_next_valid;
+    wire       next_mac_valid   = young_mac | middle_mac | old_mac;
+    wire [1:0] next_mac_context = (young_next_context & {2{young_mac}}) | (middle_next_context & {2{middle_mac}}) | (old_next_context & {2{old_mac}});
+    wire [6:0] next_mac_a       = (young_mac_a & {7{young_mac}}) | (middle_mac_a & {7{middle_mac}}) | (old_mac_a & {7{old_mac}});
+    wire [6:0] next_mac_b       = (young_mac_b & {7{young_mac}}) | (middle_mac_b & {7{middle_mac}}) | (old_mac_b & {7{old_mac}});
+    wire       next_mac_conj_a  = (young_mac_conj_a & young_mac) | (middle_mac_conj_a & middle_mac) | (old_mac_conj_a & old_mac);
+    wire       next_mac_conj_b  = (young_mac_conj_b & young_mac) | (middle_mac_conj_b & middle_mac) | (old_mac_conj_b & old_mac);
+    wire       next_mac_neg     = (young_mac_neg & young_mac) | (middle_mac_neg & middle_mac) | (old_mac_neg & old_mac);
+    wire       next_mac_dbl     = (young_mac_dbl & young_mac) | (middle_mac_dbl & middle_mac) | (old_mac_dbl & old_mac);
+    wire       next_mac_pick    = (young_mac_pick & young_mac) | (middle_mac_pick & middle_mac) | (old_mac_pick & old_mac);
+    wire [3:0] next_mac_entry   = (young_mac_entry & {4{young_mac}}) | (middle_mac_entry & {4{middle_mac}}) | (old_mac_entry & {4{old_mac}});
+    wire       next_mac_first   = (young_mac_first & young_mac) | (middle_mac_first & middle_mac) | (old_mac_first & old_mac);
+    wire       next_mac_last    = (young_mac_last & young_mac) | (middle_mac_last & middle_mac) | (old_mac_last & old_mac);
+    wire [6:0] next_mac_dst     = (young_mac_dst & {7{young_mac}}) | (middle_mac_dst & {7{middle_mac}}) | (old_mac_dst & {7{old_mac}});
+    wire       next_mac_real    = (young_mac_real & young_mac) | (middle_mac_real & middle_mac) | (old_mac_real & old_mac);
+    wire       next_mac_clamp   = (young_mac_clamp & young_mac) | (middle_mac_clamp & middle_mac) | (old_mac_clamp & old_mac);
+    wire       next_mac_diag    = (young_mac_diag & young_mac) | (middle_mac_diag & middle_mac) | (old_mac_diag & old_mac);
+    wire       next_mac_pos     = (young_mac_pos & young_mac) | (middle_mac_pos & middle_mac) | (old_mac_pos & old_mac);
+    wire       next_mac_out     = (young_mac_out & young_mac) | (middle_mac_out & middle_mac) | (old_mac_out & old_mac);
 
     // load field
-    wire       young_load   = young_load_en & young_valid;
-    wire       middle_load  = middle_load_en & middle_valid;
-    wire       old_load     = old_load_en & old_valid;
-    wire       load_valid   = young_load | middle_load | old_load;
-    wire [1:0] load_context = (young_now & {2{young_load}}) | (middle_now & {2{middle_load}}) | (old_now & {2{old_load}});
-    wire       load_frame   = (young_load_frame & young_load) | (middle_load_frame & middle_load) | (old_load_frame & old_load);
-    wire [3:0] load_bank    = (young_load_bank & {4{young_load}}) | (middle_load_bank & {4{middle_load}}) | (old_load_bank & {4{old_load}});
-    wire       load_ry      = (young_load_ry & young_load) | (middle_load_ry & middle_load) | (old_load_ry & old_load);
-    wire       load_word    = (young_load_word & young_load) | (middle_load_word & middle_load) | (old_load_word & old_load);
+    wire       young_load        = young_load_en & young_next_valid;
+    wire       middle_load       = middle_load_en & middle_next_valid;
+    wire       old_load          = old_load_en & old_next_valid;
+    wire       next_load_valid   = young_load | middle_load | old_load;
+    wire [1:0] next_load_context = (young_next_context & {2{young_load}}) | (middle_next_context & {2{middle_load}}) | (old_next_context & {2{old_load}});
+    wire       next_load_frame   = (young_load_frame & young_load) | (middle_load_frame & middle_load) | (old_load_frame & old_load);
+    wire [3:0] next_load_bank    = (young_load_bank & {4{young_load}}) | (middle_load_bank & {4{middle_load}}) | (old_load_bank & {4{old_load}});
+    wire       next_load_ry      = (young_load_ry & young_load) | (middle_load_ry & middle_load) | (old_load_ry & old_load);
+    wire       next_load_word    = (young_load_word & young_load) | (middle_load_word & middle_load) | (old_load_word & old_load);
+    wire [6:0] next_load_dst     = (young_load_dst & {7{young_load}}) | (middle_load_dst & {7{middle_load}}) | (old_load_dst & {7{old_load}});
 
     // store field
-    wire       young_store   = young_store_en & young_valid;
-    wire       middle_store  = middle_store_en & middle_valid;
-    wire       old_store     = old_store_en & old_valid;
-    wire       store_valid   = young_store | middle_store | old_store;
-    wire [1:0] store_context = (young_now & {2{young_store}}) | (middle_now & {2{middle_store}}) | (old_now & {2{old_store}});
-    wire [3:0] store_bank    = (young_store_bank & {4{young_store}}) | (middle_store_bank & {4{middle_store}}) | (old_store_bank & {4{old_store}});
-    wire       store_ry      = (young_store_ry & young_store) | (middle_store_ry & middle_store) | (old_store_ry & old_store);
+    wire       young_store        = young_store_en & young_next_valid;
+    wire       middle_store       = middle_store_en & middle_next_valid;
+    wire       old_store          = old_store_en & old_next_valid;
+    wire       next_store_valid   = young_store | middle_store | old_store;
+    wire [1:0] next_store_context = (young_next_context & {2{young_store}}) | (middle_next_context & {2{middle_store}}) | (old_next_context & {2{old_store}});
+    wire [3:0] next_store_bank    = (young_store_bank & {4{young_store}}) | (middle_store_bank & {4{middle_store}}) | (old_store_bank & {4{old_store}});
+    wire       next_store_ry      = (young_store_ry & young_store) | (middle_store_ry & middle_store) | (old_store_ry & old_store);
+    wire [6:0] next_store_src     = (young_store_src & {7{young_store}}) | (middle_store_src & {7{middle_store}}) | (old_store_src & {7{old_store}});
 
     // recip field
-    wire       young_recip   = young_recip_en & young_valid;
-    wire       middle_recip  = middle_recip_en & middle_valid;
-    wire       old_recip     = old_recip_en & old_valid;
-    wire       recip_request = young_recip | middle_recip | old_recip;
-    wire [1:0] recip_context = (young_now & {2{young_recip}}) | (middle_now & {2{middle_recip}}) | (old_now & {2{old_recip}});
-    wire [5:0] recip_src     = (young_recip_src & {6{young_recip}}) | (middle_recip_src & {6{middle_recip}}) | (old_recip_src & {6{old_recip}});
-    wire [5:0] recip_dst     = (young_recip_dst & {6{young_recip}}) | (middle_recip_dst & {6{middle_recip}}) | (old_recip_dst & {6{old_recip}});
-    wire       recip_guard   = (young_recip_guard & young_recip) | (middle_recip_guard & middle_recip) | (old_recip_guard & old_recip);
+    wire       young_recip        = young_recip_en & young_next_valid;
+    wire       middle_recip       = middle_recip_en & middle_next_valid;
+    wire       old_recip          = old_recip_en & old_next_valid;
+    wire       next_recip_request = young_recip | middle_recip | old_recip;
+    wire [1:0] next_recip_context = (young_next_context & {2{young_recip}}) | (middle_next_context & {2{middle_recip}}) | (old_next_context & {2{old_recip}});
+    wire [6:0] next_recip_src     = (young_recip_src & {7{young_recip}}) | (middle_recip_src & {7{middle_recip}}) | (old_recip_src & {7{old_recip}});
+    wire [6:0] next_recip_dst     = (young_recip_dst & {7{young_recip}}) | (middle_recip_dst & {7{middle_recip}}) | (old_recip_dst & {7{old_recip}});
+    wire       next_recip_guard   = (young_recip_guard & young_recip) | (middle_recip_guard & middle_recip) | (old_recip_guard & old_recip);
+
+
+    // ceiling flags of the next step
+    wire [3:0] next_mac_ceiling  = (young_next_ceiling & {4{young_mac}}) | (middle_next_ceiling & {4{middle_mac}}) | (old_next_ceiling & {4{old_mac}});
+    wire [3:0] next_scan_ceiling = (young_next_ceiling & {4{young_scan}}) | (middle_next_ceiling & {4{middle_scan}}) | (old_next_ceiling & {4{old_scan}});
+
+    // pick and SCALE follow the ceiling flags of the term's entry
+    wire       next_mac_ceiled    = ceiled(next_mac_ceiling, next_mac_entry);
+    wire       next_scan0_ceiled  = ceiled(next_scan_ceiling, next_scan0_entry);
+    wire       next_scan1_ceiled  = ceiled(next_scan_ceiling, next_scan1_entry);
+    wire [6:0] next_mac_address   = {next_mac_a[6:1], next_mac_a[0] | (next_mac_pick & ~next_mac_ceiled)};
+    wire [6:0] next_scan0_address = {next_scan0_a[6:1], next_scan0_a[0] | (next_scan0_pick & ~next_scan0_ceiled)};
+    wire [6:0] next_scan1_address = {next_scan1_a[6:1], next_scan1_a[0] | (next_scan1_pick & ~next_scan1_ceiled)};
+
+    // port C serves a store or a reciprocal operand
+    wire [1:0] next_port_c_context = next_store_valid ? next_store_context : next_recip_context;
+    wire [6:0] next_port_c_address = next_store_valid ? next_store_src : next_recip_src;
+
+    // microword register
+    reg        scan_valid;
+    reg  [1:0] scan_context;
+    reg  [6:0] scan0_address;
+    reg  [6:0] scan0_b;
+    reg        scan0_dbl;
+    reg        scan0_ceiled;
+    reg        scan1_en;
+    reg  [6:0] scan1_address;
+    reg  [6:0] scan1_b;
+    reg        scan1_dbl;
+    reg        scan1_ceiled;
+    reg        scan_first;
+    reg        scan_last;
+    reg        mac_valid;
+    reg  [1:0] mac_context;
+    reg  [6:0] mac_address;
+    reg  [6:0] mac_b;
+    reg        mac_conj_a;
+    reg        mac_conj_b;
+    reg        mac_neg;
+    reg        mac_dbl;
+    reg        mac_ceiled;
+    reg        mac_first;
+    reg        mac_last;
+    reg  [6:0] mac_dst;
+    reg        mac_real;
+    reg        mac_clamp;
+    reg        mac_diag;
+    reg        mac_pos;
+    reg        mac_out;
+    reg        word_load_valid;
+    reg  [1:0] word_load_context;
+    reg        word_load_frame;
+    reg  [3:0] word_load_bank;
+    reg        word_load_ry;
+    reg        word_load_word;
+    reg  [6:0] word_load_dst;
+    reg        store_valid;
+    reg  [1:0] store_context;
+    reg  [3:0] store_bank;
+    reg        store_ry;
+    reg        recip_request;
+    reg  [1:0] recip_context;
+    reg  [6:0] recip_dst;
+    reg        recip_guard;
+    reg  [6:0] port_c_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_valid      <= 1'b0;
+            mac_valid       <= 1'b0;
+            word_load_valid <= 1'b0;
+            store_valid     <= 1'b0;
+            recip_request   <= 1'b0;
+        end else begin
+            scan_valid      <= next_scan_valid;
+            mac_valid       <= next_mac_valid;
+            word_load_valid <= next_load_valid;
+            store_valid     <= next_store_valid;
+            recip_request   <= next_recip_request;
+        end
+    end
+
+    always @(posedge clk) begin
+        scan_context      <= next_scan_context;
+        scan0_address     <= next_scan0_address;
+        scan0_b           <= next_scan0_b;
+        scan0_dbl         <= next_scan0_dbl;
+        scan0_ceiled      <= next_scan0_ceiled;
+        scan1_en          <= next_scan1_en;
+        scan1_address     <= next_scan1_address;
+        scan1_b           <= next_scan1_b;
+        scan1_dbl         <= next_scan1_dbl;
+        scan1_ceiled      <= next_scan1_ceiled;
+        scan_first        <= next_scan_first;
+        scan_last         <= next_scan_last;
+        mac_context       <= next_mac_context;
+        mac_address       <= next_mac_address;
+        mac_b             <= next_mac_b;
+        mac_conj_a        <= next_mac_conj_a;
+        mac_conj_b        <= next_mac_conj_b;
+        mac_neg           <= next_mac_neg;
+        mac_dbl           <= next_mac_dbl;
+        mac_ceiled        <= next_mac_ceiled;
+        mac_first         <= next_mac_first;
+        mac_last          <= next_mac_last;
+        mac_dst           <= next_mac_dst;
+        mac_real          <= next_mac_real;
+        mac_clamp         <= next_mac_clamp;
+        mac_diag          <= next_mac_diag;
+        mac_pos           <= next_mac_pos;
+        mac_out           <= next_mac_out;
+        word_load_context <= next_load_context;
+        word_load_frame   <= next_load_frame;
+        word_load_bank    <= next_load_bank;
+        word_load_ry      <= next_load_ry;
+        word_load_word    <= next_load_word;
+        word_load_dst     <= next_load_dst;
+        store_context     <= next_store_context;
+        store_bank        <= next_store_bank;
+        store_ry          <= next_store_ry;
+        recip_context     <= next_recip_context;
+        recip_dst         <= next_recip_dst;
+        recip_guard       <= next_recip_guard;
+        port_c_address    <= next_port_c_address;
+    end
+
+    // Step 0 of both programs is the same load, so the young bin's first word
+    // comes from a fixed copy of it in the period start cycle. No other word of
+    // that cycle loads.
+    wire       start_load_en;
+    wire       start_load_frame;
+    wire [3:0] start_load_bank;
+    wire       start_load_ry;
+    wire       start_load_word;
+    wire [6:0] start_load_dst;
+
+    // only the load fields of this copy are used
+    /* verilator lint_off PINMISSING */
+    mwf_lane_program u_program_start (
+        .step       (9'd0),
+        .speech     (1'b0),
+        .load_en    (start_load_en),
+        .load_frame (start_load_frame),
+        .load_bank  (start_load_bank),
+        .load_ry    (start_load_ry),
+        .load_word  (start_load_word),
+        .load_dst   (start_load_dst)
+    );
+    /* verilator lint_on PINMISSING */
+
+    wire       start_load   = period_start & start_valid & start_load_en;
+    wire       load_valid   = start_load | word_load_valid;
+    wire [1:0] load_context = start_load ? young_now : word_load_context;
+    wire       load_frame   = start_load ? start_load_frame : word_load_frame;
+    wire [3:0] load_bank    = start_load ? start_load_bank : word_load_bank;
+    wire       load_ry      = start_load ? start_load_ry : word_load_ry;
+    wire       load_word    = start_load ? start_load_word : word_load_word;
+    wire [6:0] load_dst     = start_load ? start_load_dst : word_load_dst;
 
     // context view of each field
-    wire [6:0] load_bin     = (young_bin & {7{young_load}}) | (middle_bin & {7{middle_load}}) | (old_bin & {7{old_load}});
-    wire [6:0] store_bin    = (young_bin & {7{young_store}}) | (middle_bin & {7{middle_store}}) | (old_bin & {7{old_store}});
-    wire       store_pinv   = (young_pinv & young_store) | (middle_pinv & middle_store) | (old_pinv & old_store);
-    wire [6:0] mac_bin      = (young_bin & {7{young_mac}}) | (middle_bin & {7{middle_mac}}) | (old_bin & {7{old_mac}});
-    wire       mac_parity   = (young_parity & young_mac) | (middle_parity & middle_mac) | (old_parity & old_mac);
-    wire [3:0] mac_ceiling  = (young_ceiling & {4{young_mac}}) | (middle_ceiling & {4{middle_mac}}) | (old_ceiling & {4{old_mac}});
-    wire       scan_parity  = (young_parity & young_scan) | (middle_parity & middle_scan) | (old_parity & old_scan);
-    wire [3:0] scan_ceiling = (young_ceiling & {4{young_scan}}) | (middle_ceiling & {4{middle_scan}}) | (old_ceiling & {4{old_scan}});
-    wire       recip_parity = (young_parity & young_recip) | (middle_parity & middle_recip) | (old_parity & old_recip);
-    wire       recip_pos    = (young_pos & young_recip) | (middle_pos & middle_recip) | (old_pos & old_recip);
-    wire       recip_pinv   = (young_pinv & young_recip) | (middle_pinv & middle_recip) | (old_pinv & old_recip);
+    wire [6:0] load_bin     = start_load ? start_bin : context_bin[word_load_context];
+    wire [6:0] store_bin    = context_bin[store_context];
+    wire       store_pinv   = context_pinv[store_context];
+    wire [6:0] mac_bin      = context_bin[mac_context];
+    wire       mac_parity   = context_parity[mac_context];
+    wire       scan_parity  = context_parity[scan_context];
+    wire       recip_parity = context_parity[recip_context];
+    wire       recip_pos    = context_pos[recip_context];
+    wire       recip_pinv   = context_pinv[recip_context];
 
     wire [335:0] mac_params   = mac_parity ? params_odd : params_even;
     wire [335:0] scan_params  = scan_parity ? params_odd : params_even;
     wire [335:0] recip_params = recip_parity ? params_odd : params_even;
 
-    // pick and SCALE follow the ceiling flags of the term's entry
-    wire       mac_ceiled    = ceiled(mac_ceiling, mac_entry);
-    wire       scan0_ceiled  = ceiled(scan_ceiling, scan0_entry);
-    wire       scan1_ceiled  = ceiled(scan_ceiling, scan1_entry);
-    wire [5:0] mac_address   = (mac_pick & ~mac_ceiled) ? mac_a + 6'd1 : mac_a;
-    wire [5:0] scan0_address = (scan0_pick & ~scan0_ceiled) ? scan0_a + 6'd1 : scan0_a;
-    wire [5:0] scan1_address = (scan1_pick & ~scan1_ceiled) ? scan1_a + 6'd1 : scan1_a;
-
-    // port C serves a store or a reciprocal operand
-    wire [1:0] port_c_context = store_valid ? store_context : recip_context;
-    wire [5:0] port_c_address = store_valid ? (store_ry ? 6'd10 : 6'd0) + {2'b00, store_bank} : recip_src;
-
-    // working store
+    // working store, read addresses one cycle ahead
     wire        result_write;
     wire [1:0]  result_context;
-    wire [5:0]  result_address;
+    wire [6:0]  result_address;
     wire [47:0] result_data;
     wire        load_write;
     wire [1:0]  load_write_context;
     wire        load_write_frame;
     wire        load_write_ry;
     wire        load_write_word;
+    wire [6:0]  load_write_dst;
     wire [3:0]  load_write_bank;
     wire [47:0] frame_even;
     wire [47:0] frame_odd;
@@ -536,36 +698,38 @@ module mwf_cmac_lane #(
     wire [7:0]  stored_scan1_a;
     wire [7:0]  stored_scan1_b;
 
-    mwf_lane_store u_store (
+    // a bank load writes one register, a frame load the pair from load_dst
+    wire [47:0] load_first = load_write_frame ? frame_even : bank_read_data[48*load_write_bank +: 48];
+
+    mwf_lane_file u_store (
         .clk             (clk),
+        .rst_n           (rst_n),
+        .advance         (new_period),
+        .young           (young_now),
         .result_write    (result_write),
         .result_context  (result_context),
         .result_address  (result_address),
         .result_data     (result_data),
-        .load_write      (load_write & ~load_write_frame),
+        .load_write      (load_write),
+        .load_pair       (load_write_frame),
         .load_context    (load_write_context),
-        .load_ry         (load_write_ry),
-        .load_bank       (load_write_bank),
-        .bank_data       (bank_read_data),
-        .frame_write     (load_write & load_write_frame),
-        .frame_context   (load_write_context),
-        .frame_word      (load_write_word),
-        .frame_even      (frame_even),
-        .frame_odd       (frame_odd),
-        .a_context       (mac_context),
-        .a_address       (mac_address),
+        .load_address    (load_write_dst),
+        .load_first      (load_first),
+        .load_second     (frame_odd),
+        .a_context       (next_mac_context),
+        .a_address       (next_mac_address),
         .a_data          (stored_a),
-        .b_context       (mac_context),
-        .b_address       (mac_b),
+        .b_context       (next_mac_context),
+        .b_address       (next_mac_b),
         .b_data          (stored_b),
-        .c_context       (port_c_context),
-        .c_address       (port_c_address),
+        .c_context       (next_port_c_context),
+        .c_address       (next_port_c_address),
         .c_data          (stored_c),
-        .scan_context    (scan_context),
-        .scan0_a_address (scan0_address),
-        .scan0_b_address (scan0_b),
-        .scan1_a_address (scan1_address),
-        .scan1_b_address (scan1_b),
+        .scan_context    (next_scan_context),
+        .scan0_a_address (next_scan0_address),
+        .scan0_b_address (next_scan0_b),
+        .scan1_a_address (next_scan1_address),
+        .scan1_b_address (next_scan1_b),
         .scan0_a_data    (stored_scan0_a),
         .scan0_b_data    (stored_scan0_b),
         .scan1_a_data    (stored_scan1_a),
@@ -716,8 +880,8 @@ module mwf_cmac_lane #(
         .sum_real        (sum_real),
         .sum_imag        (sum_imag),
         .sum_exponent    (sum_exponent),
-        .real_only       (sum_tag[6]),
-        .clamp           (sum_tag[7]),
+        .real_only       (sum_tag[7]),
+        .clamp           (sum_tag[8]),
         .sum_tag         (sum_tag),
         .result_valid    (normal_valid),
         .result_context  (normal_context),
@@ -726,12 +890,12 @@ module mwf_cmac_lane #(
         .result_tag      (normal_tag)
     );
 
-    wire [5:0] normal_dst    = normal_tag[5:0];
-    wire       normal_diag   = normal_tag[8];
-    wire       normal_pos    = normal_tag[9];
-    wire       normal_out    = normal_tag[10];
-    wire       normal_parity = normal_tag[11];
-    wire [6:0] normal_bin    = normal_tag[18:12];
+    wire [6:0] normal_dst    = normal_tag[6:0];
+    wire       normal_diag   = normal_tag[9];
+    wire       normal_pos    = normal_tag[10];
+    wire       normal_out    = normal_tag[11];
+    wire       normal_parity = normal_tag[12];
+    wire [6:0] normal_bin    = normal_tag[19:13];
 
     // loads: request in c+1, data written at the end of c+4
     reg [4:1]  load_pipe_valid;
@@ -740,6 +904,7 @@ module mwf_cmac_lane #(
     reg [4:1]  load_pipe_ry;
     reg [4:1]  load_pipe_word;
     reg [15:0] load_pipe_bank;
+    reg [27:0] load_pipe_dst;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -755,6 +920,7 @@ module mwf_cmac_lane #(
         load_pipe_ry      <= {load_pipe_ry[3:1], load_ry};
         load_pipe_word    <= {load_pipe_word[3:1], load_word};
         load_pipe_bank    <= {load_pipe_bank[11:0], load_bank};
+        load_pipe_dst     <= {load_pipe_dst[20:0], load_dst};
     end
 
     assign load_write         = load_pipe_valid[4];
@@ -763,6 +929,7 @@ module mwf_cmac_lane #(
     assign load_write_ry      = load_pipe_ry[4];
     assign load_write_word    = load_pipe_word[4];
     assign load_write_bank    = load_pipe_bank[15:12];
+    assign load_write_dst     = load_pipe_dst[27:21];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -817,7 +984,7 @@ module mwf_cmac_lane #(
     // stores: request and data in c+1, P written back as P0 after a failed diagonal
     wire        store_diagonal = (store_bank == 4'd0) | (store_bank == 4'd4) | (store_bank == 4'd7) | (store_bank == 4'd9);
     wire        store_p0   = ~store_ry & store_pinv;
-    wire [47:0] store_data     = store_p0 ? (store_diagonal ? P0_DIAGONAL : 48'd0) : operand_c;
+    wire [47:0] store_data = store_p0 ? (store_diagonal ? P0_DIAGONAL : 48'd0) : operand_c;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -839,7 +1006,7 @@ module mwf_cmac_lane #(
 
     reg [11:1] recip_pipe_valid;
     reg [21:0] recip_pipe_context;
-    reg [65:0] recip_pipe_dst;
+    reg [76:0] recip_pipe_dst;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -855,7 +1022,7 @@ module mwf_cmac_lane #(
 
     always @(posedge clk) begin
         recip_pipe_context <= {recip_pipe_context[19:0], recip_context};
-        recip_pipe_dst     <= {recip_pipe_dst[59:0], recip_dst};
+        recip_pipe_dst     <= {recip_pipe_dst[69:0], recip_dst};
     end
 
     // one working store write a cycle, sums and reciprocals share it
@@ -863,8 +1030,24 @@ module mwf_cmac_lane #(
 
     assign result_write   = recip_write | (normal_valid & ~normal_out);
     assign result_context = recip_write ? recip_pipe_context[21:20] : normal_context;
-    assign result_address = recip_write ? recip_pipe_dst[65:60] : normal_dst;
+    assign result_address = recip_write ? recip_pipe_dst[76:70] : normal_dst;
     assign result_data    = recip_write ? recip_result : normal_entry;
+
+    // The ceiling flags are also read through their next state, by the pick of
+    // the word fetched one step ahead.
+    wire [3:0] ceiling_mask = 4'b0001 << ceiling_microphone;
+
+    genvar flag_index;
+    generate
+        for (flag_index = 0; flag_index < 3; flag_index = flag_index + 1) begin : g_ceiling
+            wire clear  = new_period && young_now == flag_index;
+            wire update = ceiling_write && ceiling_diagonal && load_write_context == flag_index;
+
+            assign ceiling_next[flag_index] = clear ? 4'd0 :
+                update ? ((context_ceiling[flag_index] & ~ceiling_mask) | (ceiling_hit & ceiling_mask)) :
+                context_ceiling[flag_index];
+        end
+    endgenerate
 
     // context registers and flags
     integer index;
@@ -882,6 +1065,7 @@ module mwf_cmac_lane #(
             end
         end else begin
             for (index = 0; index < 3; index = index + 1) begin
+                context_ceiling[index] <= ceiling_next[index];
                 if (new_period && young_now == index) begin
                     context_valid[index]   <= period_start & start_valid;
                     context_parity[index]  <= start_parity;
@@ -889,16 +1073,12 @@ module mwf_cmac_lane #(
                     context_bin[index]     <= start_bin;
                     context_pos[index]     <= 1'b0;
                     context_pinv[index]    <= 1'b0;
-                    context_ceiling[index] <= 4'd0;
                 end else begin
                     if (normal_valid && normal_pos && normal_context == index) begin
                         context_pos[index] <= normal_positive;
                     end
                     if (normal_valid && normal_diag && !normal_positive && normal_context == index) begin
                         context_pinv[index] <= 1'b1;
-                    end
-                    if (ceiling_write && ceiling_diagonal && load_write_context == index) begin
-                        context_ceiling[index][ceiling_microphone] <= ceiling_hit[ceiling_microphone];
                     end
                 end
             end

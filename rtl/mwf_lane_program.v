@@ -3,22 +3,22 @@ module mwf_lane_program (
     input  wire [8:0] step,
     input  wire       speech,
     output reg        scan0_en,
-    output reg  [5:0] scan0_a,
-    output reg  [5:0] scan0_b,
+    output reg  [6:0] scan0_a,
+    output reg  [6:0] scan0_b,
     output reg        scan0_dbl,
     output reg        scan0_pick,
     output reg  [3:0] scan0_entry,
     output reg        scan1_en,
-    output reg  [5:0] scan1_a,
-    output reg  [5:0] scan1_b,
+    output reg  [6:0] scan1_a,
+    output reg  [6:0] scan1_b,
     output reg        scan1_dbl,
     output reg        scan1_pick,
     output reg  [3:0] scan1_entry,
     output reg        scan_first,
     output reg        scan_last,
     output reg        mac_en,
-    output reg  [5:0] mac_a,
-    output reg  [5:0] mac_b,
+    output reg  [6:0] mac_a,
+    output reg  [6:0] mac_b,
     output reg        mac_conj_a,
     output reg        mac_conj_b,
     output reg        mac_neg,
@@ -27,7 +27,7 @@ module mwf_lane_program (
     output reg  [3:0] mac_entry,
     output reg        mac_first,
     output reg        mac_last,
-    output reg  [5:0] mac_dst,
+    output reg  [6:0] mac_dst,
     output reg        mac_real,
     output reg        mac_clamp,
     output reg        mac_diag,
@@ -38,33 +38,35 @@ module mwf_lane_program (
     output reg  [3:0] load_bank,
     output reg        load_ry,
     output reg        load_word,
+    output reg  [6:0] load_dst,
     output reg        store_en,
     output reg  [3:0] store_bank,
     output reg        store_ry,
+    output reg  [6:0] store_src,
     output reg        recip_en,
-    output reg  [5:0] recip_src,
-    output reg  [5:0] recip_dst,
+    output reg  [6:0] recip_src,
+    output reg  [6:0] recip_dst,
     output reg        recip_guard
 );
 
     always @* begin
         scan0_en = 1'd0;
-        scan0_a = 6'd0;
-        scan0_b = 6'd0;
+        scan0_a = 7'd0;
+        scan0_b = 7'd0;
         scan0_dbl = 1'd0;
         scan0_pick = 1'd0;
         scan0_entry = 4'd0;
         scan1_en = 1'd0;
-        scan1_a = 6'd0;
-        scan1_b = 6'd0;
+        scan1_a = 7'd0;
+        scan1_b = 7'd0;
         scan1_dbl = 1'd0;
         scan1_pick = 1'd0;
         scan1_entry = 4'd0;
         scan_first = 1'd0;
         scan_last = 1'd0;
         mac_en = 1'd0;
-        mac_a = 6'd0;
-        mac_b = 6'd0;
+        mac_a = 7'd0;
+        mac_b = 7'd0;
         mac_conj_a = 1'd0;
         mac_conj_b = 1'd0;
         mac_neg = 1'd0;
@@ -73,7 +75,7 @@ module mwf_lane_program (
         mac_entry = 4'd0;
         mac_first = 1'd0;
         mac_last = 1'd0;
-        mac_dst = 6'd0;
+        mac_dst = 7'd0;
         mac_real = 1'd0;
         mac_clamp = 1'd0;
         mac_diag = 1'd0;
@@ -84,12 +86,14 @@ module mwf_lane_program (
         load_bank = 4'd0;
         load_ry = 1'd0;
         load_word = 1'd0;
+        load_dst = 7'd0;
         store_en = 1'd0;
         store_bank = 4'd0;
         store_ry = 1'd0;
+        store_src = 7'd0;
         recip_en = 1'd0;
-        recip_src = 6'd0;
-        recip_dst = 6'd0;
+        recip_src = 7'd0;
+        recip_dst = 7'd0;
         recip_guard = 1'd0;
         if (speech) begin
             case (step)
@@ -101,831 +105,848 @@ module mwf_lane_program (
                     load_en = 1'd1;
                     load_frame = 1'd1;
                     load_word = 1'd1;
+                    load_dst = 7'd4;
                 end
                 9'd2: begin
                     load_en = 1'd1;
+                    load_dst = 7'd16;
                 end
                 9'd3: begin
                     load_en = 1'd1;
                     load_bank = 4'd1;
+                    load_dst = 7'd12;
                 end
                 9'd4: begin
                     load_en = 1'd1;
                     load_bank = 4'd2;
+                    load_dst = 7'd13;
                 end
                 9'd5: begin
                     load_en = 1'd1;
                     load_bank = 4'd3;
+                    load_dst = 7'd21;
                 end
                 9'd6: begin
                     load_en = 1'd1;
                     load_bank = 4'd4;
+                    load_dst = 7'd8;
                 end
                 9'd7: begin
                     load_en = 1'd1;
                     load_bank = 4'd5;
+                    load_dst = 7'd9;
                 end
                 9'd8: begin
                     load_en = 1'd1;
                     load_bank = 4'd6;
+                    load_dst = 7'd17;
                 end
                 9'd9: begin
                     load_en = 1'd1;
                     load_bank = 4'd7;
+                    load_dst = 7'd20;
                 end
                 9'd10: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd43;
-                    scan0_b = 6'd22;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd8;
+                    load_dst = 7'd24;
                 end
                 9'd11: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd43;
-                    scan0_b = 6'd20;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd43;
-                    mac_b = 6'd22;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
                     load_en = 1'd1;
                     load_bank = 4'd9;
+                    load_dst = 7'd25;
                 end
                 9'd12: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd43;
-                    scan0_b = 6'd21;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd43;
-                    mac_b = 6'd20;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd25;
                     load_en = 1'd1;
                     load_ry = 1'd1;
+                    load_dst = 7'd29;
                 end
                 9'd13: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd43;
-                    scan0_b = 6'd23;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd43;
-                    mac_b = 6'd21;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd26;
                     load_en = 1'd1;
                     load_bank = 4'd1;
                     load_ry = 1'd1;
+                    load_dst = 7'd28;
                 end
                 9'd14: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd43;
-                    mac_b = 6'd23;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd27;
                     load_en = 1'd1;
                     load_bank = 4'd2;
                     load_ry = 1'd1;
+                    load_dst = 7'd37;
                 end
                 9'd15: begin
                     load_en = 1'd1;
                     load_bank = 4'd3;
                     load_ry = 1'd1;
+                    load_dst = 7'd33;
                 end
                 9'd16: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd67;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd4;
                     load_ry = 1'd1;
+                    load_dst = 7'd45;
                 end
                 9'd17: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd67;
+                    scan0_b = 7'd1;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd67;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd32;
                     load_en = 1'd1;
                     load_bank = 4'd5;
                     load_ry = 1'd1;
+                    load_dst = 7'd36;
                 end
                 9'd18: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd67;
+                    scan0_b = 7'd5;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd67;
+                    mac_b = 7'd1;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd46;
                     load_en = 1'd1;
                     load_bank = 4'd6;
                     load_ry = 1'd1;
+                    load_dst = 7'd47;
                 end
                 9'd19: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd42;
-                    scan0_b = 6'd12;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd22;
+                    scan0_a = 7'd67;
+                    scan0_b = 7'd4;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd67;
+                    mac_b = 7'd5;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd37;
                     load_en = 1'd1;
                     load_bank = 4'd7;
                     load_ry = 1'd1;
+                    load_dst = 7'd44;
                 end
                 9'd20: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd12;
+                    mac_a = 7'd67;
+                    mac_b = 7'd4;
                     mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd41;
                     load_en = 1'd1;
                     load_bank = 4'd8;
                     load_ry = 1'd1;
+                    load_dst = 7'd40;
                 end
                 9'd21: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd25;
-                    scan0_b = 6'd23;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd13;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd22;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd12;
                     load_en = 1'd1;
                     load_bank = 4'd9;
                     load_ry = 1'd1;
-                end
-                9'd22: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd23;
-                    mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
-                end
-                9'd23: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd42;
-                    scan0_b = 6'd11;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd21;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd13;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd13;
+                    load_dst = 7'd48;
                 end
                 9'd24: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd11;
-                    mac_first = 1'd1;
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd37;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd32;
+                    scan1_b = 7'd4;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
                 end
                 9'd25: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd37;
+                    mac_first = 1'd1;
+                end
+                9'd26: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd42;
-                    scan0_b = 6'd10;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd33;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd20;
+                    scan1_a = 7'd32;
+                    scan1_b = 7'd5;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd21;
+                    mac_a = 7'd32;
+                    mac_b = 7'd4;
                     mac_conj_b = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd11;
-                end
-                9'd26: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd10;
-                    mac_first = 1'd1;
+                    mac_dst = 7'd28;
                 end
                 9'd27: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd20;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd10;
-                    mac_real = 1'd1;
-                end
-                9'd35: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd27;
-                    scan0_b = 6'd23;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd19;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                end
-                9'd36: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd27;
-                    mac_b = 6'd23;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd33;
                     mac_first = 1'd1;
                 end
-                9'd37: begin
+                9'd28: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd24;
-                    scan0_b = 6'd23;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd29;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd18;
+                    scan1_a = 7'd32;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd19;
+                    mac_a = 7'd32;
+                    mac_b = 7'd5;
+                    mac_conj_b = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd19;
+                    mac_dst = 7'd29;
+                end
+                9'd29: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd29;
+                    mac_first = 1'd1;
+                end
+                9'd30: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd28;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd32;
+                    scan1_b = 7'd1;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd32;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd32;
                     mac_real = 1'd1;
                 end
-                9'd38: begin
+                9'd31: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd24;
-                    mac_b = 6'd23;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd28;
                     mac_first = 1'd1;
+                end
+                9'd32: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd32;
+                    mac_b = 7'd1;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd33;
                 end
                 9'd39: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd18;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd18;
-                end
-                9'd46: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd24;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd36;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd17;
+                    scan1_a = 7'd46;
+                    scan1_b = 7'd4;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd47: begin
+                9'd40: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd24;
-                    mac_b = 6'd22;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd36;
                     mac_first = 1'd1;
                 end
-                9'd48: begin
+                9'd41: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd26;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd48;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd15;
+                    scan1_a = 7'd37;
+                    scan1_b = 7'd5;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd17;
+                    mac_a = 7'd46;
+                    mac_b = 7'd4;
+                    mac_conj_b = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd17;
+                    mac_dst = 7'd36;
+                end
+                9'd42: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd48;
+                    mac_first = 1'd1;
+                end
+                9'd43: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd37;
+                    mac_b = 7'd5;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd37;
                     mac_real = 1'd1;
-                end
-                9'd49: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd26;
-                    mac_b = 6'd22;
-                    mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
                 end
                 9'd50: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd26;
-                    scan0_b = 6'd23;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd47;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd16;
+                    scan1_a = 7'd46;
+                    scan1_b = 7'd5;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd15;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd15;
                 end
                 9'd51: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd26;
-                    mac_b = 6'd23;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd47;
                     mac_first = 1'd1;
                 end
                 9'd52: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd16;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd16;
-                end
-                9'd67: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd26;
-                    scan0_b = 6'd21;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd44;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd42;
-                    scan1_b = 6'd14;
+                    scan1_a = 7'd41;
+                    scan1_b = 7'd4;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd46;
+                    mac_b = 7'd5;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd40;
+                end
+                9'd53: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd44;
+                    mac_first = 1'd1;
+                end
+                9'd54: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd40;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd41;
+                    scan1_b = 7'd5;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd41;
+                    mac_b = 7'd4;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd41;
+                    mac_real = 1'd1;
+                end
+                9'd55: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd66;
+                    mac_b = 7'd40;
+                    mac_first = 1'd1;
+                end
+                9'd56: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd41;
+                    mac_b = 7'd5;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd44;
+                end
+                9'd71: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd66;
+                    scan0_b = 7'd45;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd46;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd68: begin
+                9'd72: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd26;
-                    mac_b = 6'd21;
+                    mac_a = 7'd66;
+                    mac_b = 7'd45;
+                    mac_first = 1'd1;
+                end
+                9'd73: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd46;
+                    mac_b = 7'd1;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd45;
+                    mac_real = 1'd1;
+                end
+                9'd102: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd21;
+                    scan0_b = 7'd32;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd25;
+                    scan1_b = 7'd29;
+                    scan_first = 1'd1;
+                end
+                9'd103: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd24;
+                    scan0_b = 7'd28;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd17;
+                    scan1_b = 7'd33;
+                    scan_last = 1'd1;
+                end
+                9'd104: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd21;
+                    mac_b = 7'd32;
+                    mac_conj_a = 1'd1;
                     mac_conj_b = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd69: begin
+                9'd105: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd64;
+                    scan0_b = 7'd64;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd16;
+                    scan1_b = 7'd32;
+                    scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd42;
-                    mac_b = 6'd14;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd14;
-                    mac_real = 1'd1;
+                    mac_a = 7'd25;
+                    mac_b = 7'd29;
+                    mac_conj_b = 1'd1;
                 end
-                9'd111: begin
+                9'd106: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd21;
+                    scan0_b = 7'd29;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd12;
+                    scan1_b = 7'd33;
+                    mac_en = 1'd1;
+                    mac_a = 7'd24;
+                    mac_b = 7'd28;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
+                end
+                9'd107: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd13;
+                    scan0_b = 7'd28;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd17;
+                    mac_b = 7'd33;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd51;
                     store_en = 1'd1;
                     store_ry = 1'd1;
+                    store_src = 7'd32;
                 end
-                9'd112: begin
+                9'd108: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd64;
+                    mac_b = 7'd64;
+                    mac_neg = 1'd1;
+                    mac_first = 1'd1;
                     store_en = 1'd1;
                     store_bank = 4'd1;
                     store_ry = 1'd1;
+                    store_src = 7'd33;
                 end
-                9'd114: begin
+                9'd109: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd16;
+                    mac_b = 7'd32;
+                    mac_conj_b = 1'd1;
                     store_en = 1'd1;
                     store_bank = 4'd2;
                     store_ry = 1'd1;
+                    store_src = 7'd28;
                 end
-                9'd115: begin
+                9'd110: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd21;
+                    mac_b = 7'd29;
+                    mac_conj_b = 1'd1;
                     store_en = 1'd1;
                     store_bank = 4'd3;
                     store_ry = 1'd1;
+                    store_src = 7'd29;
                 end
-                9'd116: begin
+                9'd111: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd12;
+                    mac_b = 7'd33;
+                    mac_conj_b = 1'd1;
                     store_en = 1'd1;
                     store_bank = 4'd4;
                     store_ry = 1'd1;
+                    store_src = 7'd45;
                 end
-                9'd117: begin
-                    store_en = 1'd1;
-                    store_bank = 4'd5;
-                    store_ry = 1'd1;
-                end
-                9'd118: begin
+                9'd112: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd13;
+                    mac_b = 7'd28;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd52;
                     store_en = 1'd1;
                     store_bank = 4'd6;
                     store_ry = 1'd1;
+                    store_src = 7'd40;
                 end
-                9'd119: begin
+                9'd113: begin
                     store_en = 1'd1;
                     store_bank = 4'd7;
                     store_ry = 1'd1;
+                    store_src = 7'd41;
                 end
-                9'd120: begin
+                9'd114: begin
                     store_en = 1'd1;
                     store_bank = 4'd8;
                     store_ry = 1'd1;
+                    store_src = 7'd44;
                 end
-                9'd121: begin
+                9'd115: begin
                     store_en = 1'd1;
                     store_bank = 4'd9;
                     store_ry = 1'd1;
+                    store_src = 7'd37;
                 end
-                9'd123: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd5;
-                    scan0_b = 6'd11;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd8;
-                    scan1_b = 6'd13;
-                    scan_first = 1'd1;
-                end
-                9'd124: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd10;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd7;
-                    scan1_b = 6'd12;
-                    scan_last = 1'd1;
-                end
-                9'd125: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd11;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
-                end
-                9'd126: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                9'd116: begin
+                    store_en = 1'd1;
+                    store_bank = 4'd5;
+                    store_ry = 1'd1;
+                    store_src = 7'd36;
                 end
                 9'd127: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                end
-                9'd128: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd7;
-                    mac_b = 6'd12;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
-                end
-                9'd132: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd40;
-                    scan0_b = 6'd40;
+                    scan0_a = 7'd12;
+                    scan0_b = 7'd32;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd3;
-                    scan1_b = 6'd13;
+                    scan1_a = 7'd17;
+                    scan1_b = 7'd29;
                     scan_first = 1'd1;
                 end
-                9'd134: begin
+                9'd128: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd1;
-                    scan0_b = 6'd11;
+                    scan0_a = 7'd8;
+                    scan0_b = 7'd33;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd2;
-                    scan1_b = 6'd12;
-                end
-                9'd135: begin
-                    scan0_en = 1'd1;
-                    scan0_b = 6'd10;
+                    scan1_a = 7'd9;
+                    scan1_b = 7'd28;
                     scan_last = 1'd1;
                 end
-                9'd136: begin
+                9'd129: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd40;
-                    mac_b = 6'd40;
-                    mac_neg = 1'd1;
+                    mac_a = 7'd12;
+                    mac_b = 7'd32;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd137: begin
+                9'd130: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd13;
+                    mac_a = 7'd17;
+                    mac_b = 7'd29;
                     mac_conj_b = 1'd1;
+                end
+                9'd131: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd8;
+                    mac_b = 7'd33;
+                    mac_conj_b = 1'd1;
+                end
+                9'd132: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd9;
+                    mac_b = 7'd28;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd54;
                 end
                 9'd138: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd41;
-                    scan0_b = 6'd40;
+                    scan0_a = 7'd13;
+                    scan0_b = 7'd32;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd5;
-                    scan1_b = 6'd15;
-                    scan1_dbl = 1'd1;
+                    scan1_a = 7'd24;
+                    scan1_b = 7'd29;
                     scan_first = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
                 end
                 9'd139: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd3;
-                    scan0_b = 6'd13;
-                    scan0_dbl = 1'd1;
+                    scan0_a = 7'd20;
+                    scan0_b = 7'd28;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd1;
-                    scan1_b = 6'd11;
-                    scan1_dbl = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd12;
-                    mac_conj_b = 1'd1;
+                    scan1_a = 7'd9;
+                    scan1_b = 7'd33;
+                    scan_last = 1'd1;
                 end
                 9'd140: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd8;
-                    scan0_b = 6'd18;
-                    scan0_dbl = 1'd1;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd9;
-                    scan1_b = 6'd19;
                     mac_en = 1'd1;
-                    mac_b = 6'd10;
+                    mac_a = 7'd13;
+                    mac_b = 7'd32;
+                    mac_conj_a = 1'd1;
                     mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd25;
+                    mac_first = 1'd1;
                 end
                 9'd141: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd24;
+                    mac_b = 7'd29;
+                    mac_conj_b = 1'd1;
+                end
+                9'd142: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd12;
-                    scan0_dbl = 1'd1;
+                    scan0_a = 7'd65;
+                    scan0_b = 7'd64;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd16;
-                    scan1_dbl = 1'd1;
+                    scan1_a = 7'd16;
+                    scan1_b = 7'd32;
+                    scan_first = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd20;
+                    mac_b = 7'd28;
+                    mac_conj_b = 1'd1;
                 end
                 9'd143: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd4;
-                    scan0_b = 6'd14;
+                    scan0_a = 7'd21;
+                    scan0_b = 7'd29;
+                    scan0_dbl = 1'd1;
                     scan1_en = 1'd1;
-                    scan1_b = 6'd10;
+                    scan1_a = 7'd12;
+                    scan1_b = 7'd33;
+                    scan1_dbl = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd9;
+                    mac_b = 7'd33;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd55;
                 end
-                9'd148: begin
+                9'd144: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd7;
-                    scan0_b = 6'd17;
-                    scan_last = 1'd1;
+                    scan0_a = 7'd13;
+                    scan0_b = 7'd28;
+                    scan0_dbl = 1'd1;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd25;
+                    scan1_b = 7'd37;
                 end
-                9'd149: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd41;
-                    mac_b = 6'd40;
-                    mac_neg = 1'd1;
-                    mac_first = 1'd1;
+                9'd145: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd24;
+                    scan0_b = 7'd44;
+                    scan0_dbl = 1'd1;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd17;
+                    scan1_b = 7'd40;
+                    scan1_dbl = 1'd1;
                 end
-                9'd150: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd15;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
-                end
-                9'd151: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                9'd147: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd20;
+                    scan0_b = 7'd41;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd8;
+                    scan1_b = 7'd45;
                 end
                 9'd152: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd9;
+                    scan0_b = 7'd36;
+                    scan0_dbl = 1'd1;
+                    scan_last = 1'd1;
                 end
                 9'd153: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd18;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                    mac_a = 7'd65;
+                    mac_b = 7'd64;
+                    mac_neg = 1'd1;
+                    mac_first = 1'd1;
                 end
                 9'd154: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd9;
-                    mac_b = 6'd19;
+                    mac_a = 7'd16;
+                    mac_b = 7'd32;
                 end
                 9'd155: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd12;
+                    mac_a = 7'd21;
+                    mac_b = 7'd29;
                     mac_conj_b = 1'd1;
                     mac_dbl = 1'd1;
                 end
                 9'd156: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd16;
+                    mac_a = 7'd12;
+                    mac_b = 7'd33;
                     mac_conj_b = 1'd1;
                     mac_dbl = 1'd1;
                 end
                 9'd157: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd4;
-                    mac_b = 6'd14;
+                    mac_a = 7'd13;
+                    mac_b = 7'd28;
+                    mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd158: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd5;
-                    scan0_b = 6'd12;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd1;
-                    scan1_b = 6'd10;
-                    scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_b = 6'd10;
+                    mac_a = 7'd25;
+                    mac_b = 7'd37;
                 end
                 9'd159: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd6;
-                    scan0_b = 6'd13;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd4;
-                    scan1_b = 6'd11;
-                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd7;
-                    mac_b = 6'd17;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd26;
-                    mac_real = 1'd1;
-                    mac_pos = 1'd1;
+                    mac_a = 7'd24;
+                    mac_b = 7'd44;
+                    mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd160: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd12;
+                    mac_a = 7'd17;
+                    mac_b = 7'd40;
                     mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd161: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd20;
+                    mac_b = 7'd41;
                 end
                 9'd162: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd3;
-                    scan0_b = 6'd10;
+                    scan0_a = 7'd51;
+                    scan0_b = 7'd5;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd8;
-                    scan1_b = 6'd12;
+                    scan1_a = 7'd52;
                     scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd8;
+                    mac_b = 7'd45;
                 end
                 9'd163: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd4;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd27;
-                end
-                9'd171: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd9;
-                    scan0_b = 6'd13;
+                    scan0_a = 7'd54;
+                    scan0_b = 7'd1;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd11;
+                    scan1_a = 7'd55;
+                    scan1_b = 7'd4;
                     scan_last = 1'd1;
-                end
-                9'd172: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
+                    mac_a = 7'd9;
+                    mac_b = 7'd36;
                     mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd1;
+                    mac_real = 1'd1;
+                    mac_pos = 1'd1;
+                end
+                9'd164: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd51;
+                    mac_b = 7'd5;
+                    mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd173: begin
+                9'd165: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd12;
+                    mac_a = 7'd52;
                     mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
                 end
-                9'd174: begin
+                9'd166: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd9;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd54;
+                    mac_b = 7'd1;
+                    mac_conj_a = 1'd1;
+                end
+                9'd167: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd55;
+                    mac_b = 7'd4;
+                    mac_conj_a = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd4;
                 end
                 9'd175: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd11;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd28;
-                end
-                9'd187: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd24;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd70;
+                    scan0_b = 7'd64;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd20;
-                    scan_first = 1'd1;
-                end
-                9'd188: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd27;
-                    scan0_b = 6'd21;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd23;
-                    scan_last = 1'd1;
-                end
-                9'd189: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd24;
-                    mac_b = 6'd22;
-                    mac_conj_a = 1'd1;
-                    mac_first = 1'd1;
-                end
-                9'd190: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd20;
-                    mac_conj_a = 1'd1;
-                end
-                9'd191: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd27;
-                    mac_b = 6'd21;
-                    mac_conj_a = 1'd1;
-                end
-                9'd192: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd23;
-                    mac_conj_a = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
-                end
-                9'd200: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd46;
-                    scan0_b = 6'd40;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd26;
-                    scan1_b = 6'd40;
+                    scan1_a = 7'd1;
+                    scan1_b = 7'd64;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd201: begin
+                9'd176: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd46;
-                    mac_b = 6'd40;
+                    mac_a = 7'd70;
+                    mac_b = 7'd64;
                     mac_first = 1'd1;
                 end
-                9'd202: begin
+                9'd177: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd72;
+                    scan0_b = 7'd4;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd26;
-                    mac_b = 6'd40;
+                    mac_a = 7'd1;
+                    mac_b = 7'd64;
                     mac_last = 1'd1;
-                    mac_dst = 6'd24;
+                    mac_dst = 7'd1;
                     mac_real = 1'd1;
                 end
-                9'd206: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd48;
-                    scan0_b = 6'd24;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                end
-                9'd207: begin
+                9'd178: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd48;
-                    mac_b = 6'd24;
+                    mac_a = 7'd72;
+                    mac_b = 7'd4;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd24;
+                    mac_dst = 7'd1;
                 end
-                9'd209: begin
+                9'd184: begin
                     recip_en = 1'd1;
-                    recip_src = 6'd24;
-                    recip_dst = 6'd25;
+                    recip_src = 7'd1;
+                    recip_dst = 7'd55;
                     recip_guard = 1'd1;
                 end
-                9'd224: begin
+                9'd228: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd47;
-                    scan0_b = 6'd20;
+                    scan0_a = 7'd71;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd24;
+                    scan1_a = 7'd55;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd225: begin
+                9'd229: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd47;
-                    mac_b = 6'd20;
+                    mac_a = 7'd71;
                     mac_first = 1'd1;
                 end
-                9'd226: begin
+                9'd230: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd24;
+                    mac_a = 7'd55;
+                    mac_b = 7'd1;
                     mac_last = 1'd1;
                     mac_out = 1'd1;
                 end
@@ -941,1214 +962,1228 @@ module mwf_lane_program (
                     load_en = 1'd1;
                     load_frame = 1'd1;
                     load_word = 1'd1;
+                    load_dst = 7'd4;
                 end
                 9'd2: begin
                     load_en = 1'd1;
+                    load_dst = 7'd41;
                 end
                 9'd3: begin
                     load_en = 1'd1;
                     load_bank = 4'd1;
+                    load_dst = 7'd37;
                 end
                 9'd4: begin
                     load_en = 1'd1;
                     load_bank = 4'd2;
+                    load_dst = 7'd36;
                 end
                 9'd5: begin
                     load_en = 1'd1;
                     load_bank = 4'd3;
+                    load_dst = 7'd44;
                 end
                 9'd6: begin
                     load_en = 1'd1;
                     load_bank = 4'd4;
+                    load_dst = 7'd29;
                 end
                 9'd7: begin
                     load_en = 1'd1;
                     load_bank = 4'd5;
+                    load_dst = 7'd28;
                 end
                 9'd8: begin
                     load_en = 1'd1;
                     load_bank = 4'd6;
+                    load_dst = 7'd33;
                 end
                 9'd9: begin
-                    scan0_en = 1'd1;
-                    scan0_b = 6'd20;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd1;
-                    scan1_b = 6'd21;
-                    scan_first = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd7;
+                    load_dst = 7'd32;
                 end
                 9'd10: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd22;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd3;
-                    scan1_b = 6'd23;
-                    scan_last = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd8;
+                    load_dst = 7'd40;
                 end
                 9'd11: begin
-                    mac_en = 1'd1;
-                    mac_b = 6'd20;
-                    mac_first = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd9;
+                    load_dst = 7'd45;
                 end
                 9'd12: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd21;
                     load_en = 1'd1;
                     load_ry = 1'd1;
+                    load_dst = 7'd16;
                 end
                 9'd13: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd22;
                     load_en = 1'd1;
                     load_bank = 4'd1;
                     load_ry = 1'd1;
+                    load_dst = 7'd12;
                 end
                 9'd14: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd23;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
                     load_en = 1'd1;
                     load_bank = 4'd2;
                     load_ry = 1'd1;
+                    load_dst = 7'd13;
                 end
                 9'd15: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd3;
-                    scan0_b = 6'd20;
+                    scan0_a = 7'd44;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd21;
+                    scan1_a = 7'd33;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd3;
                     load_ry = 1'd1;
+                    load_dst = 7'd21;
                 end
                 9'd16: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd8;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd40;
+                    scan0_b = 7'd4;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd9;
-                    scan1_b = 6'd23;
+                    scan1_a = 7'd45;
+                    scan1_b = 7'd5;
                     scan_last = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd4;
                     load_ry = 1'd1;
+                    load_dst = 7'd8;
                 end
                 9'd17: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd20;
+                    mac_a = 7'd44;
                     mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd5;
                     load_ry = 1'd1;
+                    load_dst = 7'd9;
                 end
                 9'd18: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd21;
+                    mac_a = 7'd33;
+                    mac_b = 7'd1;
                     mac_conj_a = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd6;
                     load_ry = 1'd1;
+                    load_dst = 7'd17;
                 end
                 9'd19: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd20;
+                    scan0_a = 7'd36;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd5;
-                    scan1_b = 6'd21;
+                    scan1_a = 7'd28;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd22;
+                    mac_a = 7'd40;
+                    mac_b = 7'd4;
                     mac_conj_a = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd7;
                     load_ry = 1'd1;
+                    load_dst = 7'd20;
                 end
                 9'd20: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd7;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd32;
+                    scan0_b = 7'd4;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd8;
-                    scan1_b = 6'd23;
+                    scan1_a = 7'd40;
+                    scan1_b = 7'd5;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd9;
-                    mac_b = 6'd23;
+                    mac_a = 7'd45;
+                    mac_b = 7'd5;
                     mac_last = 1'd1;
-                    mac_dst = 6'd25;
+                    mac_dst = 7'd47;
                     load_en = 1'd1;
                     load_bank = 4'd8;
                     load_ry = 1'd1;
+                    load_dst = 7'd24;
                 end
                 9'd21: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd20;
+                    mac_a = 7'd36;
                     mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                     load_en = 1'd1;
                     load_bank = 4'd9;
                     load_ry = 1'd1;
+                    load_dst = 7'd25;
                 end
                 9'd22: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd21;
+                    mac_a = 7'd28;
+                    mac_b = 7'd1;
                     mac_conj_a = 1'd1;
                 end
                 9'd23: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd1;
-                    scan0_b = 6'd20;
+                    scan0_a = 7'd37;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd4;
-                    scan1_b = 6'd21;
+                    scan1_a = 7'd29;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd7;
-                    mac_b = 6'd22;
+                    mac_a = 7'd32;
+                    mac_b = 7'd4;
                 end
                 9'd24: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd5;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd28;
+                    scan0_b = 7'd4;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd23;
+                    scan1_a = 7'd33;
+                    scan1_b = 7'd5;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd23;
+                    mac_a = 7'd40;
+                    mac_b = 7'd5;
                     mac_last = 1'd1;
-                    mac_dst = 6'd26;
+                    mac_dst = 7'd46;
                 end
                 9'd25: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd20;
+                    mac_a = 7'd37;
                     mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                 end
                 9'd26: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd4;
-                    mac_b = 6'd21;
+                    mac_a = 7'd29;
+                    mac_b = 7'd1;
                 end
                 9'd27: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd41;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd37;
+                    scan1_b = 7'd1;
+                    scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd22;
+                    mac_a = 7'd28;
+                    mac_b = 7'd4;
                 end
                 9'd28: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd23;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd27;
-                end
-                9'd34: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd20;
-                    scan0_b = 6'd24;
+                    scan0_a = 7'd36;
+                    scan0_b = 7'd4;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd23;
-                    scan1_b = 6'd25;
+                    scan1_a = 7'd44;
+                    scan1_b = 7'd5;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd33;
+                    mac_b = 7'd5;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd48;
+                end
+                9'd29: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd41;
+                    mac_first = 1'd1;
+                end
+                9'd30: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd37;
+                    mac_b = 7'd1;
+                end
+                9'd31: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd36;
+                    mac_b = 7'd4;
+                end
+                9'd32: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd44;
+                    mac_b = 7'd5;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd51;
+                end
+                9'd38: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd5;
+                    scan0_b = 7'd47;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd4;
+                    scan1_b = 7'd46;
                     scan_first = 1'd1;
                 end
-                9'd35: begin
+                9'd39: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd22;
-                    scan0_b = 6'd26;
+                    scan0_a = 7'd1;
+                    scan0_b = 7'd48;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd21;
-                    scan1_b = 6'd27;
+                    scan1_b = 7'd51;
                     scan_last = 1'd1;
                 end
-                9'd36: begin
+                9'd40: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd20;
-                    mac_b = 6'd24;
+                    mac_a = 7'd5;
+                    mac_b = 7'd47;
                     mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd37: begin
+                9'd41: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd23;
-                    mac_b = 6'd25;
+                    mac_a = 7'd4;
+                    mac_b = 7'd46;
                     mac_conj_a = 1'd1;
                 end
-                9'd38: begin
+                9'd42: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd22;
-                    mac_b = 6'd26;
+                    mac_a = 7'd1;
+                    mac_b = 7'd48;
                     mac_conj_a = 1'd1;
                 end
-                9'd39: begin
+                9'd43: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd21;
-                    mac_b = 6'd27;
+                    mac_b = 7'd51;
                     mac_conj_a = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd28;
+                    mac_dst = 7'd53;
                     mac_real = 1'd1;
                     mac_clamp = 1'd1;
                 end
-                9'd46: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd45;
-                    scan0_b = 6'd40;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd40;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                end
-                9'd47: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd45;
-                    mac_b = 6'd40;
-                    mac_first = 1'd1;
-                end
-                9'd48: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd44;
-                    scan0_b = 6'd27;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd40;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd28;
-                    mac_real = 1'd1;
-                end
-                9'd49: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd44;
-                    scan0_b = 6'd25;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd44;
-                    mac_b = 6'd27;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd29;
-                end
                 9'd50: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd44;
-                    scan0_b = 6'd24;
+                    scan0_a = 7'd69;
+                    scan0_b = 7'd64;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd53;
+                    scan1_b = 7'd64;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd44;
-                    mac_b = 6'd25;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd28;
                 end
                 9'd51: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd44;
-                    scan0_b = 6'd26;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd44;
-                    mac_b = 6'd24;
+                    mac_a = 7'd69;
+                    mac_b = 7'd64;
                     mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd30;
                 end
                 9'd52: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd68;
+                    scan0_b = 7'd48;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd44;
-                    mac_b = 6'd26;
+                    mac_a = 7'd53;
+                    mac_b = 7'd64;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd14;
+                    mac_real = 1'd1;
+                end
+                9'd53: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd68;
+                    scan0_b = 7'd46;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd68;
+                    mac_b = 7'd48;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd31;
+                    mac_dst = 7'd19;
+                end
+                9'd54: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd68;
+                    scan0_b = 7'd51;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd68;
+                    mac_b = 7'd46;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd10;
                 end
                 9'd55: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd68;
+                    scan0_b = 7'd47;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd68;
+                    mac_b = 7'd51;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd14;
+                end
+                9'd56: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd68;
+                    mac_b = 7'd47;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd11;
+                end
+                9'd59: begin
                     recip_en = 1'd1;
-                    recip_src = 6'd28;
-                    recip_dst = 6'd32;
-                end
-                9'd67: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd30;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                end
-                9'd68: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd28;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd30;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd29;
-                end
-                9'd69: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd25;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd28;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd35;
-                end
-                9'd70: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd24;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd25;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd34;
+                    recip_src = 7'd14;
+                    recip_dst = 7'd3;
                 end
                 9'd71: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd27;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd19;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd24;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd28;
                 end
                 9'd72: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd29;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd48;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd27;
+                    mac_a = 7'd3;
+                    mac_b = 7'd19;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd30;
+                    mac_dst = 7'd11;
                 end
                 9'd73: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd26;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd14;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd29;
+                    mac_a = 7'd3;
+                    mac_b = 7'd48;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd31;
+                    mac_dst = 7'd10;
                 end
                 9'd74: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd32;
-                    scan0_b = 6'd31;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd51;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd26;
+                    mac_a = 7'd3;
+                    mac_b = 7'd14;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd32;
+                    mac_dst = 7'd7;
                 end
                 9'd75: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd31;
-                    mac_first = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd33;
-                end
-                9'd80: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd5;
-                    scan0_entry = 4'd5;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd30;
-                    scan1_b = 6'd26;
-                    scan1_pick = 1'd1;
-                    scan1_entry = 4'd5;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd11;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
-                end
-                9'd81: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd5;
-                    mac_entry = 4'd5;
+                    mac_a = 7'd3;
+                    mac_b = 7'd51;
                     mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd6;
+                end
+                9'd76: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd46;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd3;
+                    mac_b = 7'd11;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd15;
+                end
+                9'd77: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd10;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd3;
+                    mac_b = 7'd46;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd2;
+                end
+                9'd78: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd3;
+                    scan0_b = 7'd47;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd3;
+                    mac_b = 7'd10;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd3;
+                end
+                9'd79: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd3;
+                    mac_b = 7'd47;
+                    mac_first = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd14;
                 end
                 9'd82: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd3;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd41;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd6;
+                    scan1_b = 7'd51;
+                    scan1_pick = 1'd1;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                end
+                9'd83: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd41;
+                    mac_first = 1'd1;
+                end
+                9'd84: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd44;
                     scan0_entry = 4'd3;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd25;
+                    scan1_a = 7'd6;
+                    scan1_b = 7'd47;
                     scan1_pick = 1'd1;
                     scan1_entry = 4'd3;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd30;
-                    mac_b = 6'd26;
+                    mac_a = 7'd6;
+                    mac_b = 7'd51;
                     mac_conj_b = 1'd1;
                     mac_neg = 1'd1;
                     mac_pick = 1'd1;
-                    mac_entry = 4'd5;
                     mac_last = 1'd1;
-                    mac_dst = 6'd5;
+                    mac_dst = 7'd36;
+                    mac_real = 1'd1;
+                    mac_diag = 1'd1;
                 end
-                9'd83: begin
+                9'd85: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd3;
+                    mac_a = 7'd73;
+                    mac_b = 7'd44;
                     mac_entry = 4'd3;
                     mac_first = 1'd1;
                 end
-                9'd84: begin
+                9'd86: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd37;
                     scan0_entry = 4'd1;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd27;
+                    scan1_a = 7'd6;
+                    scan1_b = 7'd48;
                     scan1_pick = 1'd1;
                     scan1_entry = 4'd1;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd25;
+                    mac_a = 7'd6;
+                    mac_b = 7'd47;
                     mac_conj_b = 1'd1;
                     mac_neg = 1'd1;
                     mac_pick = 1'd1;
                     mac_entry = 4'd3;
                     mac_last = 1'd1;
-                    mac_dst = 6'd3;
-                end
-                9'd85: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd1;
-                    mac_entry = 4'd1;
-                    mac_first = 1'd1;
-                end
-                9'd86: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd8;
-                    scan0_entry = 4'd8;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd32;
-                    scan1_b = 6'd25;
-                    scan1_pick = 1'd1;
-                    scan1_entry = 4'd8;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd27;
-                    mac_conj_b = 1'd1;
-                    mac_neg = 1'd1;
-                    mac_pick = 1'd1;
-                    mac_entry = 4'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd1;
+                    mac_dst = 7'd37;
                 end
                 9'd87: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd8;
-                    mac_entry = 4'd8;
+                    mac_a = 7'd73;
+                    mac_b = 7'd37;
+                    mac_entry = 4'd1;
                     mac_first = 1'd1;
                 end
                 9'd88: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd9;
-                    scan0_entry = 4'd9;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd34;
-                    scan1_b = 6'd25;
-                    scan1_pick = 1'd1;
-                    scan1_entry = 4'd9;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd25;
-                    mac_conj_b = 1'd1;
-                    mac_neg = 1'd1;
-                    mac_pick = 1'd1;
-                    mac_entry = 4'd8;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd8;
-                end
-                9'd89: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd9;
-                    mac_entry = 4'd9;
-                    mac_first = 1'd1;
-                end
-                9'd90: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd2;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd36;
                     scan0_entry = 4'd2;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd26;
+                    scan1_a = 7'd6;
+                    scan1_b = 7'd46;
                     scan1_pick = 1'd1;
                     scan1_entry = 4'd2;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd34;
-                    mac_b = 6'd25;
+                    mac_a = 7'd6;
+                    mac_b = 7'd48;
+                    mac_conj_b = 1'd1;
+                    mac_neg = 1'd1;
+                    mac_pick = 1'd1;
+                    mac_entry = 4'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd40;
+                end
+                9'd89: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd36;
+                    mac_entry = 4'd2;
+                    mac_first = 1'd1;
+                end
+                9'd90: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd45;
+                    scan0_entry = 4'd9;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd14;
+                    scan1_b = 7'd47;
+                    scan1_pick = 1'd1;
+                    scan1_entry = 4'd9;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd6;
+                    mac_b = 7'd46;
+                    mac_conj_b = 1'd1;
+                    mac_neg = 1'd1;
+                    mac_pick = 1'd1;
+                    mac_entry = 4'd2;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd33;
+                end
+                9'd91: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd45;
+                    mac_entry = 4'd9;
+                    mac_first = 1'd1;
+                end
+                9'd92: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd40;
+                    scan0_entry = 4'd8;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd2;
+                    scan1_b = 7'd47;
+                    scan1_pick = 1'd1;
+                    scan1_entry = 4'd8;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd14;
+                    mac_b = 7'd47;
                     mac_conj_b = 1'd1;
                     mac_neg = 1'd1;
                     mac_pick = 1'd1;
                     mac_entry = 4'd9;
                     mac_last = 1'd1;
-                    mac_dst = 6'd9;
+                    mac_dst = 7'd32;
                     mac_real = 1'd1;
                     mac_diag = 1'd1;
                 end
-                9'd91: begin
+                9'd93: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd2;
-                    mac_entry = 4'd2;
+                    mac_a = 7'd73;
+                    mac_b = 7'd40;
+                    mac_entry = 4'd8;
                     mac_first = 1'd1;
                 end
-                9'd92: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd26;
-                    mac_conj_b = 1'd1;
-                    mac_neg = 1'd1;
-                    mac_pick = 1'd1;
-                    mac_entry = 4'd2;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd2;
-                end
-                9'd96: begin
+                9'd94: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd6;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd33;
                     scan0_entry = 4'd6;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd30;
-                    scan1_b = 6'd25;
+                    scan1_a = 7'd10;
+                    scan1_b = 7'd47;
                     scan1_pick = 1'd1;
                     scan1_entry = 4'd6;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
-                end
-                9'd97: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd6;
-                    mac_entry = 4'd6;
-                    mac_first = 1'd1;
-                end
-                9'd98: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd4;
-                    scan0_entry = 4'd4;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd30;
-                    scan1_b = 6'd27;
-                    scan1_pick = 1'd1;
-                    scan1_entry = 4'd4;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd30;
-                    mac_b = 6'd25;
+                    mac_a = 7'd2;
+                    mac_b = 7'd47;
                     mac_conj_b = 1'd1;
                     mac_neg = 1'd1;
                     mac_pick = 1'd1;
+                    mac_entry = 4'd8;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd29;
+                end
+                9'd95: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd33;
                     mac_entry = 4'd6;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd6;
-                end
-                9'd99: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd4;
-                    mac_entry = 4'd4;
                     mac_first = 1'd1;
                 end
-                9'd100: begin
+                9'd96: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd24;
-                    scan1_pick = 1'd1;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd30;
-                    mac_b = 6'd27;
-                    mac_conj_b = 1'd1;
-                    mac_neg = 1'd1;
-                    mac_pick = 1'd1;
-                    mac_entry = 4'd4;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd4;
-                    mac_real = 1'd1;
-                    mac_diag = 1'd1;
-                end
-                9'd101: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_first = 1'd1;
-                end
-                9'd102: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd49;
-                    scan0_b = 6'd7;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd32;
                     scan0_entry = 4'd7;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd32;
-                    scan1_b = 6'd26;
+                    scan1_a = 7'd2;
+                    scan1_b = 7'd46;
                     scan1_pick = 1'd1;
                     scan1_entry = 4'd7;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd24;
+                    mac_a = 7'd10;
+                    mac_b = 7'd47;
                     mac_conj_b = 1'd1;
                     mac_neg = 1'd1;
                     mac_pick = 1'd1;
+                    mac_entry = 4'd6;
                     mac_last = 1'd1;
+                    mac_dst = 7'd28;
+                end
+                9'd97: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd32;
+                    mac_entry = 4'd7;
+                    mac_first = 1'd1;
+                end
+                9'd98: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd29;
+                    scan0_entry = 4'd4;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd10;
+                    scan1_b = 7'd48;
+                    scan1_pick = 1'd1;
+                    scan1_entry = 4'd4;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd2;
+                    mac_b = 7'd46;
+                    mac_conj_b = 1'd1;
+                    mac_neg = 1'd1;
+                    mac_pick = 1'd1;
+                    mac_entry = 4'd7;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd41;
                     mac_real = 1'd1;
                     mac_diag = 1'd1;
                 end
-                9'd103: begin
+                9'd99: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd49;
-                    mac_b = 6'd7;
-                    mac_entry = 4'd7;
+                    mac_a = 7'd73;
+                    mac_b = 7'd29;
+                    mac_entry = 4'd4;
                     mac_first = 1'd1;
+                end
+                9'd100: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd73;
+                    scan0_b = 7'd28;
+                    scan0_entry = 4'd5;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd10;
+                    scan1_b = 7'd46;
+                    scan1_pick = 1'd1;
+                    scan1_entry = 4'd5;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd10;
+                    mac_b = 7'd48;
+                    mac_conj_b = 1'd1;
+                    mac_neg = 1'd1;
+                    mac_pick = 1'd1;
+                    mac_entry = 4'd4;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd44;
+                    mac_real = 1'd1;
+                    mac_diag = 1'd1;
+                end
+                9'd101: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd73;
+                    mac_b = 7'd28;
+                    mac_entry = 4'd5;
+                    mac_first = 1'd1;
+                end
+                9'd102: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd37;
+                    scan0_b = 7'd16;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd32;
+                    scan1_b = 7'd21;
+                    scan_first = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd10;
+                    mac_b = 7'd46;
+                    mac_conj_b = 1'd1;
+                    mac_neg = 1'd1;
+                    mac_pick = 1'd1;
+                    mac_entry = 4'd5;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd45;
+                end
+                9'd103: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd29;
+                    scan0_b = 7'd13;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd28;
+                    scan1_b = 7'd12;
+                    scan_last = 1'd1;
                 end
                 9'd104: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd32;
-                    mac_b = 6'd26;
+                    mac_a = 7'd37;
+                    mac_b = 7'd16;
+                    mac_conj_a = 1'd1;
                     mac_conj_b = 1'd1;
-                    mac_neg = 1'd1;
-                    mac_pick = 1'd1;
-                    mac_entry = 4'd7;
+                    mac_first = 1'd1;
+                end
+                9'd105: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd64;
+                    scan0_b = 7'd64;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd36;
+                    scan1_b = 7'd16;
+                    scan_first = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd32;
+                    mac_b = 7'd21;
+                    mac_conj_b = 1'd1;
+                end
+                9'd106: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd37;
+                    scan0_b = 7'd21;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd40;
+                    scan1_b = 7'd12;
+                    mac_en = 1'd1;
+                    mac_a = 7'd29;
+                    mac_b = 7'd13;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
+                end
+                9'd107: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd33;
+                    scan0_b = 7'd13;
+                    scan_last = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd28;
+                    mac_b = 7'd12;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd7;
-                    mac_real = 1'd1;
-                    mac_diag = 1'd1;
-                end
-                9'd111: begin
+                    mac_dst = 7'd51;
                     store_en = 1'd1;
+                    store_src = 7'd36;
                 end
-                9'd112: begin
+                9'd108: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd64;
+                    mac_b = 7'd64;
+                    mac_neg = 1'd1;
+                    mac_first = 1'd1;
                     store_en = 1'd1;
                     store_bank = 4'd1;
+                    store_src = 7'd40;
+                end
+                9'd109: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd36;
+                    mac_b = 7'd16;
+                    mac_conj_b = 1'd1;
+                    store_en = 1'd1;
+                    store_bank = 4'd2;
+                    store_src = 7'd33;
+                end
+                9'd110: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd37;
+                    mac_b = 7'd21;
+                    mac_conj_b = 1'd1;
+                    store_en = 1'd1;
+                    store_bank = 4'd3;
+                    store_src = 7'd37;
+                end
+                9'd111: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd40;
+                    mac_b = 7'd12;
+                    mac_conj_b = 1'd1;
+                    store_en = 1'd1;
+                    store_bank = 4'd4;
+                    store_src = 7'd44;
+                end
+                9'd112: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd33;
+                    mac_b = 7'd13;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd52;
+                    store_en = 1'd1;
+                    store_bank = 4'd6;
+                    store_src = 7'd28;
+                end
+                9'd113: begin
+                    store_en = 1'd1;
+                    store_bank = 4'd7;
+                    store_src = 7'd41;
                 end
                 9'd114: begin
                     store_en = 1'd1;
-                    store_bank = 4'd2;
+                    store_bank = 4'd8;
+                    store_src = 7'd29;
                 end
                 9'd115: begin
                     store_en = 1'd1;
-                    store_bank = 4'd3;
+                    store_bank = 4'd9;
+                    store_src = 7'd32;
                 end
                 9'd116: begin
                     store_en = 1'd1;
-                    store_bank = 4'd4;
-                end
-                9'd117: begin
-                    store_en = 1'd1;
                     store_bank = 4'd5;
-                end
-                9'd118: begin
-                    store_en = 1'd1;
-                    store_bank = 4'd6;
-                end
-                9'd119: begin
-                    store_en = 1'd1;
-                    store_bank = 4'd7;
-                end
-                9'd120: begin
-                    store_en = 1'd1;
-                    store_bank = 4'd8;
-                end
-                9'd121: begin
-                    store_en = 1'd1;
-                    store_bank = 4'd9;
-                end
-                9'd123: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd5;
-                    scan0_b = 6'd11;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd8;
-                    scan1_b = 6'd13;
-                    scan_first = 1'd1;
-                end
-                9'd124: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd10;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd7;
-                    scan1_b = 6'd12;
-                    scan_last = 1'd1;
-                end
-                9'd125: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd11;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
-                end
-                9'd126: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                    store_src = 7'd45;
                 end
                 9'd127: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                end
-                9'd128: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd7;
-                    mac_b = 6'd12;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
-                end
-                9'd132: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd40;
-                    scan0_b = 6'd40;
+                    scan0_a = 7'd40;
+                    scan0_b = 7'd16;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd3;
-                    scan1_b = 6'd13;
+                    scan1_a = 7'd28;
+                    scan1_b = 7'd21;
                     scan_first = 1'd1;
                 end
-                9'd134: begin
+                9'd128: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd1;
-                    scan0_b = 6'd11;
+                    scan0_a = 7'd44;
+                    scan0_b = 7'd12;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd2;
-                    scan1_b = 6'd12;
-                end
-                9'd135: begin
-                    scan0_en = 1'd1;
-                    scan0_b = 6'd10;
+                    scan1_a = 7'd45;
+                    scan1_b = 7'd13;
                     scan_last = 1'd1;
                 end
-                9'd136: begin
+                9'd129: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd40;
-                    mac_b = 6'd40;
-                    mac_neg = 1'd1;
+                    mac_a = 7'd40;
+                    mac_b = 7'd16;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd137: begin
+                9'd130: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd13;
+                    mac_a = 7'd28;
+                    mac_b = 7'd21;
                     mac_conj_b = 1'd1;
+                end
+                9'd131: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd44;
+                    mac_b = 7'd12;
+                    mac_conj_b = 1'd1;
+                end
+                9'd132: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd45;
+                    mac_b = 7'd13;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd54;
                 end
                 9'd138: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd41;
-                    scan0_b = 6'd40;
+                    scan0_a = 7'd33;
+                    scan0_b = 7'd16;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd5;
-                    scan1_b = 6'd15;
-                    scan1_dbl = 1'd1;
+                    scan1_a = 7'd29;
+                    scan1_b = 7'd21;
                     scan_first = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
                 end
                 9'd139: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd3;
-                    scan0_b = 6'd13;
-                    scan0_dbl = 1'd1;
+                    scan0_a = 7'd41;
+                    scan0_b = 7'd13;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd1;
-                    scan1_b = 6'd11;
-                    scan1_dbl = 1'd1;
-                    mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd12;
-                    mac_conj_b = 1'd1;
+                    scan1_a = 7'd45;
+                    scan1_b = 7'd12;
+                    scan_last = 1'd1;
                 end
                 9'd140: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd8;
-                    scan0_b = 6'd18;
-                    scan0_dbl = 1'd1;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd9;
-                    scan1_b = 6'd19;
                     mac_en = 1'd1;
-                    mac_b = 6'd10;
+                    mac_a = 7'd33;
+                    mac_b = 7'd16;
+                    mac_conj_a = 1'd1;
                     mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd25;
+                    mac_first = 1'd1;
                 end
                 9'd141: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd29;
+                    mac_b = 7'd21;
+                    mac_conj_b = 1'd1;
+                end
+                9'd142: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd2;
-                    scan0_b = 6'd12;
-                    scan0_dbl = 1'd1;
+                    scan0_a = 7'd65;
+                    scan0_b = 7'd64;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd16;
-                    scan1_dbl = 1'd1;
+                    scan1_a = 7'd36;
+                    scan1_b = 7'd16;
+                    scan_first = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd41;
+                    mac_b = 7'd13;
+                    mac_conj_b = 1'd1;
                 end
                 9'd143: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd4;
-                    scan0_b = 6'd14;
+                    scan0_a = 7'd37;
+                    scan0_b = 7'd21;
+                    scan0_dbl = 1'd1;
                     scan1_en = 1'd1;
-                    scan1_b = 6'd10;
+                    scan1_a = 7'd40;
+                    scan1_b = 7'd12;
+                    scan1_dbl = 1'd1;
+                    mac_en = 1'd1;
+                    mac_a = 7'd45;
+                    mac_b = 7'd12;
+                    mac_conj_a = 1'd1;
+                    mac_conj_b = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd55;
                 end
-                9'd148: begin
+                9'd144: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd7;
-                    scan0_b = 6'd17;
-                    scan_last = 1'd1;
+                    scan0_a = 7'd33;
+                    scan0_b = 7'd13;
+                    scan0_dbl = 1'd1;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd32;
+                    scan1_b = 7'd25;
                 end
-                9'd149: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd41;
-                    mac_b = 6'd40;
-                    mac_neg = 1'd1;
-                    mac_first = 1'd1;
+                9'd145: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd29;
+                    scan0_b = 7'd24;
+                    scan0_dbl = 1'd1;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd28;
+                    scan1_b = 7'd17;
+                    scan1_dbl = 1'd1;
                 end
-                9'd150: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd15;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
-                end
-                9'd151: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                9'd147: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd41;
+                    scan0_b = 7'd20;
+                    scan1_en = 1'd1;
+                    scan1_a = 7'd44;
+                    scan1_b = 7'd8;
                 end
                 9'd152: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd45;
+                    scan0_b = 7'd9;
+                    scan0_dbl = 1'd1;
+                    scan_last = 1'd1;
                 end
                 9'd153: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd18;
-                    mac_conj_b = 1'd1;
-                    mac_dbl = 1'd1;
+                    mac_a = 7'd65;
+                    mac_b = 7'd64;
+                    mac_neg = 1'd1;
+                    mac_first = 1'd1;
                 end
                 9'd154: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd9;
-                    mac_b = 6'd19;
+                    mac_a = 7'd36;
+                    mac_b = 7'd16;
                 end
                 9'd155: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd2;
-                    mac_b = 6'd12;
+                    mac_a = 7'd37;
+                    mac_b = 7'd21;
                     mac_conj_b = 1'd1;
                     mac_dbl = 1'd1;
                 end
                 9'd156: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd16;
+                    mac_a = 7'd40;
+                    mac_b = 7'd12;
                     mac_conj_b = 1'd1;
                     mac_dbl = 1'd1;
                 end
                 9'd157: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd4;
-                    mac_b = 6'd14;
+                    mac_a = 7'd33;
+                    mac_b = 7'd13;
+                    mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd158: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd5;
-                    scan0_b = 6'd12;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd1;
-                    scan1_b = 6'd10;
-                    scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_b = 6'd10;
+                    mac_a = 7'd32;
+                    mac_b = 7'd25;
                 end
                 9'd159: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd6;
-                    scan0_b = 6'd13;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd4;
-                    scan1_b = 6'd11;
-                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd7;
-                    mac_b = 6'd17;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd26;
-                    mac_real = 1'd1;
-                    mac_pos = 1'd1;
+                    mac_a = 7'd29;
+                    mac_b = 7'd24;
+                    mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd160: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd5;
-                    mac_b = 6'd12;
+                    mac_a = 7'd28;
+                    mac_b = 7'd17;
                     mac_conj_b = 1'd1;
-                    mac_first = 1'd1;
+                    mac_dbl = 1'd1;
                 end
                 9'd161: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd1;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd41;
+                    mac_b = 7'd20;
                 end
                 9'd162: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd3;
-                    scan0_b = 6'd10;
+                    scan0_a = 7'd51;
+                    scan0_b = 7'd5;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd8;
-                    scan1_b = 6'd12;
+                    scan1_a = 7'd52;
                     scan_first = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd44;
+                    mac_b = 7'd8;
                 end
                 9'd163: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd4;
-                    mac_b = 6'd11;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd27;
-                end
-                9'd171: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd9;
-                    scan0_b = 6'd13;
+                    scan0_a = 7'd54;
+                    scan0_b = 7'd1;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd6;
-                    scan1_b = 6'd11;
+                    scan1_a = 7'd55;
+                    scan1_b = 7'd4;
                     scan_last = 1'd1;
-                end
-                9'd172: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd3;
-                    mac_b = 6'd10;
-                    mac_conj_a = 1'd1;
+                    mac_a = 7'd45;
+                    mac_b = 7'd9;
                     mac_conj_b = 1'd1;
+                    mac_dbl = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd1;
+                    mac_real = 1'd1;
+                    mac_pos = 1'd1;
+                end
+                9'd164: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd51;
+                    mac_b = 7'd5;
+                    mac_conj_a = 1'd1;
                     mac_first = 1'd1;
                 end
-                9'd173: begin
+                9'd165: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd8;
-                    mac_b = 6'd12;
+                    mac_a = 7'd52;
                     mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
                 end
-                9'd174: begin
+                9'd166: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd9;
-                    mac_b = 6'd13;
-                    mac_conj_b = 1'd1;
+                    mac_a = 7'd54;
+                    mac_b = 7'd1;
+                    mac_conj_a = 1'd1;
+                end
+                9'd167: begin
+                    mac_en = 1'd1;
+                    mac_a = 7'd55;
+                    mac_b = 7'd4;
+                    mac_conj_a = 1'd1;
+                    mac_last = 1'd1;
+                    mac_dst = 7'd4;
                 end
                 9'd175: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd6;
-                    mac_b = 6'd11;
-                    mac_conj_a = 1'd1;
-                    mac_conj_b = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd28;
-                end
-                9'd187: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd24;
-                    scan0_b = 6'd22;
+                    scan0_a = 7'd70;
+                    scan0_b = 7'd64;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd20;
-                    scan_first = 1'd1;
-                end
-                9'd188: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd27;
-                    scan0_b = 6'd21;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd28;
-                    scan1_b = 6'd23;
-                    scan_last = 1'd1;
-                end
-                9'd189: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd24;
-                    mac_b = 6'd22;
-                    mac_conj_a = 1'd1;
-                    mac_first = 1'd1;
-                end
-                9'd190: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd20;
-                    mac_conj_a = 1'd1;
-                end
-                9'd191: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd27;
-                    mac_b = 6'd21;
-                    mac_conj_a = 1'd1;
-                end
-                9'd192: begin
-                    mac_en = 1'd1;
-                    mac_a = 6'd28;
-                    mac_b = 6'd23;
-                    mac_conj_a = 1'd1;
-                    mac_last = 1'd1;
-                    mac_dst = 6'd24;
-                end
-                9'd200: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd46;
-                    scan0_b = 6'd40;
-                    scan1_en = 1'd1;
-                    scan1_a = 6'd26;
-                    scan1_b = 6'd40;
+                    scan1_a = 7'd1;
+                    scan1_b = 7'd64;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd201: begin
+                9'd176: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd46;
-                    mac_b = 6'd40;
+                    mac_a = 7'd70;
+                    mac_b = 7'd64;
                     mac_first = 1'd1;
                 end
-                9'd202: begin
+                9'd177: begin
+                    scan0_en = 1'd1;
+                    scan0_a = 7'd72;
+                    scan0_b = 7'd4;
+                    scan_first = 1'd1;
+                    scan_last = 1'd1;
                     mac_en = 1'd1;
-                    mac_a = 6'd26;
-                    mac_b = 6'd40;
+                    mac_a = 7'd1;
+                    mac_b = 7'd64;
                     mac_last = 1'd1;
-                    mac_dst = 6'd24;
+                    mac_dst = 7'd1;
                     mac_real = 1'd1;
                 end
-                9'd206: begin
-                    scan0_en = 1'd1;
-                    scan0_a = 6'd48;
-                    scan0_b = 6'd24;
-                    scan_first = 1'd1;
-                    scan_last = 1'd1;
-                end
-                9'd207: begin
+                9'd178: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd48;
-                    mac_b = 6'd24;
+                    mac_a = 7'd72;
+                    mac_b = 7'd4;
                     mac_first = 1'd1;
                     mac_last = 1'd1;
-                    mac_dst = 6'd24;
+                    mac_dst = 7'd1;
                 end
-                9'd209: begin
+                9'd184: begin
                     recip_en = 1'd1;
-                    recip_src = 6'd24;
-                    recip_dst = 6'd25;
+                    recip_src = 7'd1;
+                    recip_dst = 7'd55;
                     recip_guard = 1'd1;
                 end
-                9'd224: begin
+                9'd228: begin
                     scan0_en = 1'd1;
-                    scan0_a = 6'd47;
-                    scan0_b = 6'd20;
+                    scan0_a = 7'd71;
                     scan1_en = 1'd1;
-                    scan1_a = 6'd25;
-                    scan1_b = 6'd24;
+                    scan1_a = 7'd55;
+                    scan1_b = 7'd1;
                     scan_first = 1'd1;
                     scan_last = 1'd1;
                 end
-                9'd225: begin
+                9'd229: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd47;
-                    mac_b = 6'd20;
+                    mac_a = 7'd71;
                     mac_first = 1'd1;
                 end
-                9'd226: begin
+                9'd230: begin
                     mac_en = 1'd1;
-                    mac_a = 6'd25;
-                    mac_b = 6'd24;
+                    mac_a = 7'd55;
+                    mac_b = 7'd1;
                     mac_last = 1'd1;
                     mac_out = 1'd1;
                 end
@@ -2156,5 +2191,80 @@ module mwf_lane_program (
             endcase
         end
     end
+
+endmodule
+
+module mwf_lane_file (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        advance,
+    input  wire [1:0]  young,
+    input  wire        result_write,
+    input  wire [1:0]  result_context,
+    input  wire [6:0]  result_address,
+    input  wire [47:0] result_data,
+    input  wire        load_write,
+    input  wire        load_pair,
+    input  wire [1:0]  load_context,
+    input  wire [6:0]  load_address,
+    input  wire [47:0] load_first,
+    input  wire [47:0] load_second,
+    input  wire [1:0]  a_context,
+    input  wire [6:0]  a_address,
+    output wire [47:0] a_data,
+    input  wire [1:0]  b_context,
+    input  wire [6:0]  b_address,
+    output wire [47:0] b_data,
+    input  wire [1:0]  c_context,
+    input  wire [6:0]  c_address,
+    output wire [47:0] c_data,
+    input  wire [1:0]  scan_context,
+    input  wire [6:0]  scan0_a_address,
+    input  wire [6:0]  scan0_b_address,
+    input  wire [6:0]  scan1_a_address,
+    input  wire [6:0]  scan1_b_address,
+    output wire [7:0]  scan0_a_data,
+    output wire [7:0]  scan0_b_data,
+    output wire [7:0]  scan1_a_data,
+    output wire [7:0]  scan1_b_data
+);
+
+    mwf_lane_store #(
+        .ENTRIES (56),
+        .STRIDE  (2)
+    ) u_store (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .advance         (advance),
+        .young           (young),
+        .result_write    (result_write),
+        .result_context  (result_context),
+        .result_address  (result_address),
+        .result_data     (result_data),
+        .load_write      (load_write),
+        .load_pair       (load_pair),
+        .load_context    (load_context),
+        .load_address    (load_address),
+        .load_first      (load_first),
+        .load_second     (load_second),
+        .a_context       (a_context),
+        .a_address       (a_address),
+        .a_data          (a_data),
+        .b_context       (b_context),
+        .b_address       (b_address),
+        .b_data          (b_data),
+        .c_context       (c_context),
+        .c_address       (c_address),
+        .c_data          (c_data),
+        .scan_context    (scan_context),
+        .scan0_a_address (scan0_a_address),
+        .scan0_b_address (scan0_b_address),
+        .scan1_a_address (scan1_a_address),
+        .scan1_b_address (scan1_b_address),
+        .scan0_a_data    (scan0_a_data),
+        .scan0_b_data    (scan0_b_data),
+        .scan1_a_data    (scan1_a_data),
+        .scan1_b_data    (scan1_b_data)
+    );
 
 endmodule

@@ -1,95 +1,150 @@
-// Working store of a lane: three contexts of 40 entries of 48 bits.
-// Entries are plain enabled registers written by the result port (sums and
-// reciprocals) and by bank and frame loads at the fixed entry of each load.
-// Seven read ports (A, B, C and the four exponent ports of the scan) select one
-// entry each by context and address.
-module mwf_lane_store (
+// Working store of a lane: one file of ENTRIES registers shared by the three contexts.
+// Every port addresses a logical register of its context, and the file adds the
+// context's rotation base modulo ENTRIES. A context takes the running base when it
+// takes a bin, and the running base steps by STRIDE every period whether or not a
+// bin comes, so the bins of three periods in flight never meet in one register.
+// The read ports take their address one cycle ahead and register the physical
+// entry, so the rotation adder is off the read path. The schedule keeps the result
+// and load ports off each other's registers.
+module mwf_lane_store #(
+    parameter ENTRIES = 56,
+    parameter STRIDE  = 1
+) (
     input  wire         clk,
+    input  wire         rst_n,
+    input  wire         advance,
+    input  wire [1:0]   young,
 
     input  wire         result_write,
     input  wire [1:0]   result_context,
-    input  wire [5:0]   result_address,
+    input  wire [6:0]   result_address,
     input  wire [47:0]  result_data,
 
     input  wire         load_write,
+    input  wire         load_pair,
     input  wire [1:0]   load_context,
-    input  wire         load_ry,
-    input  wire [3:0]   load_bank,
-    input  wire [479:0] bank_data,
-
-    input  wire         frame_write,
-    input  wire [1:0]   frame_context,
-    input  wire         frame_word,
-    input  wire [47:0]  frame_even,
-    input  wire [47:0]  frame_odd,
+    input  wire [6:0]   load_address,
+    input  wire [47:0]  load_first,
+    input  wire [47:0]  load_second,
 
     input  wire [1:0]   a_context,
-    input  wire [5:0]   a_address,
+    input  wire [6:0]   a_address,
     output reg  [47:0]  a_data,
     input  wire [1:0]   b_context,
-    input  wire [5:0]   b_address,
+    input  wire [6:0]   b_address,
     output reg  [47:0]  b_data,
     input  wire [1:0]   c_context,
-    input  wire [5:0]   c_address,
+    input  wire [6:0]   c_address,
     output reg  [47:0]  c_data,
     input  wire [1:0]   scan_context,
-    input  wire [5:0]   scan0_a_address,
-    input  wire [5:0]   scan0_b_address,
-    input  wire [5:0]   scan1_a_address,
-    input  wire [5:0]   scan1_b_address,
+    input  wire [6:0]   scan0_a_address,
+    input  wire [6:0]   scan0_b_address,
+    input  wire [6:0]   scan1_a_address,
+    input  wire [6:0]   scan1_b_address,
     output reg  [7:0]   scan0_a_data,
     output reg  [7:0]   scan0_b_data,
     output reg  [7:0]   scan1_a_data,
     output reg  [7:0]   scan1_b_data
 );
 
-    localparam CONTEXTS = 3;
-    localparam ENTRIES  = 40;
+    localparam [6:0] SIZE = ENTRIES;
 
-    wire [48*CONTEXTS*ENTRIES-1:0] entries;
+    // rotation bases
+    reg  [5:0] running_base;
+    reg  [5:0] context_base [0:2];
+
+    integer context_index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_base <= 6'd0;
+            for (context_index = 0; context_index < 3; context_index = context_index + 1) begin
+                context_base[context_index] <= 6'd0;
+            end
+        end else if (advance) begin
+            running_base        <= wrap({1'b0, running_base} + STRIDE);
+            context_base[young]  <= running_base;
+        end
+    end
+
+    // A read in the cycle after an advance belongs to the context that takes
+    // the running base in this cycle, so its address is formed with that base.
+    wire [5:0] base_ahead [0:2];
+
+    genvar base_index;
+    generate
+        for (base_index = 0; base_index < 3; base_index = base_index + 1) begin : g_base
+            assign base_ahead[base_index] = (advance && young == base_index) ? running_base : context_base[base_index];
+        end
+    endgenerate
+
+    function [5:0] wrap;
+        input [6:0] sum;
+        begin
+            wrap = (sum >= SIZE) ? sum - SIZE : sum;
+        end
+    endfunction
+
+    function [5:0] physical;
+        input [1:0] number;
+        input [6:0] address;
+        begin
+            physical = wrap({1'b0, address[5:0]} + {1'b0, context_base[number]});
+        end
+    endfunction
+
+    function [5:0] physical_ahead;
+        input [1:0] number;
+        input [6:0] address;
+        begin
+            physical_ahead = wrap({1'b0, address[5:0]} + {1'b0, base_ahead[number]});
+        end
+    endfunction
+
+    wire [5:0] result_entry = physical(result_context, result_address);
+    wire [5:0] load_entry   = physical(load_context, load_address);
+    wire [5:0] pair_entry   = wrap({1'b0, load_entry} + 7'd1);
+
+    // read entries of the next cycle
+    reg  [5:0] a_entry;
+    reg  [5:0] b_entry;
+    reg  [5:0] c_entry;
+    reg  [5:0] scan0_a_entry;
+    reg  [5:0] scan0_b_entry;
+    reg  [5:0] scan1_a_entry;
+    reg  [5:0] scan1_b_entry;
+
+    always @(posedge clk) begin
+        a_entry       <= physical_ahead(a_context, a_address);
+        b_entry       <= physical_ahead(b_context, b_address);
+        c_entry       <= physical_ahead(c_context, c_address);
+        scan0_a_entry <= physical_ahead(scan_context, scan0_a_address);
+        scan0_b_entry <= physical_ahead(scan_context, scan0_b_address);
+        scan1_a_entry <= physical_ahead(scan_context, scan1_a_address);
+        scan1_b_entry <= physical_ahead(scan_context, scan1_b_address);
+    end
 
     // entry registers
-    genvar context_index;
-    genvar address_index;
+    wire [48*ENTRIES-1:0] entries;
+
+    genvar entry_index;
     generate
-        for (context_index = 0; context_index < CONTEXTS; context_index = context_index + 1) begin : g_context
-            for (address_index = 0; address_index < ENTRIES; address_index = address_index + 1) begin : g_entry
-                wire result_hit = result_write & (result_context == context_index) & (result_address == address_index);
-                wire load_hit;
-                wire frame_hit;
-                wire [47:0] load_value;
-                wire [47:0] frame_value;
+        for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin : g_entry
+            wire first_hit  = load_write & (load_entry == entry_index);
+            wire second_hit = load_write & load_pair & (pair_entry == entry_index);
+            reg  [47:0] value;
 
-                if (address_index < 20) begin : g_bank
-                    assign load_hit   = load_write & (load_context == context_index) & (load_ry == (address_index >= 10)) & (load_bank == (address_index % 10));
-                    assign load_value = bank_data[48*(address_index%10) +: 48];
-                end else begin : g_no_bank
-                    assign load_hit   = 1'b0;
-                    assign load_value = 48'd0;
+            always @(posedge clk) begin
+                if (result_write && result_entry == entry_index) begin
+                    value <= result_data;
+                end else if (first_hit) begin
+                    value <= load_first;
+                end else if (second_hit) begin
+                    value <= load_second;
                 end
-
-                if (address_index >= 20 && address_index < 24) begin : g_frame
-                    assign frame_hit   = frame_write & (frame_context == context_index) & (frame_word == (address_index >= 22));
-                    assign frame_value = (address_index % 2 == 0) ? frame_even : frame_odd;
-                end else begin : g_no_frame
-                    assign frame_hit   = 1'b0;
-                    assign frame_value = 48'd0;
-                end
-
-                reg  [47:0] value;
-
-                always @(posedge clk) begin
-                    if (result_hit) begin
-                        value <= result_data;
-                    end else if (load_hit) begin
-                        value <= load_value;
-                    end else if (frame_hit) begin
-                        value <= frame_value;
-                    end
-                end
-
-                assign entries[48*(context_index*ENTRIES+address_index) +: 48] = value;
             end
+
+            assign entries[48*entry_index +: 48] = value;
         end
     endgenerate
 
@@ -104,26 +159,26 @@ module mwf_lane_store (
         scan0_b_data = 8'd0;
         scan1_a_data = 8'd0;
         scan1_b_data = 8'd0;
-        for (index = 0; index < CONTEXTS*ENTRIES; index = index + 1) begin
-            if (a_context == index / ENTRIES && a_address == index % ENTRIES) begin
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+            if (a_entry == index) begin
                 a_data = a_data | entries[48*index +: 48];
             end
-            if (b_context == index / ENTRIES && b_address == index % ENTRIES) begin
+            if (b_entry == index) begin
                 b_data = b_data | entries[48*index +: 48];
             end
-            if (c_context == index / ENTRIES && c_address == index % ENTRIES) begin
+            if (c_entry == index) begin
                 c_data = c_data | entries[48*index +: 48];
             end
-            if (scan_context == index / ENTRIES && scan0_a_address == index % ENTRIES) begin
+            if (scan0_a_entry == index) begin
                 scan0_a_data = scan0_a_data | entries[48*index+40 +: 8];
             end
-            if (scan_context == index / ENTRIES && scan0_b_address == index % ENTRIES) begin
+            if (scan0_b_entry == index) begin
                 scan0_b_data = scan0_b_data | entries[48*index+40 +: 8];
             end
-            if (scan_context == index / ENTRIES && scan1_a_address == index % ENTRIES) begin
+            if (scan1_a_entry == index) begin
                 scan1_a_data = scan1_a_data | entries[48*index+40 +: 8];
             end
-            if (scan_context == index / ENTRIES && scan1_b_address == index % ENTRIES) begin
+            if (scan1_b_entry == index) begin
                 scan1_b_data = scan1_b_data | entries[48*index+40 +: 8];
             end
         end

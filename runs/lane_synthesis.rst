@@ -77,6 +77,70 @@ The internal ABC pass of ``synth`` maps for area first, and the later delay pass
 kept its ripple carry chains, so the 44-bit accumulate took 45 gate levels. We
 now run ``synth -noabc`` and only the delay-targeted pass.
 
+Microwords and store addresses one step ahead
+---------------------------------------------
+
+With the shared rotating store the lane missed by 3.93 ns after sizing only.
+The worst paths ran from the step counter through the three program ROMs, the
+merge of their fields, the context base and the modulo-56 adder of the store,
+the address decode and the 56:1 read multiplexers of ports A, B, C and the four
+scan exponent ports into the operand registers.
+
+The lane now fetches the three words of step t + 1 in step t, merges them and
+registers the merged word. The store takes its read addresses in the same
+cycle, adds the context base modulo 56 and registers the physical entry, so in
+the step itself only the decode and the read multiplexer are left before the
+operand register. The pick is resolved ahead as well, from the next state of
+the ceiling flags, so a flag set by a load still takes effect from load + 5.
+The young bin's type is known only from its period start. Its step-0 word is
+therefore never fetched, and the lane adds the step-0 load in the period start
+cycle from a constant copy of the ROM. The schedule checker now requires step 0
+to be the same word in both programs and to hold nothing but a load. No bin
+reads the store in step 0, and the address of its step-1 read is formed in
+step 0 with the base that the context takes in that cycle. The timing table of
+the specification is unchanged, and the lane unit tests and the top-level
+testbench pass on the same bins as before.
+
+Both flows were run as in the Results section, once with sizing only and once
+with ``REPAIR_TIMING=0``::
+
+    tests/unit/lane/synth.sh mwf_cmac_lane
+    REPAIR_TIMING=0 tests/unit/lane/synth.sh mwf_cmac_lane
+
+=======================  ============  ============  ===========  ======  ===========
+run                      cells, Yosys  cells, sized  area (um2)   flops   worst slack
+=======================  ============  ============  ===========  ======  ===========
+before, sizing only      41,264        41,881        583,089      4,259   -3.932 ns
+after, sizing only       41,852        42,555        587,869      4,380   -3.541 ns
+before, setup repair     41,264        42,743        583,089      4,259   -2.435 ns
+after, setup repair      41,852        42,603        587,869      4,380   -0.110 ns
+=======================  ============  ============  ===========  ======  ===========
+
+The area column is Yosys's, before buffering. After sizing only, the worst
+endpoints are now the scan entry registers, at the end of the fetch path::
+
+    -3.541   u_store.scan0_a_entry   step counter, ROM, merge, pick, base, modulo adder
+    -2.214   u_mac.exponent_b        mac_parity net, fanout 337, not buffered
+    -2.187   u_mac.op_b              the same net
+    -1.789   u_store.entries         result write address and decode
+
+These figures are dominated by nets that sizing alone leaves unbuffered (the
+fetch path has nets of fanout 57 and 32 at 1.3 ns each). With setup repair the
+microcode and operand paths close, and what is left is near zero::
+
+    -0.110   sum_imag                44-bit accumulate
+    -0.008   u_store.entries         result write address and decode
+
+The total negative slack fell from -3,269 ns to -0.155 ns. Moving the start
+select of the accumulate behind its adder was tried and dropped, because the
+repair then left the result write path at -1.33 ns with two unbuffered nets of
+fanout 44 and 38, so the result is within the noise of the repair heuristics.
+
+Not checked here: placement, wire parasitics and hold. The result write path
+(result select, context base, modulo adder and write decode into every entry)
+was not pipelined. It is the next structural risk, and its physical address can
+be formed a cycle early from the normalizer's tag and the reciprocal pipeline.
+
 Not checked
 -----------
 

@@ -59,3 +59,13 @@ decap, plus the twelve SRAMs.
      - not run
      - 2.91 cells + 0.85 SRAM
      - ``first_placement.rst``
+   * - place-1lane
+     - one lane, shared rotating store
+     - detailed placement
+     - −7.09
+     - −2,245
+     - not run
+     - not run
+     - not run
+     - 1.58 cells + 0.85 SRAM
+     - ``placement_one_lane.rst``

@@ -182,15 +182,32 @@ def test_diag_failure_writes_p0_and_zero_w():
 # Schedule
 
 @pytest.fixture(scope="module")
-def scheduled():
-    tables, temps, placements = schedule.build()
-    return tables
+def built():
+    return schedule.build()
 
 
-def test_schedule_passes_checker(scheduled):
-    assert schedule.Checker(scheduled).run() == []
+@pytest.fixture(scope="module")
+def scheduled(built):
+    return built[0]
+
+
+@pytest.fixture(scope="module")
+def rotation(built):
+    return built[1]
+
+
+def test_schedule_passes_checker(scheduled, rotation):
+    assert schedule.Checker(scheduled, rotation).run() == []
     for words in scheduled.values():
         assert len(words) == schedule.STEPS == 288
+
+
+def test_rotation_fits_the_codes(built):
+    _, (entries, stride), allocation = built
+    assert allocation.pressure <= entries <= schedule.CONST_FIRST
+    assert 0 < stride < entries
+    for registers in allocation.registers.values():
+        assert all(0 <= r < entries for r in registers.values())
 
 
 def test_two_contexts_find_no_schedule(monkeypatch):
@@ -213,7 +230,7 @@ def operand_entry(code, store, params, ceiling, entry):
     return store[code]
 
 
-def execute(words, p, r, x, params):
+def execute(words, rotation, p, r, x, params):
     """Runs one context's microcode cycle by cycle with the pipeline timing."""
     store = {}
     pending = []
@@ -230,7 +247,7 @@ def execute(words, p, r, x, params):
     def address(w, prefix):
         a = w[prefix + "a"]
         if w[prefix + "pick"] and not any(ceiling[i] for i in m.PAIR_OF[w[prefix + "entry"]]):
-            a += 1
+            a |= 1
         return a
 
     for step in range(schedule.STEPS):
@@ -239,14 +256,16 @@ def execute(words, p, r, x, params):
         w = words[step]
         if w["load_en"]:
             if w["load_frame"]:
-                for mic in (2 * w["load_word"], 2 * w["load_word"] + 1):
+                for k in range(2):
+                    mic = 2 * w["load_word"] + k
                     later(step + schedule.LOAD_WRITE,
-                          lambda mic=mic: store.__setitem__(20 + mic, m.entry_from_sample(*x[mic])))
+                          lambda a=(w["load_dst"] + k) % rotation[0], mic=mic:
+                          store.__setitem__(a, m.entry_from_sample(*x[mic])))
             else:
                 bank, ry = w["load_bank"], w["load_ry"]
                 value = (r if ry else p)[bank]
                 later(step + schedule.LOAD_WRITE,
-                      lambda a=10 * ry + bank, v=value: store.__setitem__(a, v))
+                      lambda a=w["load_dst"], v=value: store.__setitem__(a, v))
                 if not ry and bank in m.DIAG_BANKS:
                     mic = m.DIAG_BANKS.index(bank)
                     later(step + schedule.LOAD_WRITE,
@@ -292,7 +311,7 @@ def execute(words, p, r, x, params):
                   lambda a=w["recip_dst"], v=result: store.__setitem__(a, v))
         if w["store_en"]:
             bank, ry = w["store_bank"], w["store_ry"]
-            value = store[10 * ry + bank]
+            value = store[w["store_src"]]
             if ry:
                 r_out[bank] = value
             elif flags["diag"]:
@@ -324,7 +343,7 @@ def random_bin(rng):
     return p, r, x
 
 
-def test_microcode_matches_model(scheduled):
+def test_microcode_matches_model(scheduled, rotation):
     rng = random.Random(9)
     seen = {"diag": 0, "guard": 0, "ceiling": 0}
     for trial in range(120):
@@ -333,7 +352,7 @@ def test_microcode_matches_model(scheduled):
                                  rng.randint(0, 0xFFFF))
         p, r, x = random_bin(rng)
         want = m.run_bin(p, r, x, speech, params)
-        got = execute(scheduled["speech" if speech else "noise"], p, r, x, params)
+        got = execute(scheduled["speech" if speech else "noise"], rotation, p, r, x, params)
         assert got == (want.p, want.r, want.y), trial
         seen["diag"] += want.flags["diag_fail"]
         seen["guard"] += want.flags["pos"] is False
@@ -343,10 +362,10 @@ def test_microcode_matches_model(scheduled):
 
 # Checker against corrupted tables
 
-def corrupted(tables, change):
+def corrupted(tables, rotation, change):
     broken = copy.deepcopy(tables)
     change(broken)
-    return schedule.Checker(broken).run()
+    return schedule.Checker(broken, rotation).run()
 
 
 def steps_with(words, field):
@@ -363,18 +382,18 @@ def steps_with(words, field):
     ("speech", "scan1_dbl", "scan1_en"),
     ("noise", "load_ry", "load_en"),
 ])
-def test_checker_finds_flipped_field(scheduled, program, field, where):
+def test_checker_finds_flipped_field(scheduled, rotation, program, field, where):
     def change(tables):
         step = steps_with(tables[program], where)[-1]
         tables[program][step][field] ^= 1
-    assert corrupted(scheduled, change)
+    assert corrupted(scheduled, rotation, change)
 
 
-def test_checker_finds_wrong_address(scheduled):
+def test_checker_finds_wrong_address(scheduled, rotation):
     def change(tables):
         step = steps_with(tables["noise"], "mac_last")[3]
         tables["noise"][step]["mac_dst"] ^= 1
-    assert corrupted(scheduled, change)
+    assert corrupted(scheduled, rotation, change)
 
 
 def move_word_fields(words, prefix, source, target):
@@ -383,7 +402,7 @@ def move_word_fields(words, prefix, source, target):
             words[target][f], words[source][f] = words[source][f], 0
 
 
-def test_checker_finds_early_read(scheduled):
+def test_checker_finds_early_read(scheduled, rotation):
     # A reciprocal in the write cycle of its operand still reads the old value.
     def change(tables):
         words = tables["noise"]
@@ -392,11 +411,11 @@ def test_checker_finds_early_read(scheduled):
                      if s + schedule.SUM_WRITE < step
                      and words[s]["mac_dst"] == words[step]["recip_src"])
         move_word_fields(words, "recip_", step, source + schedule.SUM_WRITE)
-    errors = corrupted(scheduled, change)
+    errors = corrupted(scheduled, rotation, change)
     assert any("reciprocal at" in e for e in errors), errors
 
 
-def test_checker_finds_fold_conflict(scheduled):
+def test_checker_finds_fold_conflict(scheduled, rotation):
     # The speech store of bank 0 moved by one period lands on a noise port C use.
     def change(tables):
         words = tables["speech"]
@@ -406,11 +425,11 @@ def test_checker_finds_fold_conflict(scheduled):
         target = next(s for s in range(step + 1, 286) if s % 96 in noise_port
                       and not words[s]["store_en"] and not words[s]["recip_en"])
         move_word_fields(words, "store_", step, target)
-    errors = corrupted(scheduled, change)
+    errors = corrupted(scheduled, rotation, change)
     assert any("portc used 2 times" in e for e in errors), errors
 
 
-def test_checker_finds_shared_conflict(scheduled):
+def test_checker_finds_shared_conflict(scheduled, rotation):
     # The reciprocal unit: the second request of the noise program moved to
     # 48 cycles after the first clashes only when two lanes run.
     def change(tables):
@@ -419,11 +438,28 @@ def test_checker_finds_shared_conflict(scheduled):
         target = next(t for t in range(first + 48, 276, 96)
                       if not words[t]["recip_en"] and not words[t]["store_en"])
         move_word_fields(words, "recip_", second, target)
-    errors = corrupted(scheduled, change)
+    errors = corrupted(scheduled, rotation, change)
     assert any("recip with 2 lanes" in e for e in errors), errors
 
 
-def test_checker_finds_queue_overflow(scheduled):
+@pytest.mark.parametrize("field,value", [("load_dst", 2), ("load_word", 1), ("mac_en", 1)])
+def test_checker_finds_different_step_0(scheduled, rotation, field, value):
+    # The lane fetches step 0 before it knows the bin's type.
+    def change(tables):
+        tables["speech"][0][field] = value
+    errors = corrupted(scheduled, rotation, change)
+    assert any("step 0 differs" in e for e in errors), errors
+
+
+def test_checker_finds_more_than_a_load_in_step_0(scheduled, rotation):
+    def change(tables):
+        for words in tables.values():
+            words[0]["recip_guard"] = 1
+    errors = corrupted(scheduled, rotation, change)
+    assert any("step 0 holds more than a load: recip_guard" in e for e in errors), errors
+
+
+def test_checker_finds_queue_overflow(scheduled, rotation):
     # Three single-word scans moved two steps earlier are all ahead of the
     # first term of the first of them.
     words = scheduled["noise"]
@@ -437,21 +473,116 @@ def test_checker_finds_queue_overflow(scheduled):
     def change(tables):
         for step in (first, first + 1, first + 2):
             move_word_fields(tables["noise"], "scan", step, step - 2)
-    errors = corrupted(scheduled, change)
+    errors = corrupted(scheduled, rotation, change)
     assert any("exponent queue" in e for e in errors), errors
 
 
-def test_verilog_is_generated(scheduled):
-    text = schedule.verilog(scheduled)
+# Register allocation
+
+READS = (("mac_en", "mac_a"), ("mac_en", "mac_b"), ("scan0_en", "scan0_a"), ("scan0_en", "scan0_b"),
+         ("scan1_en", "scan1_a"), ("scan1_en", "scan1_b"), ("recip_en", "recip_src"),
+         ("store_en", "store_src"))
+
+
+def register_lives(words, entries):
+    """Every value of one program as [register, write cycle, end, reads], where
+    reads are the (step, field) that read it and end is its last read."""
+    writes = []
+    for s, w in enumerate(words):
+        if w["load_en"]:
+            writes.append((s + schedule.LOAD_WRITE, w["load_dst"], None))
+            if w["load_frame"]:
+                writes.append((s + schedule.LOAD_WRITE, (w["load_dst"] + 1) % entries, None))
+        if w["mac_last"] and not w["mac_out"]:
+            writes.append((s + schedule.SUM_WRITE, w["mac_dst"], s))
+        if w["recip_en"]:
+            writes.append((s + schedule.RECIP_WRITE, w["recip_dst"], None))
+    lives = []
+    for write, register, last_term in sorted(writes):
+        later = [c for c, r, _ in writes if r == register and c > write]
+        until = min(later) if later else schedule.STEPS
+        reads = []
+        for s in range(write + 1, min(until + 1, schedule.STEPS)):
+            w = words[s]
+            for enable, field in READS:
+                if w[enable] and w[field] == register:
+                    reads.append((s, field))
+        end = max([s for s, _ in reads] + [write + 1])
+        lives.append([register, write, end, reads, last_term])
+    return lives
+
+
+def paired(words):
+    out = set()
+    for w in words:
+        for prefix in ("mac_", "scan0_", "scan1_"):
+            if w[prefix + "pick"]:
+                out |= {w[prefix + "a"], w[prefix + "a"] | 1}
+        if w["load_en"] and w["load_frame"]:
+            out |= {w["load_dst"], w["load_dst"] + 1}
+    return out
+
+
+def moved(tables, value, register):
+    """Moves a sum result and all its reads to another register."""
+    def change(broken):
+        words = broken["noise"]
+        words[value[4]]["mac_dst"] = register
+        for s, field in value[3]:
+            words[s][field] = register
+    return change
+
+
+def sum_values(words, entries):
+    skip = paired(words)
+    return [v for v in register_lives(words, entries) if v[4] is not None and v[0] not in skip
+            and v[3]]
+
+
+def test_checker_finds_shared_register(scheduled, rotation):
+    # A sum result moved to a register that its own bin leaves free, but that a
+    # bin one or two periods away uses at that time.
+    entries = rotation[0]
+    words = scheduled["noise"]
+    lives = register_lives(words, entries)
+    skip = paired(words)
+    for value in sum_values(words, entries):
+        for register in range(entries):
+            if register == value[0] or register in skip:
+                continue
+            if any(v[0] == register and v[1] < value[2] and value[1] < v[2] for v in lives):
+                continue
+            errors = corrupted(scheduled, rotation, moved(scheduled, value, register))
+            if errors and not any(e.startswith("noise:") or e.startswith("speech:") for e in errors):
+                assert any("holds" in e for e in errors), errors
+                return
+    pytest.fail("no move that only the rotation check finds")
+
+
+def test_checker_finds_overwritten_read(scheduled, rotation):
+    # A sum result moved into the register of a value that is still to be read.
+    entries = rotation[0]
+    words = scheduled["noise"]
+    lives = register_lives(words, entries)
+    value = sum_values(words, entries)[0]
+    victim = next(v for v in lives if v[0] != value[0] and v[1] < value[1] < v[2] - 1)
+    errors = corrupted(scheduled, rotation, moved(scheduled, value, victim[0]))
+    assert any(e.startswith("noise:") and "matches no program sum" in e for e in errors), errors
+
+
+def test_verilog_is_generated(scheduled, rotation):
+    text = schedule.verilog(scheduled, rotation)
     assert text.startswith("// Generated by model/mwf_schedule.py")
     assert "input  wire [8:0] step," in text
     assert "preset" not in text
+    assert "module mwf_lane_file (" in text
+    assert ".ENTRIES (%d)," % rotation[0] in text
     for name, bits in schedule.FIELDS:
         assert ("output reg  [%d:0] %s" % (bits - 1, name) if bits > 1
                 else "output reg        %s" % name) in text
 
 
-def test_generated_files_are_current(scheduled):
+def test_generated_files_are_current(scheduled, rotation):
     root = os.path.join(os.path.dirname(__file__), "..", "..")
     with open(os.path.join(root, "rtl", "mwf_lane_program.v")) as f:
-        assert f.read() == schedule.verilog(scheduled), "rerun model/mwf_schedule.py"
+        assert f.read() == schedule.verilog(scheduled, rotation), "rerun model/mwf_schedule.py"

@@ -110,7 +110,9 @@ else
         fi
     done
     log=$BUILD/lint_mwf_chip.log
-    verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module mwf_chip \
+    # The kit's pad models declare pad as inout, which Verilator reports as
+    # ASSIGNIN on the chip's input ports.
+    verilator --lint-only -Wall -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL --top-module mwf_chip \
         $KIT_MODELS $(cat rtl/files.f) >"$log" 2>&1
     if ! grep -qE '^%Error' "$log"; then
         echo "PASS verilator elaborates mwf_chip"

@@ -29,7 +29,7 @@ module lane_bench (
     output wire         busy,
     output wire         probe_result_write,
     output wire [1:0]   probe_result_context,
-    output wire [5:0]   probe_result_address,
+    output wire [6:0]   probe_result_address,
     output wire [47:0]  probe_result_data,
     output wire         probe_load_write,
     output wire [1:0]   probe_load_context,

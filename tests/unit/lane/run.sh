@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/lane
+build=${BUILD:-$root/build/lane}
 python=${PYTHON:-python3}
 mkdir -p "$build"
 

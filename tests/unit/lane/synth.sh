@@ -7,7 +7,7 @@ set -euo pipefail
 
 top=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/lane/synth_$top
+build=${BUILD:-$root/build/lane}/synth_$top
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$build"
 

@@ -1,0 +1,79 @@
+Floorplan
+=========
+
+The chip is a square die with the 65 pads in one ring. The ten matrix banks
+stand in two columns of five against the west and east core edges in the north
+part of the core, the lane sits in the spine between them, the rest of the
+datapath fills the band below, and the frame and result SRAMs sit in the
+south-west and south-east corners beside the link pads. The scripts are
+``flow/pad_ring.tcl``, ``flow/macro_placement.tcl`` and ``flow/pdn.tcl``, and
+``scripts/check_floorplan.tcl`` holds a placed database to everything below.
+
+Sizes
+-----
+
+The core side follows from the synthesized cell area A (without ABC buffers),
+grown by a factor of 1.175 for the clock tree, timing repair and scan, plus the
+SRAMs (851,168 µm²), at 53% utilization:
+
+   side = sqrt((1.175·A + 851,168 µm²) / 0.53)
+
+rounded up to whole rows (3.78 µm) and sites (0.48 µm). The pad ring takes
+393.12 µm at each edge: the seal ring (70 µm), the bond pad (70 µm), the IO cell
+(180 µm) and 73 µm for the core ring and its straps to the pads. A pad-limited
+die would be 2,360 µm (21 pads of 80 µm on the west edge, the fillers and the
+two corners).
+
+With the current RTL (A = 1.611 mm²) the core is 2,276 µm and the die 3,061.8 µm
+square. This is far larger than the first estimate of 2.4 mm, because the lane
+and its working store are several times the planned size (see ``runs/``). The
+outline is fixed from the final layout at RTL freeze; until then it follows the
+synthesis.
+
+Banks and channels
+------------------
+
+The SRAM pins are all on one long edge. Banks 0 and 1 face each other across a
+channel of 100 µm (bank 0 R0 with its pins down, bank 1 mirrored with its pins
+up), banks 2 and 3 likewise, and bank 4 faces down into its own channel at the
+bottom of the column. Banks 5 to 9 mirror this in the east column. A channel
+holds its two bank ports and carries their buses sideways to the spine, so no
+signal route crosses a bank. The frame and result SRAMs are mirrored so that
+their pins face the band above. Every macro keeps a 20 µm keep-out.
+
+Pads
+----
+
+=====  ===========================================================================
+edge   order (west and east bottom to top, south and north left to right)
+=====  ===========================================================================
+west   rx_clk, rx_ready, rx_sof, rx_data[0..7], IOVDD, IOVSS, rx_data[8..15]
+east   tx_clk, tx_sof, tx_data[0..7], IOVDD, IOVSS, tx_data[8..15]
+south  IOVSS, VDD, VSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS, clk,
+       rst_n, test_mode, scan_en, VDD, VSS, IOVDD
+north  VDD, VSS, IOVDD, VDD, VSS, IOVSS, VDD, VSS
+=====  ===========================================================================
+
+``rx_clk``, ``rx_ready`` and ``tx_clk`` take the southern pads of their edges,
+next to the link registers, because the ``rx_ready`` path has the least margin
+of all ports. ``clk`` sits near the middle of the south edge, so the core tree
+starts close to the centre of the band.
+
+Power grid
+----------
+
+VDD and VSS enter through the three pad pairs on each of the north and south
+edges. The core ring is on TopMetal1 and TopMetal2 (20 µm wide, 5 µm apart),
+TopMetal1 straps run north-south and TopMetal2 straps east-west across the core
+(10 µm wide at a 100.8 µm pitch), Metal5 stripes (2 µm at a 10 µm pitch) cross
+each SRAM's Metal4 supply pins over the SRAM only, and Metal1 followpins feed the
+rows. Metal5 between the banks is therefore free for the channel buses. The
+TopMetal2 straps leave 40 µm between lines, well above the 5 µm that the kit
+asks of wide lines running side by side.
+
+Placement
+---------
+
+A placement density of 0.5 leaves room for the clock tree, the repair buffers
+and the SRAM hold cells. On the run of ``runs/runs.rst`` (place-1lane) the spine
+held 35% of cells and the core 46.9% before the tree.

@@ -86,10 +86,10 @@ module mwf_lane_store #(
     endfunction
 
     function [5:0] physical;
-        input [1:0] number;
+        input [5:0] base;
         input [6:0] address;
         begin
-            physical = wrap({1'b0, address[5:0]} + {1'b0, context_base[number]});
+            physical = wrap({1'b0, address[5:0]} + {1'b0, base});
         end
     endfunction
 
@@ -101,8 +101,10 @@ module mwf_lane_store #(
         end
     endfunction
 
-    wire [5:0] result_entry = physical(result_context, result_address);
-    wire [5:0] load_entry   = physical(load_context, load_address);
+    // The base goes in as an argument, so a simulator that re-evaluates a
+    // continuous assignment only on its function arguments still follows an advance.
+    wire [5:0] result_entry = physical(context_base[result_context], result_address);
+    wire [5:0] load_entry   = physical(context_base[load_context], load_address);
     wire [5:0] pair_entry   = wrap({1'b0, load_entry} + 7'd1);
 
     // read entries of the next cycle

@@ -26,3 +26,31 @@ exceptions in all four modes.
 The worst ``core_clk`` path is still the lane's operand fetch (microcode, merge,
 rotation adder, read multiplexer), which misses by 7 ns at placement and is the
 next RTL change. ``tx_clk`` misses by 0.38 ns on its output ports.
+
+After the fetch a step ahead
+----------------------------
+
+The same flow from a clean clone of commit 2422169 by ``.ci/run``. Synthesis
+gave 101,306 cells, 12,236 of them ABC buffers; placement repair left::
+
+    tns max -713.11
+    wns max -1.89
+    INFO setup_core_clk               -1.886 ns
+    INFO setup_rx_clk                 0.348 ns
+    INFO setup_spi_clk                45.945 ns
+    INFO setup_core_div2_clk          4.422 ns
+    INFO setup_tx_clk                 0.027 ns
+
+==================  ===========  ===========
+figure              place-1lane  place-fetch
+==================  ===========  ===========
+WNS core_clk        −7.09 ns     −1.89 ns
+TNS                 −2,245 ns    −713 ns
+cells at synthesis  137,021      101,306
+utilization placed  46.9%        42.1%
+spine density       35.1%        33.9%
+==================  ===========  ===========
+
+The floorplan check passed 32 of 33 items there (scan flops are open), and
+``signoff run --early`` passed lock, sdc, constrained and exceptions. The bar
+of −0.37 ns at placement is not reached yet.

@@ -69,3 +69,13 @@ decap, plus the twelve SRAMs.
      - not run
      - 1.58 cells + 0.85 SRAM
      - ``placement_one_lane.rst``
+   * - place-fetch
+     - 2422169: shared store, microwords fetched a step ahead
+     - detailed placement (clean clone, .ci/run)
+     - −1.89
+     - −713
+     - not run
+     - not run
+     - not run
+     - 1.33 cells + 0.85 SRAM
+     - ``placement_one_lane.rst``

@@ -10,17 +10,17 @@ point. This repository takes it from RTL to layout in IHP SG13G2: one flat level
 
 ![placed chip](runs/placed.png)
 
-The picture is the placed chip of run place-1lane (`runs/runs.rst`).
+The picture is the placed chip of run place-fetch (`runs/runs.rst`), at commit 2422169.
 
 ## Targets and results
 
 | target | specification | measured | run and commit | state |
 |---|---|---|---|---|
-| core clock, slow corner with OCV | 7.3982 ns, WNS ≥ 0 | WNS −7.09 ns, TNS −2,245 ns at placement | place-1lane, @PLACE_COMMIT@ | open |
-| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 96.0, one lane) | bench test=workload, @BENCH_COMMIT@ | met |
-| latency, last input word to last output word | ≤ 120 µs | 82.6 µs | bench test=workload, @BENCH_COMMIT@ | met |
-| cells | about 33,000 (ceiling 99,000 logic) | about 99,000 logic cells, one lane | place-1lane synthesis, @PLACE_COMMIT@ | open |
-| core utilization | 53% | 46.9% placed, before the tree | place-1lane, @PLACE_COMMIT@ | open |
+| core clock, slow corner with OCV | 7.3982 ns, WNS ≥ 0 (issue bar at placement: ≥ −0.37 ns) | WNS −1.89 ns, TNS −713 ns at placement, ideal clocks | place-fetch, 2422169 | open |
+| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 96.0, one lane) | bench test=workload, 2422169 | met |
+| latency, last input word to last output word | ≤ 120 µs | 82.6 µs | bench test=workload, 2422169 | met |
+| cells | about 33,000 | 101,306 at synthesis, of which about 88,900 logic (12,236 ABC buffers, pads, ties and SRAMs aside), one lane | place-fetch, 2422169 | open |
+| core utilization | 53% | 42.1% placed, before the tree (die 3,061.8 µm square) | place-fetch, 2422169 | open |
 | clock insertion and skew | ≤ 3.5 ns, ≤ 0.6 ns | not built yet | none | open |
 | IR drop at 1.25 × virus power | ≤ 2% (1.6% at the virus) | not run | none | open |
 | virus power | ≥ 1.3 × workload | not run | none | open |

@@ -26,7 +26,7 @@ bench:
 
 # sign-off
 check-bench:
-	signoff run signoff/mwf_chip.toml --only lock,design,bench,mutants --out build/signoff/ci_bench -j 8
+	signoff run signoff/mwf_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
 # The layout from the RTL through the ECO to the finished GDS, then the sign-off and the
 # own checks. Own checks of the final layout are listed in SIGNOFF_CHECKS, one make target

@@ -259,13 +259,12 @@ The sign-off draws its mutants with a fixed seed. Most of the survivors of an
 earlier draw are answered by the checks above: the frame of hard divisions (a
 remainder bit of the reciprocal), test mode (the ``rx_clk`` test mux), the frame
 cut right after BIST (the frame SRAM's BIST request), and the speech frame of the
-dropout stream (the ceiling flags). The sign-off's mutants check on this bench,
-run with the last rxstop step left out because the design fails it, catches 28
-of 30 mutants over all modules and 18 of 20 in control logic. For three of the
-four survivors the change cannot be seen at the pads with inputs that the
-specification allows, and for the fourth (the scan term) the question is open.
-The reasons are our reading of the RTL, since the sign-off's proof did not
-decide these mutants in its time.
+dropout stream (the ceiling flags). The sign-off's mutants check on this bench
+catches 28 of 30 mutants over all modules and 17 of 20 in control logic (run
+bench-lane3). For four of the five survivors the change cannot be seen at the
+pads with inputs that the specification allows, and for the fifth (the scan
+term) the question is open. The reasons are our reading of the RTL, since the
+sign-off's proof did not decide these mutants in its time.
 
 =============================  ==================================================
 mutant                         reason
@@ -283,11 +282,12 @@ word taken as live             the aligned terms then lose bits below the
                                rounding point of the result, which changes it
                                only for a raise of about 20 or more. Whether a
                                program word gives such a raise is not settled.
-                               The lane's microcode is being changed, and the
-                               mutant will be drawn again from its new text.
 middle context's last-term     It differs only while the middle context is
 flag used while it issues no   empty, when no other context issues a product in
 product                        its slot, so no sum is ended by it.
+start_speech of the sequencer  The register is loaded in every cycle, and the
+not reset                      lane reads it only with a period start, which
+                               cannot come in the first cycle after reset.
 =============================  ==================================================
 
 Running

@@ -125,7 +125,8 @@ busy                      out  1       any context holds a bin
 The lane registers period_start and the start_* inputs where they arrive, so
 its step 0 is the cycle after the period start pulse. Its step counter, young
 context and per-role valid and type are registers formed from the incoming
-pulse a cycle ahead.
+pulse a cycle ahead, and so are the contexts and valids of the three words
+fetched for the next step, which feed the read select decode.
 
 Cycle relations: a load issued in step c drives bank_read_valid (or
 frame_read_valid) in c+1, the bank port registers it at the end of c+1, the

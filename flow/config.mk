@@ -94,6 +94,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pad_stubs.tcl
 
 # Placement
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Cells fill about a third of the free core at synthesis. A target of 0.5 keeps the
 # spine under 65% after the tree and repair buffers (+15-20%) and the SRAM hold cells.

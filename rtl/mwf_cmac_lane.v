@@ -170,12 +170,41 @@ module mwf_cmac_lane #(
     // context is fetched as the next young one, whose bin and type are known only
     // at the period start, so its word stays idle and the step-0 load is added
     // in the period start cycle itself.
-    wire [1:0] young_next_context  = fetch_wrap ? old_now : young_now;
-    wire [1:0] middle_next_context = fetch_wrap ? young_now : middle_now;
-    wire [1:0] old_next_context    = fetch_wrap ? middle_now : old_now;
-    wire       young_next_valid    = ~fetch_wrap & young_valid;
-    wire       middle_next_valid   = fetch_wrap ? young_valid : middle_valid;
-    wire       old_next_valid      = fetch_wrap ? middle_valid : old_valid;
+    // They are registers, loaded a cycle ahead from the same terms that load
+    // fetch_wrap, young_now and the role valids, so that the read select decode
+    // starts at a flip-flop.
+    reg  [1:0] young_next_context;
+    reg  [1:0] middle_next_context;
+    reg  [1:0] old_next_context;
+    reg        young_next_valid;
+    reg        middle_next_valid;
+    reg        old_next_valid;
+
+    wire [1:0] young_now_ahead    = period_ahead ? next_context(young_now) : young_now;
+    wire [1:0] old_now_ahead      = next_context(young_now_ahead);
+    wire [1:0] middle_now_ahead   = next_context(old_now_ahead);
+    wire       young_valid_ahead  = period_ahead ? (period_start & start_valid) : young_valid;
+    wire       middle_valid_ahead = period_ahead ? young_valid : middle_valid;
+    wire       old_valid_ahead    = period_ahead ? middle_valid : old_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            young_next_context  <= 2'd0;
+            middle_next_context <= 2'd1;
+            old_next_context    <= 2'd2;
+            young_next_valid    <= 1'b0;
+            middle_next_valid   <= 1'b0;
+            old_next_valid      <= 1'b0;
+        end else begin
+            young_next_context  <= wrap_ahead ? old_now_ahead : young_now_ahead;
+            middle_next_context <= wrap_ahead ? young_now_ahead : middle_now_ahead;
+            old_next_context    <= wrap_ahead ? middle_now_ahead : old_now_ahead;
+            young_next_valid    <= ~wrap_ahead & young_valid_ahead;
+            middle_next_valid   <= wrap_ahead ? young_valid_ahead : middle_valid_ahead;
+            old_next_valid      <= wrap_ahead ? middle_valid_ahead : old_valid_ahead;
+        end
+    end
+
     wire [3:0] young_next_ceiling  = ceiling_next[young_next_context];
     wire [3:0] middle_next_ceiling = ceiling_next[middle_next_context];
     wire [3:0] old_next_ceiling    = ceiling_next[old_next_context];

@@ -114,6 +114,37 @@ of the next word a cycle ahead, as was done for the wrap flag. That change was
 not made here. The bar of −0.15 ns at placement is not reached, and the
 bar of −0.37 ns with scan in is missed by 0.15 ns.
 
+Next-word contexts registered
+-----------------------------
+
+The three contexts and valids of the words fetched for the next step are now
+registers, loaded a cycle ahead from the terms that load the wrap flag, the
+young context and the role valids (nine flip-flops). Synthesis gave 92,243
+cells against 92,214. The port B and C select paths left the list, and at
+placement (run place-lane3) the worst path became the port C select register
+driving its read tree through a chain of weak buffers (−0.639 ns)::
+
+    c_select[5]/Q  sg13g2_sdfrbpq_1  0.280 pF  1.766 ns slew  1.342
+    place37834/X   sg13g2_buf_1      0.137 pF  0.870 ns slew  1.443
+    ...
+    recip_operand[24]/D                                       -0.639 slack
+
+The other misses over 0.37 ns were of the same kind (a one-drive flop or gate
+on a net of 0.1 to 0.3 pF), on the port A selects, the bank write data and the
+accumulator's shift. The stock placement stage repairs only slew and
+capacitance, so ``flow/place_repair.tcl`` now runs ``repair_timing -setup``
+with ideal clocks after that repair and before legalization. On place-lane3 it
+resized 14 cells and added 7 buffers in 12 seconds.
+
+=======================  ===========  ==================
+figure                   place-lane3  place-lane3 repair
+=======================  ===========  ==================
+WNS core_clk             −0.639 ns    +0.044 ns
+WNS rx_clk               +0.224 ns    +0.219 ns
+WNS tx_clk               −0.012 ns    +0.117 ns
+TNS, all clocks          −19.34 ns    −0.20 ns
+=======================  ===========  ==================
+
 Not checked
 -----------
 

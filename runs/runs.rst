@@ -140,3 +140,13 @@ decap, plus the twelve SRAMs.
      - 0 router markers after the ECO
      - 1.59 cells + 0.85 SRAM (47.1%)
      - ``integrated_first.rst``
+   * - place-lane3
+     - next-word contexts registered, placement setup repair
+     - detailed placement, scan stitched
+     - +0.044 (−0.639 without the placement repair)
+     - −0.20 (all clocks)
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
+     - ``lane_timing.rst``

@@ -82,3 +82,9 @@ Placement
 A placement density of 0.5 leaves room for the clock tree, the repair buffers
 and the SRAM hold cells. On the run of ``runs/runs.rst`` (place-1lane) the spine
 held 35% of cells and the core 46.9% before the tree.
+
+After the stock repair of slew and capacitance, ``flow/place_repair.tcl`` runs
+a setup repair with ideal clocks before the cells are legalized. The placement
+stage would otherwise leave one-drive flip-flops and gates on the working
+store's select nets, and the placed timing would read about 0.6 ns worse than
+the logic is (run place-lane3 in ``runs/lane_timing.rst``).

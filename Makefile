@@ -32,7 +32,7 @@ check-bench:
 # own checks. Own checks of the final layout are listed in SIGNOFF_CHECKS, one make target
 # each; every one runs even when an earlier one fails.
 SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim \
-                 scan-shift-final capture-power ir-capture
+                 check-scan-enable scan-shift-final capture-power ir-capture
 
 signoff: views
 	status=0; \
@@ -185,6 +185,11 @@ check-utilization:
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py --odb $(TM2_ODB) --shapes $(OWN_BUILD)/tm2_shapes.txt
 
+# the proof behind the scan-pin exceptions of the modes with scan_en held at 0
+SCAN_ENABLE_ODB ?= $(FINAL_ODB)
+check-scan-enable:
+	ODB=$(SCAN_ENABLE_ODB) openroad -exit -no_init scripts/check_scan_enable.tcl
+
 check-reset-xsim:
 	$(PYTHON) scripts/reset_xsim.py --build $(OWN_BUILD)/reset_xsim $(if $(wildcard $(GATE_NETLIST)),--netlist $(GATE_NETLIST))
 
@@ -246,6 +251,8 @@ test-checks: place
 	! ODB=$(PLACED_ODB) SDC=tests/checks/bad_names.sdc LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  openroad -exit -no_init scripts/check_placed.tcl > build/checks/bad_names.log
 	grep -q "^FAIL sdc" build/checks/bad_names.log
+	! ODB=$(PLACED_ODB) openroad -exit -no_init tests/checks/bad_scan_enable_source.tcl > build/checks/bad_scan_enable_source.log
+	grep -q "^FAIL 1 of " build/checks/bad_scan_enable_source.log
 
 # scan shift simulation on the stitched placed netlist, and on a copy with one scan enable tied low
 SCAN_BUILD = build/scan_shift/$(FLOW_VARIANT)
@@ -277,7 +284,10 @@ test-ir-maps:
 	sh scripts/ir_maps_test.sh
 
 ci: test-model test-units check-bench place check-placed check-early check-floorplan test-checks \
-    scan-shift test-scan-shift check-reset-xsim test-ir-maps
+    scan-shift test-scan-shift check-reset-xsim test-ir-maps ci-scan-enable
+
+ci-scan-enable: place
+	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_ODB=$(PLACED_ODB)
 
 # hand-off views of the signed-off database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC.
 # The timing views are written one corner a session, since with both loaded the fast view

@@ -16,15 +16,19 @@ source $constraints_dir/board.tcl
 source $constraints_dir/derates.tcl
 source $constraints_dir/ports_test.tcl
 
+# Scan paths
+# scan_en is held at 0 for the launch and capture pulses, so SCE is 0 at every
+# scan flop and SCD never reaches Q (see scan_held.tcl). The shift mode times
+# these paths at the shift period.
+set_false_path -to [get_pins */SCD]
+
 # Tester inputs
-# The tester holds every input steady around the launch and capture pulses.
-# It changes inputs only in shift cycles, at most 16 ns after a clk edge and
-# one 40 ns shift period before the launch pulse, so input paths are bounded
-# to that period instead of the capture period. rx_clk and spi_sclk reach only
-# the clock muxes' unused inputs here.
+# The tester changes inputs only in shift cycles, at most 16 ns after a clk
+# edge and a whole shift period before the launch pulse, so their paths get
+# that period instead of the capture period.
 set_max_delay -ignore_clock_latency 40.0 -from $tester_inputs
 
 # Tester outputs
 # The tester masks every output around the launch and capture pulses and
-# strobes outputs only in shift cycles, so no output is timed for setup here.
+# strobes them only in shift cycles, where the shift mode times them.
 set_false_path -setup -to $tester_outputs

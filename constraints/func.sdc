@@ -15,3 +15,12 @@ source $constraints_dir/ports_link.tcl
 source $constraints_dir/ports_spi.tcl
 source $constraints_dir/reset.tcl
 source $constraints_dir/crossings.tcl
+
+# Scan paths
+# The flow reads this file through its own variant with scan_en free, and there
+# it repairs hold on the shift paths of each domain. The exceptions that hold
+# only while scan_en is 0 are therefore read by sign-off alone, which names the
+# mode it times.
+if { [info exists ::env(SIGNOFF_MODE)] } {
+    source $constraints_dir/scan_held.tcl
+}

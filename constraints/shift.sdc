@@ -14,3 +14,9 @@ set_case_analysis 1 [get_ports scan_en]
 source $constraints_dir/board.tcl
 source $constraints_dir/derates.tcl
 source $constraints_dir/ports_test.tcl
+
+# Forwarded clock
+# With the divider bypassed, tx_clk carries clk itself and falls inside the
+# tester's window, at the strobe in one corner and before it in another. The
+# tester therefore masks tx_clk, and only its hold check is kept.
+set_false_path -setup -to [get_ports tx_clk]

@@ -77,7 +77,7 @@ and their hold cut, like ``rst_n``. A shift path from one functional clock
 domain into another (through a scan data pin ``SCD``) is cut there, because
 in shift every register runs on ``clk`` and the shift mode of sign-off times
 those paths. Hold inside each domain is repaired on the shift paths too.
-The chains themselves are described in ``doc/scan.rst``.
+The chains themselves are described in *Scan*.
 
 Port budgets
 ------------
@@ -166,13 +166,29 @@ Scan
 ~~~~
 
 In ``shift`` the tester drives and strobes every pin against ``clk`` and takes
-16 ns of each 40 ns cycle, which leaves the chip 24 ns. In ``capture`` the
+16 ns of each 40 ns cycle, which leaves the chip 24 ns. ``tx_clk`` is not
+strobed. With the divider bypassed it carries ``clk`` itself, whose falling
+edge at 20 ns reaches the pin about 2.5 ns later at the fast corner and 6.1 ns
+later at the slow corner, so at the strobe (24 ns) the pin is low in one
+corner and high in the other. The tester masks it, and only its hold check is
+kept. In ``capture`` the
 tester holds its inputs steady and masks the outputs around the launch and
 capture pulses. It changes inputs only in shift cycles, at most 16 ns after a
 ``clk`` edge and a full 40 ns shift period before the launch pulse, so input
 paths are bounded to 40 ns (the tester's 16 ns counted in), not to the capture
 period. Outputs are not timed for setup in ``capture``. Their hold checks stay,
 like those of the inputs.
+
+In both test modes ``rst_n`` reaches every register straight through the
+reset bypass, and the tester drives it like any other pin, 0 to 16 ns after a
+rising edge of ``clk``. Its recovery and removal checks are therefore timed
+against ``clk`` and nothing is cut. The falling-edge registers at the SRAM
+ports have only the 4 ns from the tester's 16 ns to the falling edge at 20 ns,
+like the first bit of a chain that starts on a falling flop, and removal asks
+that the reset tree be slower than the clock tree when ``rst_n`` changes right
+at the edge. Neither holds on the final layout yet. On run sdc2_4, recovery
+misses by 0.08 ns in ``shift`` at the slow corner (a bank port register) and
+removal by 0.88 ns in both test modes (the link output reset synchronizer).
 
 Inside the core
 ---------------
@@ -241,6 +257,57 @@ The sign-off configuration lists the same crossings by scheme (synchronizer,
 qualified, reset and static). The test modes have entries of their own for
 ``rst_n`` and for the tester's held inputs, because the reset bypass and the
 held pins do not have the functional structure.
+
+Scan paths
+----------
+
+Every flip-flop is the kit's scan flop, whose scan data pin ``SCD`` has setup
+and hold checks that do not depend on the scan enable ``SCE``. Case analysis
+on ``scan_en`` therefore leaves every path into ``SCD`` timed. A chain runs
+from flop to flop through every domain, over the lockup latches, and starts
+at an ``rx_data`` pad, so without exceptions ``func`` and ``bist`` would time
+these shift paths as functional paths between any two clocks.
+
+In ``func``, ``bist`` and ``capture`` the enable is held at 0, and nothing
+but ``scan_en`` drives an ``SCE`` pin. ``scripts/check_scan_enable.tcl``
+walks back from every ``SCE`` pin of a layout and fails on any driver other
+than a buffer, a delay cell or the ``scan_en`` pad. On the final layout of
+run int-1 all 10,321 pins hang on the pad through 1,839 buffers. ``SCE`` is
+thus 0 at every scan flop and ``SCD`` never reaches ``Q``, so the paths into
+``SCD`` are treated as below. Every ``SCD`` pin has exactly one chain element
+in front of it, so the pins are sorted by the clock that captures them and by
+the element that drives them, walked back through buffers and delay cells to
+a flop, a lockup latch or an ``rx_data`` pad. The exceptions then name pins
+only. With ``-from`` clocks and pin lists this long, the timer's path reports
+slow to a crawl.
+
+=============================================  ===========  ======
+paths into ``SCD``                             setup        hold
+=============================================  ===========  ======
+within ``rx_clk``, within ``spi_clk``, within  cut          cut
+and between ``core_clk`` and
+``core_div2_clk``, every path in ``capture``
+``rx_clk`` into the core clocks                14.7964 ns   cut
+core clocks into ``rx_clk`` and ``spi_clk``    7.3982 ns    cut
+``spi_clk`` into the core clocks               7.3982 ns    cut
+=============================================  ===========  ======
+
+Paths between the asynchronous clocks keep a bound, set like the crossings'
+by ``set_max_delay -ignore_clock_latency``, so that none of them is left
+unbounded. The bound is one core period, except from the receive side, where
+the chains' scan inputs already give the host 9.6 ns of the link period and
+the bound is one ``rx_clk`` period. On run sdc2_4 the tightest of these
+paths, from ``rx_data[13]`` into a bank port register, has 3.41 ns to
+spare. In ``shift`` every path into ``SCD`` is timed at the shift period.
+There the chain inputs miss hold by up to 1.82 ns (``rx_data[9]`` into a
+lane store register, slow corner, run sdc2_4), because the flow's variant cuts
+them and nothing repairs them.
+
+The flow reads the functional constraints too, through its variant with
+``scan_en`` free, and repairs hold on the shift paths of each domain. The
+cuts above must not reach it, so the functional constraints read them only
+when sign-off names the mode that it times (``SIGNOFF_MODE``). In the flow the
+shift paths between domains are cut by the variant itself.
 
 Pads
 ----

@@ -32,7 +32,7 @@ check-bench:
 # own checks. Own checks of the final layout are listed in SIGNOFF_CHECKS, one make target
 # each; every one runs even when an earlier one fails.
 SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim \
-                 check-scan-enable scan-shift-final capture-power ir-capture
+                 check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture
 
 signoff: views
 	status=0; \
@@ -185,6 +185,18 @@ check-utilization:
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py --odb $(TM2_ODB) --shapes $(OWN_BUILD)/tm2_shapes.txt
 
+# signal wires and vias no higher than the top routing layer, on the final DEF
+TECH_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FINAL_DEF ?= $(patsubst %.odb,%.def,$(FINAL_ODB))
+check-signal-layers:
+	$(PYTHON) scripts/check_signal_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) --top-layer Metal5
+
+test-signal-layers:
+	mkdir -p build/checks
+	! $(PYTHON) scripts/check_signal_layers.py --def tests/checks/bad_signal_layer.def --lef $(TECH_LEF) \
+	  --top-layer Metal5 > build/checks/bad_signal_layer.log
+	grep -q "^FAIL signal_layers .*2 of 3" build/checks/bad_signal_layer.log
+
 # the proof behind the scan-pin exceptions of the modes with scan_en held at 0
 SCAN_ENABLE_ODB ?= $(FINAL_ODB)
 check-scan-enable:
@@ -284,7 +296,7 @@ test-ir-maps:
 	sh scripts/ir_maps_test.sh
 
 ci: test-model test-units check-bench place check-placed check-early check-floorplan test-checks \
-    scan-shift test-scan-shift check-reset-xsim test-ir-maps ci-scan-enable
+    scan-shift test-scan-shift check-reset-xsim test-ir-maps ci-scan-enable test-signal-layers
 
 ci-scan-enable: place
 	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_ODB=$(PLACED_ODB)

@@ -5,8 +5,8 @@ The testbench ``mwf_chip_tb`` drives the chip only at its pads, as a host and
 an SPI master would, and checks everything that comes out. It was written from
 the interface specification and the verification plan, without the RTL. A run
 is chosen with ``+test=NAME``. Nine runs play the case files from the reference
-model, and two runs build their own stimulus for the reset and the stopped
-link.
+model (the silence run plays a second one after its own), and two runs build
+their own stimulus for the reset and the stopped link.
 
 Clocks and host
 ---------------
@@ -95,6 +95,33 @@ frame follows with microphones 2 and 3 at one or two LSB. Their terms in the
 trace are then as large as those of the local pair, and without the ceiling
 all 256 words of that frame would differ.
 
+The silence run plays the ``gain`` stream once its own stream has ended. It
+starts with a soft reset and sets λ = 0.75, μ = 1/64 and η = 0, so every bin
+starts from P0 and Ry = 0 whatever the silence stream left. Its six frames aim
+at three corners of the arithmetic, each in its own bins, and the generator
+asserts that every one is reached:
+
+- Outputs far above full scale (bins 4i and 4i + 1). Four noise frames along
+  (1, 1, 1, 1) are followed by a speech frame orthogonal to that direction with
+  nothing on microphone 0, and then by a speech frame along it. For the last
+  frame vᴴx = x₀·(βxᴴPx − 1), and the size of x is chosen so that t lies just
+  above 0, so y is about −x₀/(μ + t). All 64 outputs lie between 8 and 64
+  times full scale (exponents 132 to 134), where the mixer shifts left before
+  it saturates. The real parts saturate 32 times in each direction and the
+  imaginary parts stay in range.
+- A negative noise power (bins 4i + 2). Full-scale noise along (1, 1, 1, 1)
+  drives one eigenvalue of P below the rounding step of its entries. Each of
+  five noise frames is picked from 30 candidates for the smallest eigenvalue,
+  after which the stored P is indefinite. A noise frame along that eigenvector
+  then makes the sum of Q negative in 30 of the 32 bins, and its clamp sets Q
+  to 0. G is nearly zero there as well, so the clamp changes P by far less than
+  an output word can show, and the stream gives the same words without it.
+- A divisor that is a power of two (bins 4i + 3). A speech frame makes Ry
+  nonzero, and then a noise frame on P0 with Q just below 2¹⁶ − 3 makes
+  D = Q + λ/β round to 2¹⁶, so the reciprocal takes its q = 2¹⁹ case. The update
+  cancels P along x to a few units, and a quotient one unit too large would
+  change 22 of the stream's output words.
+
 The ``workload`` run also prints three figures:
 
 ===========================  ====================================================
@@ -158,7 +185,9 @@ virus        the model's virus stream (the power workload)           every expec
 dropout      the model's dropout stream, with a speech frame that    every expected word
              shows P22 and P33 at the ceiling in its output
 guard        the model's guard stream                                every expected word
-silence      the model's silence stream                              every expected word
+silence      the model's silence stream, then the gain stream with   every expected word of both
+             outputs far above full scale, a clamped Q and a         streams
+             divisor of 4
 loud         the model's loud stream                                 every expected word
 bist         the model's BIST stream                                 every expected word and SPI
                                                                      read
@@ -252,19 +281,68 @@ OVERRUN reads 1, so a sweep across the coincidence would accept either value
 and check nothing. The rule belongs in a unit test of the receiver, where both
 events can be placed.
 
+Coverage
+--------
+
+All runs together reach 99.75% of the RTL's lines and 99.05% of its branches
+in the sign-off's coverage check (run bench-gain). Nine places stay unreached.
+None of them can be reached from the pads with inputs that the specification
+allows, for the reasons below.
+
+=================================  ==============================================
+place                              reason
+=================================  ==============================================
+``mwf_sram``, BIST compare fails   The SRAM models store and return every bit as
+                                   written, and no pin disturbs a stored bit, so
+                                   the compare can fail only on a faulty memory.
+``mwf_lane_frame`` and             The counted word holds a constant 1 below the
+``mwf_lane_normalize``, last arm   sign-difference bits, so its lower half is
+of the leading-zero count          never all zero.
+``mwf_lane_operand``, default      The microcode holds only the operand codes 64
+operand code                       to 73.
+``mwf_link_rx``, a full pack       A pack takes four words, one a core cycle at
+waits for the write buffer         the most, and the buffer is held only in
+                                   cycles with a frame SRAM read by the lane,
+                                   which come at most two in a row (steps 0 and
+                                   1 of a bin). The buffer is therefore empty
+                                   again before the next pack is done.
+``mwf_mixer``, exponent of 148     The output would be at least 2¹⁹ times full
+or more                            scale. For t > 0 the magnitude of vᴴx is at
+                                   most (xᴴPx · tr(P·Ry) · Ry00)^½ + 1.5. The
+                                   bin's own update keeps xᴴPx below
+                                   (4 + t)/β for speech and 1/β for noise, and
+                                   Ry00 is at most 2, so y stays below
+                                   (4·(2/β)^½ + 1.5)/μ in magnitude. That is
+                                   about 2.3·10⁴ times full scale at the
+                                   smallest β (2⁻¹²) and μ (1/64). Rounding in
+                                   the stored matrices changes this by far less
+                                   than the missing factor of 20.
+``mwf_mixer``, conversion stages   A stage holds only when the next one holds
+hold a result                      a result as well, so two results would have
+                                   to sit in adjacent stages, one cycle apart,
+                                   while the port refuses a write. Results
+                                   leave the lane one bin period (96 cycles)
+                                   apart.
+``mwf_spi_regs``, edge count held  The count stops only at a 26th rising edge
+at 25                              with ``spi_cs_n`` low. The interface allows
+                                   exactly 25, and a transaction cut short ends
+                                   before the count reaches 25 (reset run).
+=================================  ==============================================
+
 Mutants that survive
 --------------------
 
 The sign-off draws its mutants with a fixed seed. Most of the survivors of an
 earlier draw are answered by the checks above: the frame of hard divisions (a
 remainder bit of the reciprocal), test mode (the ``rx_clk`` test mux), the frame
-cut right after BIST (the frame SRAM's BIST request), and the speech frame of the
-dropout stream (the ceiling flags). The sign-off's mutants check on this bench
-catches 28 of 30 mutants over all modules and 17 of 20 in control logic (run
-bench-lane3). For four of the five survivors the change cannot be seen at the
-pads with inputs that the specification allows, and for the fifth (the scan
-term) the question is open. The reasons are our reading of the RTL, since the
-sign-off's proof did not decide these mutants in its time.
+cut right after BIST (the frame SRAM's BIST request), and the speech frame of
+the dropout stream (the ceiling flags). The sign-off's mutants check on this
+bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic
+(run bench-gain, the same five survivors as before the gain stream). For four of
+the five survivors the change cannot be seen at the pads with inputs that the
+specification allows, and for the fifth (the scan term) the question is open.
+The reasons are our reading of the RTL, since the sign-off's proof did not
+decide these mutants in its time.
 
 =============================  ==================================================
 mutant                         reason

@@ -302,6 +302,192 @@ def case_silence(lanes):
     return case
 
 
+GAIN_FRAMES = 6
+
+
+def hermitian(p):
+    matrix = [[0j] * MICS for _ in range(MICS)]
+    for b, (i, j) in enumerate(model.PAIR_OF):
+        matrix[i][j] = model.value(p[b])
+        matrix[j][i] = model.value(p[b]).conjugate()
+    return matrix
+
+
+def quadratic(matrix, v):
+    return sum(v[i].conjugate() * matrix[i][j] * v[j] for i in range(MICS) for j in range(MICS)).real
+
+
+def smallest_eigen(matrix):
+    """Smallest eigenvalue of a Hermitian matrix and its eigenvector, by power iteration on tI - P."""
+    shift = sum(matrix[i][i].real for i in range(MICS))
+    v = [1 + 0.5j, -0.3 + 1j, 0.7 - 0.2j, -1 + 0.1j]
+    for _ in range(300):
+        w = [shift * v[i] - sum(matrix[i][j] * v[j] for j in range(MICS)) for i in range(MICS)]
+        norm = math.sqrt(sum(abs(z) ** 2 for z in w))
+        v = [z / norm for z in w]
+    return quadratic(matrix, v), v
+
+
+def trace_entry(result, name):
+    return [entry for dst, entry in result.trace if dst == name][0]
+
+
+def raw_q(result):
+    """Q of a noise bin before its clamp, from the traced X and G."""
+    terms = [(trace_entry(result, "X%d" % i), trace_entry(result, "G%d" % i), 1, 0, 0, 0)
+             for i in range(MICS)]
+    return model.mac_sum(terms, real=True)
+
+
+def case_gain(lanes):
+    case = Case("gain", "outputs far above full scale, clamped noise power, exact power-of-two divisions",
+                lanes)
+    rng = random.Random(101)
+    scene = Scene(102)
+    case.commands += [spi_write(REG_CTRL, 0x0001), idle(SOFT_IDLE), spi_write(REG_CTRL, 0x0000)]
+    case.between(REG_LAMBDA, 0xC000)
+    case.between(REG_MU, 0x0040)
+    case.between(REG_ETA, 0x0000)
+    params = model.derive_params(0xC000, 0x0040, 0x0000)
+    p = [model.reset_p() for _ in range(BINS)]
+    r = [model.reset_r() for _ in range(BINS)]
+    frames = [([False] * BINS, [None] * BINS) for _ in range(GAIN_FRAMES)]
+
+    def step(k, n, x, speech):
+        frames[n][0][k] = speech
+        frames[n][1][k] = x
+        result = model.run_bin(p[k], r[k], x, speech, params, trace=True)
+        p[k], r[k] = result.p, result.r
+        return result
+
+    def along(c, spread=0):
+        return [(clip(c.real + rng.randint(-spread, spread)), clip(c.imag + rng.randint(-spread, spread)))
+                for _ in range(MICS)]
+
+    def loud_phasor():
+        return cmath.exp(1j * rng.uniform(0, 2 * math.pi)) * rng.uniform(28000, 32000)
+
+    def random_speech():
+        return [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(MICS)]
+
+    # Bins 4i + 3: a speech frame first, so that the outputs depend on P. Then a noise
+    # bin on P0 with Q = 2^16 |x|^2 just below 2^16 - 3 makes D = Q + LOB (LOB is 3 at
+    # lambda = 0.75) round to 2^16 exactly. The update cancels P along x to a few units,
+    # so the last bit of that reciprocal shows in later outputs.
+    for k in range(3, BINS, 4):
+        step(k, 0, random_speech(), True)
+        step(k, 1, [(32767, 0), (127, 0), (11, 0), (3, 0)], False)
+        for n in range(2, GAIN_FRAMES):
+            step(k, n, samples(scene.noise(k, 2000)), False)
+
+    # Bins 4i + 2: full-scale noise along (1, 1, 1, 1) leaves P with three eigenvalues
+    # near 2^16 (4/3)^n and one below its rounding step. Among a few candidates per frame
+    # the one with the smallest last eigenvalue is kept, and once the stored P is
+    # indefinite, a noise bin along that eigenvector gives a negative Q before its clamp.
+    # G is then nearly zero as well, so the clamp changes P by far less than any output
+    # word can show.
+    for k in range(2, BINS, 4):
+        for n in range(GAIN_FRAMES - 1):
+            best = None
+            for _ in range(30):
+                x = along(loud_phasor(), rng.choice((0, 1, 2, 4)))
+                trial = model.run_bin(p[k], r[k], x, False, params)
+                lowest = smallest_eigen(hermitian(trial.p))[0]
+                if best is None or lowest < best[0]:
+                    best = (lowest, x)
+            step(k, n, best[1], False)
+        lowest, v = smallest_eigen(hermitian(p[k]))
+        top = max(abs(z.real) for z in v + [z * 1j for z in v])
+        step(k, GAIN_FRAMES - 1, [(clip(z.real * 30000 / top), clip(z.imag * 30000 / top)) for z in v], False)
+
+    # Bins 4i and 4i + 1: noise along (1, 1, 1, 1), then speech b orthogonal to it
+    # with b0 = 0, then speech x along (1, 1, 1, 1). For the last frame
+    # v^H x = x0 (beta x^H P x - 1), and tr(P Ry) - 4 is brought just above 0 by the
+    # size of x, so y is about -x0 / (mu + t) with mu = 1/64, well over 8 times full
+    # scale. The real part of x0 is large and its imaginary part small, so the real
+    # output saturates (positive for x0 < 0) and the imaginary one stays in range.
+    for k in [k for k in range(BINS) if k % 4 in (0, 1)]:
+        for n in range(GAIN_FRAMES - 2):
+            step(k, n, along(loud_phasor()), False)
+        noise_p, noise_r = p[k], r[k]
+        sign = 1 if k % 4 == 0 else -1
+        for attempt in range(40):
+            p[k], r[k] = noise_p, noise_r
+            w = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            u = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            direction = [0j, w, u, -(u + w)]
+            size = quadratic(hermitian(p[k]), direction)
+            scale = math.sqrt(3.9 / (0.75 * 0.25 * size))
+            b = [(clip(z.real * scale * 32768), clip(z.imag * scale * 32768)) for z in direction]
+            step(k, GAIN_FRAMES - 2, b, True)
+            speech_p, speech_r = p[k], r[k]
+            imag = rng.choice((-1, 1)) * rng.randint(200, 600)
+
+            def last(a):
+                x = [(sign * a, imag)] * MICS
+                return x, model.run_bin(speech_p, speech_r, x, True, params, trace=True)
+
+            low, high = 2000, 32767
+            if trace_entry(last(high)[1], "T4")[1] <= 0 or trace_entry(last(low)[1], "T4")[1] > 0:
+                continue
+            while high - low > 1:
+                middle = (low + high) // 2
+                if trace_entry(last(middle)[1], "T4")[1] > 0:
+                    high = middle
+                else:
+                    low = middle
+            x, result = last(high)
+            e, mr, mi = trace_entry(result, "Y")
+            if 132 <= e < 148 and mr * sign < 0 and mi != 0 and abs(mi << (e - 132)) < (1 << 15):
+                step(k, GAIN_FRAMES - 1, x, True)
+                break
+        else:
+            raise AssertionError("no gain frame for bin %d" % k)
+
+    for flags, x in frames:
+        case.frame(flags, x)
+    case.commands.append(DRAIN)
+
+    watch = {k: [] for k in range(BINS)}
+    expected, _, _ = case.play(watch)
+    gain = [watch[k][-1] for k in range(BINS) if k % 4 in (0, 1)]
+    exponents = [trace_entry(result, "Y")[0] for result in gain]
+    high_words = [expected[-256 + 2 * k] & 0xFFFF for k in range(BINS) if k % 4 in (0, 1)]
+    clamped = [k for k in range(2, BINS, 4) if raw_q(watch[k][-1])[1] < 0]
+    exact = [k for k in range(3, BINS, 4) if trace_entry(watch[k][1], "D")[1:] == (1 << 18, 0)]
+
+    # The stream played without the clamp, and with the power-of-two quotient one
+    # unit too large, which must change some output words.
+    exact_sum, exact_recip = model.mac_sum, model.recip
+    model.mac_sum = lambda terms, real=False, clamp=False: exact_sum(terms, real)
+    try:
+        unclamped, _, _ = case.play()
+    finally:
+        model.mac_sum = exact_sum
+    model.recip = lambda d: (exact_recip(d)[0], exact_recip(d)[1] + 1, 0) \
+        if exact_recip(d)[1] == 1 << 18 else exact_recip(d)
+    try:
+        off_power, _, _ = case.play()
+    finally:
+        model.recip = exact_recip
+    clamp_shown = sum(1 for a, b in zip(expected, unclamped) if a != b)
+    power_shown = sum(1 for a, b in zip(expected, off_power) if a != b)
+    assert all(132 <= e < 148 for e in exponents), "an output below 8 times full scale"
+    assert high_words.count(0x7FFF) == high_words.count(0x8000) == BINS // 4, "saturation signs"
+    assert len(clamped) >= BINS // 8, "Q negative before its clamp in only %d bins" % len(clamped)
+    assert len(exact) == BINS // 4, "D a power of two in only %d bins" % len(exact)
+    assert power_shown >= 16, "the power-of-two quotient shows in only %d words" % power_shown
+    case.notes.append("last frame: %d outputs with exponents %d to %d (8 to %d times full scale), "
+                      "real parts saturated %d up and %d down; Q negative before its clamp in %d "
+                      "of %d noise bins (%d words differ without the clamp); D rounds to 2^16 "
+                      "in %d bins of the second frame (%d words differ with its quotient one "
+                      "unit too large)"
+                      % (len(gain), min(exponents), max(exponents), 1 << (max(exponents) - 128),
+                         high_words.count(0x7FFF), high_words.count(0x8000), len(clamped),
+                         BINS // 4, clamp_shown, len(exact), power_shown))
+    return case
+
+
 QUIET_FRAMES = 11
 
 
@@ -474,7 +660,7 @@ def case_spi(lanes):
     return case
 
 
-CASES = (case_workload, case_virus, case_dropout, case_guard, case_silence, case_loud,
+CASES = (case_workload, case_virus, case_dropout, case_guard, case_silence, case_gain, case_loud,
          case_bist, case_soft, case_spi)
 
 

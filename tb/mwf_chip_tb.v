@@ -477,24 +477,27 @@ module mwf_chip_tb;
   reg  [31:0] stim [0:STIM_DEPTH-1];
   integer     lanes;
 
-  task automatic load_case;
+  // A second case of a run follows the end of the first, and its expected
+  // words are appended to those of the first.
+  task automatic load_case(input string name);
     string  stim_name;
     string  expect_name;
     integer n;
+    integer base;
     real    estimate;
     begin
-      stim_name = {"tests/cases/", test_name, "_stim.hex"};
-      expect_name = {"tests/cases/", test_name, "_expect.hex"};
+      stim_name = {"tests/cases/", name, "_stim.hex"};
+      expect_name = {"tests/cases/", name, "_expect.hex"};
+      base = exp_count;
       for (n = 0; n < STIM_DEPTH; n = n + 1) stim[n] = 32'hFFFF_FFFF;
-      for (n = 0; n < EXPECT_DEPTH; n = n + 1) exp_word[n] = 18'h3FFFF;
+      for (n = base; n < EXPECT_DEPTH; n = n + 1) exp_word[n] = 18'h3FFFF;
       $readmemh(stim_name, stim);
-      $readmemh(expect_name, exp_word);
+      $readmemh(expect_name, exp_word, base);
       if (stim[0] === 32'hFFFF_FFFF) fail({"no stimulus read from ", stim_name});
-      exp_count = 0;
       while (exp_count < EXPECT_DEPTH && exp_word[exp_count] !== 18'h3FFFF) exp_count = exp_count + 1;
-      if (exp_count == 0) fail({"no expected words read from ", expect_name});
-      if (exp_count % RESULT_WORDS != 0)
-        fail($sformatf("%s holds %0d words, not whole result frames", expect_name, exp_count));
+      if (exp_count == base) fail({"no expected words read from ", expect_name});
+      if ((exp_count - base) % RESULT_WORDS != 0)
+        fail($sformatf("%s holds %0d words, not whole result frames", expect_name, exp_count - base));
 
       // Time limit from the stimulus' own length
       estimate = 0.0;
@@ -507,9 +510,9 @@ module mwf_chip_tb;
           default: ;
         endcase
       end
-      time_limit = 2.0 * estimate + 1.0e6;
-      $display("case %s: %0d stimulus commands, %0d result frames expected", test_name, n,
-               exp_count / RESULT_WORDS);
+      time_limit = $realtime + 2.0 * estimate + 1.0e6;
+      $display("case %s: %0d stimulus commands, %0d result frames expected", name, n,
+               (exp_count - base) / RESULT_WORDS);
     end
   endtask
 
@@ -517,15 +520,17 @@ module mwf_chip_tb;
     frames_owed = (frames_counted < exp_count / RESULT_WORDS) ? frames_counted : exp_count / RESULT_WORDS;
   endfunction
 
-  task automatic run_case;
+  task automatic run_case(input string name, input first);
     integer    pc;
     reg [31:0] command;
     reg [15:0] data;
     integer    target;
     begin
-      load_case();
-      #(200.0);
-      rst_n = 1'b1;
+      load_case(name);
+      if (first) begin
+        #(200.0);
+        rst_n = 1'b1;
+      end
       for (pc = 0; pc < STIM_DEPTH; pc = pc + 1) begin
         command = stim[pc];
         case (command[31:28])
@@ -545,23 +550,23 @@ module mwf_chip_tb;
           4'd3: begin
             spi_read(command[22:16], data);
             if (data !== command[15:0])
-              fail($sformatf("stimulus line %0d: SPI read of register %02h gave %04h, expected %04h",
-                             pc + 1, command[22:16], data, command[15:0]));
+              fail($sformatf("%s stimulus line %0d: SPI read of register %02h gave %04h, expected %04h",
+                             name, pc + 1, command[22:16], data, command[15:0]));
           end
           4'd4: idle_cycles(command[23:0]);
           4'd5: begin
-            waiting_for = $sformatf("drain at stimulus line %0d", pc + 1);
+            waiting_for = $sformatf("drain at %s stimulus line %0d", name, pc + 1);
             target = frames_owed();
             wait (frames_done >= target);
           end
           4'd6: begin
             target = frames_started + 1;
             if (target > exp_count / RESULT_WORDS)
-              fail($sformatf("stimulus line %0d waits for a result frame that is not expected", pc + 1));
-            waiting_for = $sformatf("result frame %0d at stimulus line %0d", target - 1, pc + 1);
+              fail($sformatf("%s stimulus line %0d waits for a result frame that is not expected", name, pc + 1));
+            waiting_for = $sformatf("result frame %0d at %s stimulus line %0d", target - 1, name, pc + 1);
             wait (frames_started >= target);
           end
-          default: fail($sformatf("stimulus line %0d: bad command %08h", pc + 1, command));
+          default: fail($sformatf("%s stimulus line %0d: bad command %08h", name, pc + 1, command));
         endcase
       end
       fail("stimulus has no end command");
@@ -1364,7 +1369,11 @@ module mwf_chip_tb;
     checks_on = 1'b1;
 
     case (test_name)
-      "workload", "virus", "dropout", "guard", "silence", "loud", "bist", "soft", "spi": run_case();
+      "workload", "virus", "dropout", "guard", "loud", "bist", "soft", "spi": run_case(test_name, 1'b1);
+      "silence": begin
+        run_case("silence", 1'b1);
+        run_case("gain", 1'b0);
+      end
       "reset":  run_reset();
       "rxstop": run_rxstop();
       default:  fail({"unknown test '", test_name, "'"});

@@ -150,3 +150,13 @@ decap, plus the twelve SRAMs.
      - not run
      - 1.41 cells + 0.85 SRAM
      - ``lane_timing.rst``
+   * - eco-electrical
+     - RTL of f0ae8dc, routed database of int-1
+     - ECO with electrical and antenna repair, not committed
+     - −4.47 (678 endpoints through the new buffers)
+     - not read
+     - +0.05 (ECO timer)
+     - 0
+     - 0 router markers; antenna nets 0; slew 387, capacitance 110, fanout 65
+     - not read
+     - ``eco_electrical.rst``

@@ -143,7 +143,8 @@ pad cells:
 ==============  =============  =============  ============================
 layer           box (µm)       pitch (µm)     keeps off
 ==============  =============  =============  ============================
-Metal1, Metal2  3.5 × 3.5      5.0            own layer by 0.42 µm
+Metal1          3.5 × 3.5      5.0            own layer by 0.42 µm
+Metal2          5 × 5          5.42           own layer by 0.42 µm
 Metal3 to 5     3.5 × 3.5      5.5            own layer by 0.42 µm
 TopMetal1, 2    5 × 10         8.05 × 13.05   own layer by 3 µm
 Activ           5 × 4.4        5.85 × 8       every cell outline by 1.5 µm
@@ -157,5 +158,58 @@ each run of fillers also gets Metal1 boxes 2.4 µm tall between the rails,
 a cell, so in the rows those layers come only from the cells themselves: that
 is why the fillers are ``sg13g2_fill_8`` first (28% Activ and 28% GatPoly,
 against 10% and 6% in ``fill_1``). The sizes follow the kit's own filler
-scripts, which take too long on a 3 mm die. The whole script takes about a
-minute and a half.
+scripts, which take too long on a 3 mm die. On the ``int_eco`` layout the whole
+script takes 7 to 10 minutes on one core, most of it in the passes of smaller
+boxes described below.
+
+Metal2 to Metal5 need more than the boxes in the table, because the via pads and
+short wires of the routed core leave few gaps that wide. After the first boxes
+these layers get passes of smaller ones, placed with KLayout's ``fill_region``,
+which picks the grid origin for each free polygon. Each pass keeps the layer's
+fill space off the fill before it:
+
+=============  ==========  ==========================================
+layer          fill space  boxes of the passes, in order (µm)
+=============  ==========  ==========================================
+Metal2         0.42 µm     3 × 3, 2 × 2, 4 × 1, 1 × 4, 1 × 1
+Metal3 to 5    0.6 µm      2 × 2, 4 × 1, 1 × 4, 1 × 1
+=============  ==========  ==========================================
+
+``fill_region`` keeps its margin only inside one free polygon, and two polygons
+split by a thin keep-out can hold boxes closer than the 0.42 µm of MFil.b. The
+script therefore drops both boxes of every such pair at the end of each layer
+(on ``int_eco``, 254 boxes on Metal2, 216 on Metal3, 32 on Metal4 and 14 on
+Metal5).
+
+Drawn Metal2 covers only 13.8% of the die, against 31% for Metal3, and the
+global minimum is 35% (M2.j). Metal2 therefore gets the largest fill box the kit
+allows (5 µm, MFil.a2) at the smallest fill space (0.42 µm, MFil.b), which is
+85% Metal2 wherever nothing is drawn, as in the band between the pad ring and
+the core. That band is narrow beside an 800 µm density window and the pad cells
+next to it hold little Metal2, so every window stays far below the 75% of
+MFil.k. The routed core is where the smaller passes matter: the 0.42 µm
+keep-out around its thin wires leaves 2.4 mm² of its 4.3 mm² free, in small
+pieces.
+
+The script does not read the metal inside the pad cells, so TopMetal1 and
+TopMetal2 fill keeps 3 µm off their outlines. The Metal1 boxes in the filler
+runs start 0.42 µm from the cell boundary, not from the bounding box, which
+reaches 0.24 µm further with the NWell.
+
+The densities of the finished ``int_eco`` GDS are below, measured over the die
+and over the density deck's 800 µm windows at a 400 µm step. With 3.5 µm Metal2 boxes at a 5 µm pitch and
+0.6 µm fill space, the same measure and the kit's density deck both gave 29.96%
+for Metal2. On the finished GDS the kit's density deck reports the same global
+figures and no violation.
+
+==========  ======  =============  ======================
+layer       global  windows        rules, global/window
+==========  ======  =============  ======================
+Metal1      43.67%  37.0 to 53.4%  35 to 60%, 25 to 75%
+Metal2      35.76%  32.3 to 42.2%  35 to 60%, 25 to 75%
+Metal3      43.37%  29.1 to 50.0%  35 to 60%, 25 to 75%
+Metal4      45.84%  32.2 to 53.0%  35 to 60%, 25 to 75%
+Metal5      46.51%  33.3 to 51.7%  35 to 60%, 25 to 75%
+TopMetal1   49.14%  35.4 to 55.5%  25 to 70%
+TopMetal2   41.82%  28.6 to 45.2%  25 to 70%
+==========  ======  =============  ======================

@@ -20,7 +20,7 @@ FILL_DATATYPE = 22
 METAL_FILL = [
     # name, layer, width, height, pitch x, pitch y, space
     ("Metal1", 8, 3.5, 3.5, 5.0, 5.0, 0.42),
-    ("Metal2", 10, 3.5, 3.5, 5.0, 5.0, 0.42),
+    ("Metal2", 10, 5.0, 5.0, 5.42, 5.42, 0.42),
     ("Metal3", 30, 3.5, 3.5, 5.5, 5.5, 0.42),
     ("Metal4", 50, 3.5, 3.5, 5.5, 5.5, 0.42),
     ("Metal5", 67, 3.5, 3.5, 5.5, 5.5, 0.42),
@@ -36,6 +36,27 @@ DEVICE_BOXES = [
 DEVICE_CLEARANCE = 1.5
 ROW_PITCH = 3.78
 SEAL_MARGIN = 5.0
+CELL_BOUNDARY = (189, 4)
+
+# Smaller boxes for Metal2 to Metal5, in the gaps that the first boxes leave. The via
+# pads and short wires of the routed core leave few gaps 4.3 um wide, and without these
+# passes the 800 um windows there stay under 25%. Each pass keeps the layer's fill space
+# off the fill before it, and boxes in one pass are that far apart. No box is under
+# 1 um (MFil.a1).
+#
+# Drawn Metal2 covers only 13.8% of the die, so Metal2 needs more: its first boxes are
+# 5 um (MFil.a2) at the kit's 0.42 um fill space (MFil.b), 85% where nothing is drawn,
+# as in the band between the pad ring and the core. That band is narrow beside an 800 um
+# window and the pad cells next to it hold little Metal2, so every window stays well
+# under the 75% of MFil.k. Metal3 to Metal5 meet their density with 0.6 um.
+FILL_MIN_SPACE = 0.42
+SMALL_FILL = {
+    # layer: fill space, boxes (width, height)
+    10: (0.42, [(3.0, 3.0), (2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
+    30: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
+    50: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
+    67: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
+}
 
 started = time.time()
 
@@ -110,12 +131,19 @@ hard_blocks = pya.Region()
 outlines = loose(pya.Region())
 fillers = loose(pya.Region())
 logic = loose(pya.Region())
+boundary_layer = layout.find_layer(*CELL_BOUNDARY)
+boundaries = {}
 for inst in top.each_inst():
     box = inst.bbox()
     outlines.insert(box)
     cell = layout.cell(inst.cell_index)
     if cell.name.startswith("sg13g2_fill_"):
-        fillers.insert(box)
+        # Filler runs end at the cell boundary, not at the bounding box: the NWell
+        # reaches 0.24 um past it, into the logic cell beside.
+        if inst.cell_index not in boundaries:
+            boundary = cell.bbox_per_layer(boundary_layer) if boundary_layer is not None else pya.Box()
+            boundaries[inst.cell_index] = cell.bbox() if boundary.empty() else boundary
+        fillers.insert(boundaries[inst.cell_index].transformed(inst.cplx_trans))
     else:
         logic.insert(box)
     if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
@@ -125,18 +153,20 @@ note(f"{outlines.count()} cell outlines, {hard_blocks.count()} of them SRAMs and
 
 
 def tiles(width, height, pitch_x, pitch_y, offset=(0.0, 0.0), origin=None):
-    region = pya.Region()
     left, bottom = origin if origin is not None else (inner.left, inner.bottom)
     x0 = left + um(offset[0])
     y0 = bottom + um(offset[1])
     while y0 - um(pitch_y) >= inner.bottom:
         y0 -= um(pitch_y)
+    column = pya.Region()
+    y = y0
+    while y + um(height) <= inner.top:
+        column.insert(pya.Box(x0, y, x0 + um(width), y + um(height)))
+        y += um(pitch_y)
+    region = pya.Region()
     x = x0
     while x + um(width) <= inner.right:
-        y = y0
-        while y + um(height) <= inner.top:
-            region.insert(pya.Box(x, y, x + um(width), y + um(height)))
-            y += um(pitch_y)
+        region += column.moved(x - x0, 0)
         x += um(pitch_x)
     return region
 
@@ -198,17 +228,61 @@ if followpins and not fillers.is_empty():
     top.shapes(layer_index(8, FILL_DATATYPE)).insert(row_fill)
 note(f"Metal1 in filler rows: {row_fill.count()} fill boxes")
 
+
+def fill_pass(region, layer, width, height, fill_space):
+    # klayout's fill_region finds an origin for each free polygon and hands back what
+    # is left, fill_space off the new boxes. It places cells, so they are filled into a
+    # scratch cell, flattened there and copied into the top cell as plain boxes.
+    box = pya.Box(0, 0, um(width), um(height))
+    pattern = layout.create_cell("fill_pattern")
+    pattern.shapes(layer_index(layer, FILL_DATATYPE)).insert(box)
+    scratch = layout.create_cell("fill_scratch")
+    remaining_parts = pya.Region()
+    remaining_polygons = pya.Region()
+    scratch.fill_region(region, pattern.cell_index(), box, pya.Vector(um(width + fill_space), 0),
+                        pya.Vector(0, um(height + fill_space)), None, remaining_parts,
+                        pya.Vector(um(fill_space), um(fill_space)), remaining_polygons)
+    scratch.flatten(False)
+    shapes = scratch.shapes(layer_index(layer, FILL_DATATYPE))
+    count = shapes.size()
+    top.shapes(layer_index(layer, FILL_DATATYPE)).insert(shapes)
+    layout.delete_cell(scratch.cell_index())
+    layout.delete_cell(pattern.cell_index())
+    return count, remaining_parts + remaining_polygons
+
+
 # Metal fill
 for name, layer, width, height, pitch_x, pitch_y, space in METAL_FILL:
     if layer == 8:
         existing = top_metal1 + outlines + row_fill.sized(um(1.2 - space))
     else:
         existing = layer_shapes(layer, (0, 2, 23, 24))
+    # The pad cells' own metal is not read, so their keep-out grows to the layer's space.
     keepout = loose(existing.sized(um(space)) + trans_keepout.sized(um(4.9 if layer > 100 else 1.0)))
+    if space > 1.0:
+        keepout += hard_blocks.merged().sized(um(space))
     candidates = loose(tiles(width, height, pitch_x, pitch_y)).inside(fill_area)
-    placed = candidates.not_interacting(keepout)
+    placed = loose(candidates.not_interacting(keepout))
     top.shapes(layer_index(layer, FILL_DATATYPE)).insert(placed)
-    note(f"{name}: {placed.count()} fill boxes")
+    counts = [placed.count()]
+    if layer in SMALL_FILL:
+        fill_space, boxes = SMALL_FILL[layer]
+        free = fill_area - (keepout + placed.sized(um(fill_space)))
+        for width, height in boxes:
+            added, free = fill_pass(free, layer, width, height, fill_space)
+            counts.append(added)
+        # fill_region keeps its margin only inside one free polygon, so boxes of two
+        # polygons split by a thin keep-out can end up closer than MFil.b. Both boxes go.
+        fill = pya.Region(top.shapes(layer_index(layer, FILL_DATATYPE)))
+        kept = fill.not_interacting(fill.space_check(um(FILL_MIN_SPACE)).edges())
+        dropped = fill.count() - kept.count()
+        if dropped:
+            top.shapes(layer_index(layer, FILL_DATATYPE)).clear()
+            top.shapes(layer_index(layer, FILL_DATATYPE)).insert(kept)
+        counts[-1] = f"{counts[-1]} fill boxes, {dropped} dropped for MFil.b"
+    else:
+        counts[-1] = f"{counts[-1]} fill boxes"
+    note(f"{name}: {' + '.join(str(count) for count in counts)}")
 
 # Activ and GatPoly fill, off every cell
 device_keepout = loose(outlines.sized(um(DEVICE_CLEARANCE)) + trans_keepout.sized(um(1.1)))

@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
 # Clock taps and timing repair
 global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock_taps.tcl]
+
+# The rx_ready register's output net stays as routed. In run int-2 the timing repair
+# stopped on it (RSZ-0074: its global route reached one of its pins), and the path is
+# bound by the output pad rather than by this net.
+set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
 repair_timing_helper
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)

@@ -71,6 +71,12 @@ placed_image: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_PNG=$(FLOW_WORK)/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/placed_image.tcl
 
+# the README's picture: the final layout, drawn like the placed one and cut to 600 pixels
+routed_image:
+	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_PNG=$(FLOW_WORK)/routed_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/placed_image.tcl
+	convert $(FLOW_WORK)/routed_full.png -resize 600x600 -strip -colors 64 runs/routed.png
+
 # flow after placement: clock tree, routing, ECO, final report and GDS
 # The ECO works on the routed database in a variant of its own (FLOW_VARIANT_eco), whose
 # final database and GDS are the ones signed off.

@@ -66,6 +66,7 @@ run                   virus window        workload window     ratio
 ====================  ==================  ==================  ========
 capture-power-int     capture_4 164.0 mW  114.8 mW            1.43
 capture-power-route   capture_3 140.0 mW  122.7 mW            1.14
+capture-power-int2    capture_4 163.5 mW  114.6 mW            1.43
 ====================  ==================  ==================  ========
 
 The required ratio is 1.3. The clock tree takes the same power in both windows
@@ -84,6 +85,7 @@ run                standard cells  VDD                  VSS
 =================  ==============  ===================  ==================
 ir-capture-int     204.7 mW        22.93 mV (2.12%)     14.56 mV (1.35%)
 ir-capture-route   175.3 mW        16.78 mV (1.55%)     9.40 mV (0.87%)
+ir-capture-int2    203.6 mW        24.20 mV (2.24%)     11.88 mV (1.10%)
 =================  ==============  ===================  ==================
 
 The limit is 21.6 mV on each rail, so VDD misses by 1.3 mV on ``int``, with the
@@ -92,9 +94,20 @@ and leaves out the stubs' own drop. The worst VDD drop on ``int`` sits at
 ``clkbuf_9_434__f_u_pad_clk_buffered_regs`` (2,046, 2,309 µm), a large clock
 buffer on a row between straps in the north-east. Most of the die stays under
 half of that. The worst VSS drop is at 791, 1,656 µm in lane 0's store. The
-analysis counts 291 mW in all (SRAMs and pads included). The maps
-``runs/ir_capture_vdd.png`` and ``runs/ir_capture_vss.png`` are those of
-ir-capture-int::
+analysis counts 291 mW in all (SRAMs and pads included).
+
+``capture-power-int2`` and ``ir-capture-int2`` ran on the final layout of run
+int-2 (``int2_eco/6_final.odb`` with its SPEF and netlist). The ranking again
+puts ``capture_4`` first (9,056.5 weighted toggles per ns against 2,463.5 for
+``workload``), and its standard-cell power is 1.43 times the workload's. The
+VDD drop at 1.25 times that power is 24.20 mV, worst at
+``clkbuf_9_510__f_u_pad_clk_buffered_regs`` (2,046, 2,332 µm), again a large
+clock buffer in the rows beside the north-east SRAM. The rest of the die stays
+under about 12 mV, so the miss is one local spot on the Metal1 rails between
+straps, not the grid as a whole. The maps ``runs/ir_capture_vdd.png`` and
+``runs/ir_capture_vss.png`` are those of ir-capture-int2, the maps after
+routing; ``runs/ir_before_*.png`` are the base grid's. The lines of
+ir-capture-int were::
 
     INFO ir_capture    capture_4 activity scaled by 1.2501 to 205.0 mW of standard cells, sources at the pads
     FAIL ir_capture_vdd  22.93 mV (2.12%) at 204.7 mW of standard cells, at most 21.6 mV

@@ -232,22 +232,28 @@ bank 0), rather than in the centre of the die. At 1.25 times the virus's power t
 ``analyze_power_grid`` also counts the pads' own power (4.6 mW), which
 sign-off leaves out.
 
-The virus is not yet a power virus. On the routed database its standard-cell
-power (the total less the SRAMs and the pads) is 136.2 mW and the workload's
-136.6 mW, a ratio of 1.00 against the required 1.3. The clock tree takes
+The bench's virus is not the power virus. The top-ranked candidate is a scan
+capture cycle, which draws 1.43 times the workload's standard-cell power on the
+final layout of int-2 (``runs/power_virus.rst``), and our own IR run at 1.25
+times its power stands in for sign-off's ir check on it. On the routed database
+the bench's ``test=virus`` takes a standard-cell power (the total less the SRAMs and the pads) of 136.2 mW against the workload's
+136.6 mW, a ratio of 1.00. The clock tree takes
 64.3 mW of either and the flip-flops' clock pins about 57 mW, which no data
-pattern changes, so the virus needs far more datapath activity than any frame
-now gives, or the clock of idle registers must be gated.
+pattern changes, so no frame stimulus comes near the capture cycle.
 
 Results on the final layout
 --------------------------
 
 Run int-1 (``runs/integrated_first.rst``) is the first final layout. Its checks
-ran one group at a time, each with its own output folder, because the whole
-run did not fit in the session. With the stubs in, ir passes at the virus's
-own power (0.39%, 4.2 mV at 138 mW). Size, equiv, rtl, structure, crossings,
-power, placement, grid, macros, corners, parasitics, sdc and constrained pass.
-What fails is in ``signoff/pending``.
+ran one group at a time, and later in one whole run (whole1). Run int-2
+(``runs/integrated_second.rst``) is the final layout of the frozen RTL, signed
+off in one whole run (whole2, then whole3 with the pending list brought up to
+date). On int-2 lock, design, size, bench, coverage, mutants, gatesim, equiv,
+rtl, structure, crossings, placement, macros, grid, power, ir (0.38%, 4.15 mV
+at test=virus's 137.1 mW), corners, parasitics, sdc, constrained, exceptions,
+goals, LVS and DRC (no marker on the kit's rules, fill and density included)
+pass. Slack, clocks, electrical, antenna and routing stay open with the rows
+of ``signoff/pending``.
 
 Pending
 -------

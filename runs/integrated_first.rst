@@ -117,7 +117,13 @@ scan shift             all 16 chains return their pattern on the final netlist (
                        shift cycles each)
 =====================  =====================================================
 
-Not run or not checked: the whole sign-off run in one piece, the power virus
+A whole ``signoff run`` on this layout followed in the next session (whole1,
+with the configuration of d993501, about two hours at four jobs). It gave the same
+results as the groups, except that the exceptions check passed: the committed
+capture constraints already matched their paths, and only the stale pending
+row failed.
+
+Not run or not checked: the power virus
 on the final netlist with its own activity (the capture-virus
 figures in ``power_virus.rst`` come from the routed database before the ECO),
 and the kit's stricter antenna deck on the GDS.

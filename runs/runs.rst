@@ -140,6 +140,16 @@ decap, plus the twelve SRAMs.
      - 0 router markers after the ECO
      - 1.59 cells + 0.85 SRAM (47.1%)
      - ``integrated_first.rst``
+   * - whole1
+     - int-1 layout, configuration of d993501
+     - whole sign-off run, about two hours at four jobs
+     - −6.53 (scan data pins, before 74bee4a)
+     - not read
+     - −1.82 (scan data pins)
+     - 0
+     - fill rules and one pad stub (as int-1)
+     - 1.59 cells + 0.85 SRAM
+     - ``integrated_first.rst``
    * - place-lane3
      - next-word contexts registered, placement setup repair
      - detailed placement, scan stitched
@@ -160,3 +170,23 @@ decap, plus the twelve SRAMs.
      - 0 router markers; antenna nets 0; slew 387, capacitance 110, fanout 65
      - not read
      - ``eco_electrical.rst``
+   * - ci-4
+     - 2847919, clean clone through ``.ci/run``
+     - detailed placement, scan stitched
+     - +0.044
+     - −0.20 (all clocks)
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
+     - ``integrated_second.rst``
+   * - int-2
+     - frozen RTL of 0b7e633, ECO of 9f60d49, fill of a443926
+     - final layout and GDS, whole sign-off run (whole2, whole3)
+     - −0.515 (sign-off, lane store); ``rx_ready`` −0.209
+     - −21.3 (core_clk, sign-off)
+     - −0.042 fast at an input; scan and test-mode reset paths −2.04
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 1.59 cells + 0.85 SRAM (47.05%)
+     - ``integrated_second.rst``

@@ -45,7 +45,10 @@ Sign-off in one run
 ``signoff run signoff/mwf_chip.toml`` ran whole on this layout in 45 minutes at
 six jobs (whole2). It failed only on the DRC check, whose pending row had
 nothing left to hold: the kit's decks found no marker, fill and density
-included. With the pending list brought up to date, whole3 repeats the run.
+included. With the pending list brought up to date, whole3 repeated the run at twelve
+jobs in 35 minutes and ended in SIGNOFF OPEN: 24 checks pass, and routing,
+antenna, slack, clocks and electrical are open with their rows. Its figures are
+in ``runs/signoff.csv``.
 
 ==============  ========================================================
 check           result on run int-2 (whole2)

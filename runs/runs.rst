@@ -182,11 +182,21 @@ decap, plus the twelve SRAMs.
      - ``integrated_second.rst``
    * - int-2
      - frozen RTL of 0b7e633, ECO of 9f60d49, fill of a443926
-     - final layout and GDS, whole sign-off run (whole2, whole3)
+     - final layout and GDS, whole sign-off run (whole2 FAIL on a stale row, whole3 OPEN)
      - −0.515 (sign-off, lane store); ``rx_ready`` −0.209
      - −21.3 (core_clk, sign-off)
      - −0.042 fast at an input; scan and test-mode reset paths −2.04
      - 0
      - 0 router markers; 0 DRC markers
      - 1.59 cells + 0.85 SRAM (47.05%)
+     - ``integrated_second.rst``
+   * - ci-5
+     - 5e7ceca, clean clone through ``.ci/run``
+     - the whole test command, 28 minutes
+     - +0.044 (placed)
+     - −0.20 (all clocks)
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
      - ``integrated_second.rst``

@@ -15,8 +15,9 @@ The picture is the final layout of run int-2 (`runs/runs.rst`,
 `runs/integrated_second.rst`): the frozen RTL of commit 0b7e633, the flow of
 that commit with the ECO fix of 9f60d49 and the fill of a443926, signed off in
 one whole run (whole2, repeated as whole3 with the pending list of c004ce6).
-The chip is not signed off: the verdict is SIGNOFF OPEN at best, with the
-misses of `signoff/pending`.
+The chip is not signed off: whole3 ends in SIGNOFF OPEN, every miss on the
+list of `signoff/pending`, and `runs/signoff.csv` holds its main figures
+(written by `signoff run --record`).
 
 ## Targets and results
 
@@ -96,7 +97,7 @@ Icarus Verilog and Python 3 with pytest. `.ci/run` installs pytest.
                        # design, bench, coverage and mutants, the flow through
                        # placement, the placed checks, signoff --early, the scan
                        # shift, scan enable and four-state reset checks and the
-                       # checks' own tests (44 minutes on a clean clone, run ci-4)
+                       # checks' own tests (28 minutes on a clean clone, run ci-5)
     bash tb/run.sh     # the top-level testbench alone, about 20 s
     make cases         # schedule, microcode and testbench cases from the model
     make place         # the flow through detailed placement

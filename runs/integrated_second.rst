@@ -1,7 +1,7 @@
 Second integrated layout (int-2)
 ================================
 
-Run int-2 takes the frozen RTL (commit 0b7e633: the lane's next-word contexts
+Run int-2 takes the frozen RTL (commit 4fe9e03: the lane's next-word contexts
 registered) from synthesis to a filled GDS with seal ring, with the flow of that
 commit (setup repair at placement), the ECO fix of 9f60d49 and the fill of
 a443926. Synthesis through detailed placement is run place-lane3; the same

@@ -181,7 +181,7 @@ decap, plus the twelve SRAMs.
      - 1.41 cells + 0.85 SRAM
      - ``integrated_second.rst``
    * - int-2
-     - frozen RTL of 0b7e633, ECO of 9f60d49, fill of a443926
+     - frozen RTL of 4fe9e03, ECO of 9f60d49, fill of a443926
      - final layout and GDS, whole sign-off run (whole2 FAIL on a stale row, whole3 OPEN)
      - −0.515 (sign-off, lane store); ``rx_ready`` −0.209
      - −21.3 (core_clk, sign-off)

@@ -12,7 +12,7 @@ a 135.168 MHz core clock.
 ![routed chip](runs/routed.png)
 
 The picture is the final layout of run int-2 (`runs/runs.rst`,
-`runs/integrated_second.rst`): the frozen RTL of commit 0b7e633, the flow of
+`runs/integrated_second.rst`): the frozen RTL of commit 4fe9e03, the flow of
 that commit with the ECO fix of 9f60d49 and the fill of a443926, signed off in
 one whole run (whole2, repeated as whole3 with the pending list of c004ce6).
 The chip is not signed off: whole3 ends in SIGNOFF OPEN, every miss on the
@@ -47,7 +47,7 @@ uncertainty unless a row says otherwise.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0b7e633. Any later change to `rtl/` needs a reason
+The RTL is frozen at commit 4fe9e03. Any later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit. The die is to be
 set from the outline above (2,933.28 µm square, die_area_um2 8,604,132, core
 2,144.16 × 2,147.04 µm at the 393.12 µm inset, from `scripts/utilization.tcl`

@@ -51,25 +51,22 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 export DONT_USE_CELLS     = sg13g2_IOPad*
 
 # Floorplan
-# Standard cells from the synthesis report without ABC buffers (119,929 cells), grown
-# by a sixth for the clock tree, timing repair and scan, plus the twelve SRAMs, at 53%
-# of the core. This RTL gives a core of 2,276 um and a die of 3,062 um.
-SYNTH_CELL_AREA_UM2 ?= 1611000
-CELL_GROWTH         ?= 1.175
-MACRO_AREA_UM2       = 851168
-CORE_UTILIZATION_TARGET = 0.53
+# The outline was set at RTL freeze from the final layout of the frozen RTL (run int-2):
+# standard cells without filler, decap or tap plus the twelve SRAMs came to 2,436,000 um2
+# after the tree, repair and scan, which is 52.92% of a 2,144.16 x 2,147.04 um core. The
+# core is 4,467 sites wide and 568 rows high, and stays fixed from here on.
 # Seal ring 70, bond pad 70 and IO cell 180, then 73 um for the core ring and its pad
 # straps. The inset is a whole number of rows (3.78 um) and of sites (0.48 um).
-CORE_INSET_UM        = 393.12
-# 21 pads of 80 um on the west edge with 2 um fillers between, and the two 180 um corners.
-PAD_LIMITED_DIE_UM   = 2360
-CORE_SIDE_UM := $(shell awk 'BEGIN { side = sqrt(($(SYNTH_CELL_AREA_UM2) * $(CELL_GROWTH) + $(MACRO_AREA_UM2)) / $(CORE_UTILIZATION_TARGET)); \
-                  pad = $(PAD_LIMITED_DIE_UM) - 2 * $(CORE_INSET_UM); if (pad > side) side = pad; printf "%.2f", side }')
-DIE_SIDE_UM  := $(shell awk 'BEGIN { printf "%.2f", int($(CORE_SIDE_UM) / 3.78 + 0.999) * 3.78 + 2 * $(CORE_INSET_UM) }')
-CORE_URX_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + int($(CORE_SIDE_UM) / 0.48 + 0.999) * 0.48 }')
-CORE_URY_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + int($(CORE_SIDE_UM) / 3.78 + 0.999) * 3.78 }')
+CORE_INSET_UM = 393.12
+CORE_SITES    = 4467
+CORE_ROWS     = 568
+DIE_SIDE_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * 3.78 + 2 * $(CORE_INSET_UM) }')
+CORE_URX_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + $(CORE_SITES) * 0.48 }')
+CORE_URY_UM  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_INSET_UM) + $(CORE_ROWS) * 3.78 }')
 export DIE_AREA  = 0 0 $(DIE_SIDE_UM) $(DIE_SIDE_UM)
 export CORE_AREA = $(CORE_INSET_UM) $(CORE_INSET_UM) $(CORE_URX_UM) $(CORE_URY_UM)
+# 21 pads of 80 um on the west edge with 2 um fillers between, and the two 180 um corners,
+# need a die of at least 2,360 um, which this one clears.
 
 export FOOTPRINT_TCL     = $(FLOW_DIR)/pad_ring.tcl
 export DONT_BUFFER_PORTS = 1

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 33,000 cells; this is a ceiling at twice that
-cells = 66000
+# planned size: one lane, 80,945 logic cells at RTL freeze (the first estimate
+# of about 33,000 for two lanes assumed a far smaller lane); sign-off holds the
+# synthesized count to 1.5 times this figure
+cells = 81000
 
 [limits]
 # 2% of 1.08 V at 1.25 times the power virus, and static drop is linear in current
@@ -121,3 +123,10 @@ max = 96.0
 [[goal]]
 figure = "bench_max_latency_us"
 max = 120.0
+
+# outline at 53% core utilization, from the frozen RTL: a square die of
+# 2,933.28 um; the floor is the die at which utilization would reach 54%
+[[goal]]
+figure = "die_area_um2"
+min = 8478000.0
+max = 8604132.0

@@ -109,6 +109,66 @@ foreach inst $flops {
 }
 
 # Synchronizer pairs
+# Timing-driven global placement can leave a buffer between a first stage and its
+# second stage where it placed them apart (run int-3). Such buffers are taken out and
+# the first stage is moved onto its second stage, so the pair sits together and the
+# settling wire stays short; detailed placement legalizes it.
+set sync_buffers {}
+set sync_moves {}
+foreach inst $flops {
+  if { ![string match *sync_stage1* [plain_name $inst]] } {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set chain {}
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set load [[lindex $loads 0] getInst]
+    if { ![string match sg13g2_buf_* [[$load getMaster] getName]] } {
+      break
+    }
+    lappend chain [$load getName]
+    set net [[$load findITerm X] getNet]
+  }
+  if { [llength $chain] == 0 } {
+    continue
+  }
+  set sink {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sink [$iterm getInst]
+    }
+  }
+  if { [llength $sink] == 1 && [string match *sync_stage2* [plain_name $sink]] } {
+    lappend sync_buffers {*}$chain
+    lappend sync_moves [list $inst $sink]
+  }
+}
+if { [llength $sync_buffers] > 0 } {
+  utl::info FLW 936 "Removing [llength $sync_buffers] buffers between [llength $sync_moves] synchronizer stages."
+  # remove_buffers strips every buffer when a name matches nothing, so each name is
+  # checked first.
+  foreach name $sync_buffers {
+    if { [llength [get_cells $name]] != 1 } {
+      utl::error FLW 937 "Buffer $name is not found by name."
+    }
+  }
+  remove_buffers {*}$sync_buffers
+  foreach move $sync_moves {
+    lassign $move stage1 stage2
+    lassign [$stage2 getLocation] x y
+    $stage1 setLocation $x $y
+  }
+}
+
 # A first stage is always followed by its own second stage, so that its output
 # still reaches nothing else. The second stage is the flop whose D takes the
 # first stage's Q.

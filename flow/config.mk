@@ -80,9 +80,10 @@ export MAX_ROUTING_LAYER = Metal5
 # sixteen chains are stitched by location once global placement has placed the flops.
 # Placement without the pads never runs here (the pads place every pin), so the stitching
 # hooks in ahead of the placement repair, which then buffers the enable and the chain nets.
+# The same hook sets the wire parasitics of each corner as sign-off reads them.
 export SCAN_CHAINS        = 16
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
-export PRE_RESIZE_TCL     = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL     = $(FLOW_DIR)/pre_resize.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export MACRO_PLACE_HALO    = 20 20

@@ -1,0 +1,3 @@
+# Before placement repair
+source [file join [file dirname [info script]] set_rc.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -128,7 +128,7 @@ STAGE      ?= 6_final
 STAGE_SPEF ?= $(FLOW_RESULTS)/$(STAGE).spef
 stage-report:
 	for corner in slow fast; do \
-	  ODB=$(FLOW_RESULTS)/$(STAGE).odb SDC=$(FLOW_SDC) PARASITICS=$(PARASITICS) SPEF=$(STAGE_SPEF) \
+	  CORNER=$$corner ODB=$(FLOW_RESULTS)/$(STAGE).odb SDC=$(FLOW_SDC) PARASITICS=$(PARASITICS) SPEF=$(STAGE_SPEF) \
 	    LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	    openroad -exit -no_init -threads 1 flow/stage_report.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/mwf_chip/$(FLOW_VARIANT)/$(STAGE)_$$corner.rpt \

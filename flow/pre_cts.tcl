@@ -3,3 +3,6 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 detach_sram_clocks
 set ::clock_root [buffer_clock_pad u_pad_clk sg13g2_buf_16]
 global_connect
+
+# Wire parasitics of the slow and fast corners as sign-off reads them
+source [file join [file dirname [info script]] set_rc.tcl]

@@ -17,6 +17,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 set_propagated_clock [all_clocks]
 
 # Parasitics

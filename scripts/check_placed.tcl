@@ -26,6 +26,8 @@ if { $read_failed } {
 }
 set unmatched [regexp -all -line -nocase {^\[?warning[^\n]*(not found|no valid objects)} $read_text]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(CORNER) slow
+source [file join [file dirname [info script]] .. flow set_rc.tcl]
 estimate_parasitics -placement
 
 set failures 0

@@ -32,7 +32,8 @@ check-bench:
 # own checks. Own checks of the final layout are listed in SIGNOFF_CHECKS, one make target
 # each; every one runs even when an earlier one fails.
 SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim \
-                 check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture
+                 check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture \
+                 check-views
 
 signoff: views
 	status=0; \
@@ -307,19 +308,91 @@ ci: test-model test-units check-bench place check-placed check-early check-floor
 ci-scan-enable: place
 	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_ODB=$(PLACED_ODB)
 
-# hand-off views of the signed-off database: GDS, LEF, Liberty per corner, netlist, SPEF, SDC.
-# The timing views are written one corner a session, since with both loaded the fast view
-# would take the slow corner's delays.
-VIEWS = build/views
-.PHONY: views
+# Hand-off views of the final database and GDS of the ECO variant, in build/views: the
+# GDS with seal ring and fill, the LEF abstract, the netlist, SPEF for the max, typical
+# and min RC corners, a Liberty model at the pads for each corner and the SDC of each
+# mode. Each Liberty model is written in a session of its own, since with several
+# corners loaded the fast model takes the slow corner's delays.
+VIEWS      = build/views
+VIEWS_LOG  = $(FLOW_WORK)/logs/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)/views
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+RCX_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TYP_LIBS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_typ_1p20V_25C.lib)
+VIEWS_RUN  = ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) openroad -exit -no_init -threads 2
+# the 45 signal pads of the ring
+VIEWS_SIGNAL_PINS = 45
+
+.PHONY: views do-views check-views test-view-checks
 views: gds
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ECO_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(ECO_RESULTS)/mwf_chip_$$corner.lib $(VIEWS)/ || exit 1; \
+	$(MAKE) --no-print-directory do-views
+
+do-views:
+	rm -rf $(VIEWS) $(VIEWS_LOG)
+	mkdir -p $(VIEWS) $(VIEWS_LOG)
+	cp $(VIEWS_GDS) $(VIEWS)/mwf_chip.gds
+	RCX_RULES=$(RCX_RULES) $(VIEWS_RUN) flow/views_layout.tcl > $(VIEWS_LOG)/layout.log 2>&1
+	CORNER=slow LIBS="$(SLOW_LIBS)" SPEF=$(VIEWS)/mwf_chip_max.spef SDC=constraints/func.sdc \
+	  PORT_SLACK=$(VIEWS_LOG)/port_slack_slow.txt $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/timing_slow.log 2>&1
+	CORNER=typ LIBS="$(TYP_LIBS)" SPEF=$(VIEWS)/mwf_chip_typ.spef SDC=constraints/func.sdc \
+	  PORT_SLACK=$(VIEWS_LOG)/port_slack_typ.txt $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/timing_typ.log 2>&1
+	CORNER=fast LIBS="$(FAST_LIBS)" SPEF=$(VIEWS)/mwf_chip_min.spef SDC=constraints/func.sdc \
+	  PORT_SLACK=$(VIEWS_LOG)/port_slack_fast.txt $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/timing_fast.log 2>&1
+	for mode in func bist shift capture; do \
+	  MODE=$$mode LIBS="$(SLOW_LIBS)" $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS_LOG)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	cp $(ECO_RESULTS)/mwf_chip.lef $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v \
-	  $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(VIEWS)/
+
+# Every view read back: the LEF and each Liberty model against the port timing that
+# do-views measured on the layout, the netlist with each SDC and SPEF in OpenSTA, and
+# the GDS in KLayout.
+check-views:
+	status=0; \
+	for corner in slow typ fast; do \
+	  CORNER=$$corner VIEWS=$(VIEWS) TECH_LEF=$(TECH_LEF) SIGNAL_PINS=$(VIEWS_SIGNAL_PINS) WORK=$(VIEWS_LOG) \
+	    PORT_SLACK=$(VIEWS_LOG)/port_slack_$$corner.txt openroad -exit -no_init -threads 1 scripts/views_check_model.tcl \
+	    > $(VIEWS_LOG)/check_model_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(VIEWS_LOG)/check_model_$$corner.log; \
+	done; \
+	for run in func:max:"$(SLOW_LIBS)" func:typ:"$(TYP_LIBS)" func:min:"$(FAST_LIBS)" bist:max:"$(SLOW_LIBS)" \
+	           shift:max:"$(SLOW_LIBS)" capture:max:"$(SLOW_LIBS)"; do \
+	  mode=$${run%%:*}; rest=$${run#*:}; rc=$${rest%%:*}; \
+	  VIEWS=$(VIEWS) MODE=$$mode RC=$$rc LIBS="$${rest#*:}" sta -no_init -no_splash -exit scripts/views_check_netlist.tcl \
+	    > $(VIEWS_LOG)/check_$${mode}_$$rc.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)" $(VIEWS_LOG)/check_$${mode}_$$rc.log; \
+	done; \
+	$(PYTHON_EXE) scripts/views_check_gds.py --gds $(VIEWS)/mwf_chip.gds --lef $(VIEWS)/mwf_chip.lef || status=1; \
+	exit $$status
+
+# the view checks, each on a view broken on purpose: a LEF without one pin, the fast
+# model under the slow one's name, an SDC with a name that matches nothing, a SPEF cut
+# short and the GDS from before the seal ring and fill
+BAD_VIEWS = $(VIEWS_LOG)/bad
+test-view-checks:
+	rm -rf $(BAD_VIEWS)
+	mkdir -p $(BAD_VIEWS)
+	sed '/PIN rx_data\[3\]/,/END rx_data\[3\]/d' $(VIEWS)/mwf_chip.lef > $(BAD_VIEWS)/mwf_chip.lef
+	sed 's/mwf_chip_fast/mwf_chip_slow/' $(VIEWS)/mwf_chip_fast.lib > $(BAD_VIEWS)/mwf_chip_slow.lib
+	! CORNER=slow VIEWS=$(BAD_VIEWS) TECH_LEF=$(TECH_LEF) SIGNAL_PINS=$(VIEWS_SIGNAL_PINS) WORK=$(BAD_VIEWS) \
+	  PORT_SLACK=$(VIEWS_LOG)/port_slack_slow.txt openroad -exit -no_init -threads 1 scripts/views_check_model.tcl \
+	  > $(BAD_VIEWS)/model.log 2>&1
+	grep -q "^FAIL lef_pins 44 signal pins" $(BAD_VIEWS)/model.log
+	grep -q "^FAIL model_link_in_setup_slow" $(BAD_VIEWS)/model.log
+	ln -sf $(abspath $(VIEWS))/mwf_chip.v $(BAD_VIEWS)/mwf_chip.v
+	sed 's/u_status_sync/u_status_sink/' $(VIEWS)/mwf_chip_func.sdc > $(BAD_VIEWS)/mwf_chip_func.sdc
+	awk '/^\*D_NET/ && ++nets > 50000 { exit } { print }' $(VIEWS)/mwf_chip_max.spef > $(BAD_VIEWS)/mwf_chip_max.spef
+	cp $(VIEWS)/mwf_chip_bist.sdc $(BAD_VIEWS)/
+	! VIEWS=$(BAD_VIEWS) MODE=func RC=max LIBS="$(SLOW_LIBS)" sta -no_init -no_splash -exit scripts/views_check_netlist.tcl \
+	  > $(BAD_VIEWS)/sdc.log 2>&1
+	grep -q "^FAIL sdc_func .* not found" $(BAD_VIEWS)/sdc.log
+	! VIEWS=$(BAD_VIEWS) MODE=bist RC=max LIBS="$(SLOW_LIBS)" sta -no_init -no_splash -exit scripts/views_check_netlist.tcl \
+	  > $(BAD_VIEWS)/spef.log 2>&1
+	grep -q "^FAIL spef_max .* drivers without parasitics" $(BAD_VIEWS)/spef.log
+	! $(PYTHON_EXE) scripts/views_check_gds.py --gds $(dir $(VIEWS_GDS))6_1_merged.gds --lef $(VIEWS)/mwf_chip.lef \
+	  > $(BAD_VIEWS)/gds.log 2>&1
+	grep -q "^FAIL gds_seal_ring" $(BAD_VIEWS)/gds.log
+	grep -q "^FAIL gds_fill" $(BAD_VIEWS)/gds.log
 
 clean:
 	rm -rf build/flow build/signoff

@@ -12,23 +12,20 @@ south-west and south-east corners beside the link pads. The scripts are
 Sizes
 -----
 
-The core side follows from the synthesized cell area A (without ABC buffers),
-grown by a factor of 1.175 for the clock tree, timing repair and scan, plus the
-SRAMs (851,168 µm²), at 53% utilization:
+The outline was set at RTL freeze from the final layout of the frozen RTL (run
+int-2). There, standard cells without filler, decap or tap came to 1,585,000 µm²
+after scan, the clock tree and repair, and with the twelve SRAMs (851,168 µm²)
+to 2,436,000 µm². At 53% that needs a core of 4,597,000 µm², so the core is
+4,467 sites (2,144.16 µm) wide and 568 rows (2,147.04 µm) high, which gives
+52.92% on the int-2 cells.
 
-   side = sqrt((1.175·A + 851,168 µm²) / 0.53)
-
-rounded up to whole rows (3.78 µm) and sites (0.48 µm). The pad ring takes
-393.12 µm at each edge: the seal ring (70 µm), the bond pad (70 µm), the IO cell
-(180 µm) and 73 µm for the core ring and its straps to the pads. A pad-limited
-die would be 2,360 µm (21 pads of 80 µm on the west edge, the fillers and the
-two corners).
-
-With the current RTL (A = 1.611 mm²) the core is 2,276 µm and the die 3,061.8 µm
-square. This is far larger than the first estimate of 2.4 mm, because the lane
-and its working store are several times the planned size (see ``runs/``). The
-outline is fixed from the final layout at RTL freeze; until then it follows the
-synthesis.
+The pad ring takes 393.12 µm at each edge: the seal ring (70 µm), the bond pad
+(70 µm), the IO cell (180 µm) and 73 µm for the core ring and its straps to the
+pads. The die is therefore 2,933.28 µm square (8,604,132 µm²). A pad-limited die
+would be 2,360 µm (21 pads of 80 µm on the west edge, the fillers and the two
+corners). The outline is fixed in ``flow/config.mk`` and no longer follows the
+synthesis. ``scripts/utilization.tcl`` measures the utilization of a layout the
+same way and prints the outline that would give 53%.
 
 Banks and channels
 ------------------

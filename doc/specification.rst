@@ -262,27 +262,45 @@ parameter set, because frame n+1 arrives while frame n is still in process.
 Units
 ~~~~~
 
-=================  =========================================================  ============
-module             contents                                                   cells (est.)
-=================  =========================================================  ============
-mwf_link_rx        input registers, receive FIFO, frame writer, flag sets,    1,200
+The first estimates below are for two lanes and total about 33,000 cells. The
+last column gives the cells of each module in the module statistics of the
+synthesis report of the frozen RTL at one lane (commit 4fe9e03, run int-2), with
+the cells that wrap each SRAM. The planned size is now 81,000 logic cells at one
+lane, the figure that sign-off holds synthesis to.
+
+=================  =========================================================  ============  ===========
+module             contents                                                   cells (est.)  synthesized
+=================  =========================================================  ============  ===========
+mwf_link_rx        input registers, receive FIFO, frame writer, flag sets,    1,200         3,071
                    ``rx_ready`` control, frame SRAM port
-mwf_sequencer      slot counter, bin dispatch, frame grant, control state,    1,500
+mwf_sequencer      slot counter, bin dispatch, frame grant, control state,    1,500         303
                    initialization pass
-mwf_bank_port      address, data and read registers at one bank, BIST data    10 x 300
+mwf_bank_port      address, data and read registers at one bank, BIST data    10 x 300      10 x 410
                    and compare
-mwf_cmac_lane      working store, exponent scan, multiply-accumulate,         LANES x 10,000
-                   normalizer, microcode
-mwf_reciprocal     exact reciprocal, shared by the lanes                      2,500
-mwf_mixer          entry-to-sample conversion, result SRAM write port,        1,200
+mwf_cmac_lane      working store, exponent scan, multiply-accumulate,         LANES x       1 x 54,024
+                   normalizer, microcode                                      10,000
+mwf_reciprocal     exact reciprocal, shared by the lanes                      2,500         5,887
+mwf_mixer          entry-to-sample conversion, result SRAM write port,        1,200         1,697
                    frame completion
-mwf_link_tx        result SRAM read, burst control, output registers on       700
+mwf_link_tx        result SRAM read, burst control, output registers on       700           569
                    ``core_div2_clk``
-mwf_spi_regs       SPI slave, registers, handshake, derived parameters,       900
+mwf_spi_regs       SPI slave, registers, handshake, derived parameters,       900           4,404
                    two shadow sets
-mwf_mbist          March C- controller for all twelve SRAMs                   1,800
-mwf_clock_reset    divider, clock muxes, reset synchronizers, test control    300
-=================  =========================================================  ============
+mwf_mbist          March C- controller for all twelve SRAMs                   1,800         225
+mwf_clock_reset    divider, clock muxes, reset synchronizers, test control    300           36
+=================  =========================================================  ============  ===========
+
+Synthesis gives 92,243 cells in all. Leaving out about 11,200 buffers, the 65
+pads and the twelve SRAMs, sign-off counts 80,945 logic cells. The difference
+from the estimate is the lane. Its working store is 32,011 cells on its own:
+58 entries of 48 bits shared by three bins in flight, two registered write
+ports (results and frame loads), three 48-bit read ports built as one-hot
+multiplexers and four 8-bit exponent read ports. The microcode ROM is decoded
+to logic twice, once for the running program word and once for the load fields
+that start the next bin (2,792 cells together). The multiply-accumulate takes
+5,533 cells and the normalizer 2,106. The derived parameters and
+their two shadow sets put the SPI registers at 4,404 cells. One lane meets the
+throughput (96 cycles a bin), so LANES = 1 is the setting nearest the estimate.
 
 Memories
 ~~~~~~~~

@@ -33,7 +33,7 @@ check-bench:
 # each; every one runs even when an earlier one fails.
 SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim \
                  check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture \
-                 check-views
+                 bist-final scan-capture-final check-views
 
 signoff: views
 	status=0; \
@@ -297,6 +297,44 @@ test-scan-shift: place
 	  --work $(SCAN_BUILD)/bad_scan_enable > $(SCAN_BUILD)/bad_scan_enable.log
 	grep -q "^FAIL chain  7" $(SCAN_BUILD)/bad_scan_enable.log
 	test $$(grep -c "^PASS chain" $(SCAN_BUILD)/bad_scan_enable.log) -eq 15
+
+# gate-level memory BIST on GATE_NETLIST, and scan capture on the netlist of FINAL_ODB against that of PLACED_ODB
+GATE_SIM_BUILD = $(OWN_BUILD)/gate_sims/$(notdir $(patsubst %/,%,$(dir $(FINAL_ODB))))
+BIST_SIM       = $(PYTHON) scripts/bist_sim.py --netlist $(GATE_NETLIST) --liberty $(SCAN_LIBS) --work $(GATE_SIM_BUILD)/bist
+SCAN_CAPTURE   = $(PYTHON) scripts/scan_capture.py --reference $(GATE_SIM_BUILD)/placed.v --liberty $(SCAN_LIBS) \
+                 --work $(GATE_SIM_BUILD)/capture
+
+.PHONY: bist-final scan-capture-final gate-sim-netlists test-gate-sims
+bist-final:
+	mkdir -p $(GATE_SIM_BUILD)
+	$(BIST_SIM)
+
+gate-sim-netlists:
+	mkdir -p $(GATE_SIM_BUILD)
+	ODB=$(FINAL_ODB) NETLIST=$(GATE_SIM_BUILD)/final.v openroad -exit -no_init -threads 1 scripts/scan_shift_netlist.tcl
+	ODB=$(PLACED_ODB) NETLIST=$(GATE_SIM_BUILD)/placed.v openroad -exit -no_init -threads 1 scripts/scan_shift_netlist.tcl
+
+scan-capture-final: gate-sim-netlists
+	$(SCAN_CAPTURE) --netlist $(GATE_SIM_BUILD)/final.v
+
+# both simulations on faulty SRAMs, a changed gate and a broken chain
+test-gate-sims: gate-sim-netlists
+	! $(BIST_SIM) --fault stuck --sram 6 --address 0x9c --bit 40 --value 0 > $(GATE_SIM_BUILD)/bad_bist_stuck.log
+	grep -q "^FAIL sram  6 .*BIST_RESULT bit 6 set" $(GATE_SIM_BUILD)/bad_bist_stuck.log
+	test $$(grep -c "^PASS sram" $(GATE_SIM_BUILD)/bad_bist_stuck.log) -eq 11
+	! $(BIST_SIM) --fault coupling --sram 11 --aggressor 0x21 --address 0x84 --bit 30 --value 0 \
+	  > $(GATE_SIM_BUILD)/bad_bist_coupling.log
+	grep -q "^FAIL sram 11 .*BIST_RESULT bit 11 set" $(GATE_SIM_BUILD)/bad_bist_coupling.log
+	test $$(grep -c "^PASS sram" $(GATE_SIM_BUILD)/bad_bist_coupling.log) -eq 11
+	ODB=$(FINAL_ODB) BAD_NETLIST=$(GATE_SIM_BUILD)/bad_capture_gate.v openroad -exit -no_init -threads 1 \
+	  tests/checks/bad_capture_gate.tcl
+	! $(SCAN_CAPTURE) --netlist $(GATE_SIM_BUILD)/bad_capture_gate.v > $(GATE_SIM_BUILD)/bad_capture_gate.log
+	grep -q "^FAIL chain .* captured bits differ from the reference" $(GATE_SIM_BUILD)/bad_capture_gate.log
+	! grep -q "^FAIL chain .*flush" $(GATE_SIM_BUILD)/bad_capture_gate.log
+	ODB=$(FINAL_ODB) BAD_NETLIST=$(GATE_SIM_BUILD)/bad_scan_enable.v openroad -exit -no_init -threads 1 \
+	  tests/checks/bad_scan_enable.tcl
+	! $(SCAN_CAPTURE) --netlist $(GATE_SIM_BUILD)/bad_scan_enable.v > $(GATE_SIM_BUILD)/bad_scan_enable.log
+	grep -q "^FAIL chain  7: .*flush returned [1-9]" $(GATE_SIM_BUILD)/bad_scan_enable.log
 
 # continuous integration: every check that a landing must pass
 test-ir-maps:

@@ -172,3 +172,171 @@ shift of random data), and measures the one capture cycle that follows. Until
 the chains are stitched, the capture windows run on the synthesized netlist
 with random register values in place of shifted data. ``--stitched`` names a
 stitched netlist for them.
+
+Gate-level simulations
+----------------------
+
+Two simulations run on the final netlist. The first runs memory BIST as a host
+would, over SPI, and the second loads the scan chains, applies a capture and
+compares the response with that of the placed netlist. Both run in Verilator
+on cell models that Yosys builds from the slow Liberty files, as in the shift
+simulation, with the kit's SRAM models read as they lie in the PDK (compiled
+with ``FUNCTIONAL``). Pads without function, fillers and the like become empty
+shells. Cells have no delay, so neither simulation says anything about timing,
+which the sign-off modes ``bist`` and ``capture`` cover. Both have two states,
+so an X that the chip would carry shows up as 0 or 1.
+
+==========================  ===========================================  =============================
+target                      runs                                         fails when
+==========================  ===========================================  =============================
+``bist-final``              March C- on ``GATE_NETLIST`` through SPI     a result bit is set, or an
+                                                                         SRAM's BIST port misses one
+                                                                         of its 2,560 operations
+``scan-capture-final``      load, capture and unload on the netlist of   a chain is broken or in
+                            ``FINAL_ODB`` and on that of ``PLACED_ODB``  another order, or one
+                                                                         captured bit differs
+``test-gate-sims``          both, on faulty SRAMs, a changed gate and    a run on a fault passes
+                            a broken chain
+==========================  ===========================================  =============================
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST of the chip has the generator-and-compare structure described in
+"Proposal of an Oscillation Test Circuit Configuration for Lower Cost",
+section 2.1. A pattern generator on the chip drives the circuit under test and
+the response is compared with the expected value on the chip, so the test
+runs at the functional clock and the tester only reads the verdict. Here
+``mwf_mbist`` generates the March C- addresses and data bits, each SRAM
+wrapper compares its own read register, and the twelve fail bits are read as
+BIST_RESULT.
+
+``scripts/bist_sim.py`` builds ``tb/gate/mwf_bist_tb.v`` around the netlist.
+The testbench runs ``clk`` at 7.3982 ns, the ``bist`` mode's period, and
+``rx_clk`` at twice that period, with the link idle. Its SPI host keeps the
+timing of the interface specification: ``spi_sclk`` is high for 40 ns of each
+100 ns, ``spi_mosi`` and ``spi_cs_n`` change 42 ns after a rising edge while
+``spi_sclk`` is low, and ``spi_cs_n`` stays high for 150 ns between
+transactions. It resets the chip with two pulses, as the top-level testbench
+does, and polls STATUS until INIT clears. It then reads ID and BIST_RESULT,
+writes CTRL.BIST_START and polls STATUS until BIST_DONE is set and BIST_RUN and
+INIT are clear. Finally it reads BIST_RESULT, checks that STATUS.BIST_FAIL is
+its OR and that BIST_START reads 0. Meanwhile, it counts the writes and reads
+at each macro's BIST pins (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``) on every rising edge of ``clk``. March C- writes in five of its
+six elements and reads in five, so every port must see 1,280 writes and 1,280
+reads. The script prints a ``PASS`` or ``FAIL`` line for each SRAM with its
+counts, the cycles of its first and last operation after the request's edge 25,
+and its result bit.
+
+The script finds the twelve macros in the netlist and writes their
+hierarchical names into ``bist_srams.vh``, which the testbench includes. The
+build is kept in the work folder and is used again while the netlist and the
+models are unchanged, so further runs take seconds. ``--random-start SEED``
+starts every register and SRAM word from random values.
+
+A fault is put into one SRAM's array (``i_SRAM_1P_behavioral_bm_bist.memory``)
+from the testbench, so no kit file is copied or changed. A stuck cell
+(``--fault stuck``) is written again at every falling edge of ``clk``, after the
+macro's write on the rising edge and before its next read. A coupling fault
+(``--fault coupling``) sets the victim cell at a falling edge whenever the
+aggressor cell, at another address with the same bit, has risen since the
+previous falling edge. With the aggressor below the victim and the victim set
+to 0, the fault is seen by the second r1, w0 element, which goes down.
+``make test-gate-sims`` runs both faults and expects the faulty SRAM alone to
+fail:
+
+=========================  =====================================  ==================================
+run                        fault                                  outcome
+=========================  =====================================  ==================================
+``--fault stuck``          SRAM 6 (bank 6), address 0x9c, bit 40  FAIL sram 6, BIST_RESULT 0x0040,
+                           stuck at 0                             STATUS 0x0030, eleven PASS
+``--fault coupling``       SRAM 11 (result), address 0x84, bit    FAIL sram 11, BIST_RESULT 0x0800,
+                           30 set to 0 when 0x21 bit 30 rises     STATUS 0x0030, eleven PASS
+=========================  =====================================  ==================================
+
+On the final netlist of run int2_eco (``6_final.v``) every SRAM passed, from
+a start of zeros and from three random starts:
+
+=================  =====  ======  =====  ===========  ======
+SRAM               width  writes  reads  cycles       result
+=================  =====  ======  =====  ===========  ======
+banks 0 to 9       48     1,280   1,280  43 to 2,602  clear
+frame (bit 10)     64     1,280   1,280  43 to 2,602  clear
+result (bit 11)    32     1,280   1,280  43 to 2,602  clear
+=================  =====  ======  =====  ===========  ======
+
+The cycles are counted from the edge 25 of the BIST_START write, so March C-
+took 2,560 cycles (18.9 µs). BIST_DONE was read 24.1 µs after the request,
+which includes the initialization pass after BIST and the 2.7 µs of each
+STATUS read. ``make bist-final`` took 5 minutes on two threads, almost all of
+it the build. A run on a kept build takes 2 seconds.
+
+Scan capture
+~~~~~~~~~~~~
+
+``scripts/scan_capture.py`` traces the chains of both netlists with the tracer
+of the shift simulation and fails unless they hold the same flops in the same
+order, with the same clock edges. A pattern generated on the placed netlist
+then fits the final one bit for bit. Both netlists are simulated with the
+same tester cycles, and the final netlist must return exactly the reference's
+response.
+
+Every tester cycle is 40 ns long, with the shift pins of *Scan* (``test_mode``
+and ``rst_n`` at 1, ``spi_cs_n`` at 0). A pattern goes as follows:
+
+1. Load: one shift cycle more than the longest chain's latency (647 cycles
+   on int2_eco). ``clk`` rises at 0 ns, ``rx_data`` changes at 16 ns and ``clk``
+   falls at 20 ns. The unload of the previous pattern is strobed at 24 ns of
+   the same cycles.
+2. One cycle without a clock, in which ``scan_en`` falls at 16 ns, so that the
+   inputs are steady a whole shift period before the launch.
+3. The launch and capture pulses, 7.3982 ns apart, as the ``capture`` mode
+   times them (``--pulses`` sets their number). The inputs are held and the
+   outputs are not strobed.
+4. One cycle without a clock, in which ``scan_en`` rises at 16 ns. Its strobe
+   shows the last flop of each chain.
+
+A bit applied in load cycle *t* of *L* ends in flop *L* + *n* − 2 − *d* − *t*
+of a chain of *n* flops and latency *d* (see *Scan*), counted from the scan
+input. After the capture, unload cycle *j* shows flop *n* − 2 − *j*. The first
+pattern is a flush without a capture, which must come back unchanged on both
+netlists, and the eight patterns after it are random. The SRAM arrays start
+at 0 in both simulations, so the reads that the capture sets off return the
+same words.
+
+On run int2_eco (final netlist of ``6_final.odb`` against that of
+``int2/3_place.odb``):
+
+=======================  ==========================================
+figure                   value
+=======================  ==========================================
+chains, flops            16, 10,330, in the same order in both
+patterns                 flush, then 8 of 2 pulses
+captured bits compared   82,640, all equal
+changed by the capture   34,163 (41%)
+strobes compared         6,488, all equal
+time                     8 minutes, two builds on two threads
+=======================  ==========================================
+
+With a single capture pulse (``--pulses 1``) the response was equal as well,
+with 33,007 bits changed by the capture.
+
+``make test-gate-sims`` runs the simulation on two broken copies of the
+final netlist. ``tests/checks/bad_capture_gate.tcl`` turns the NAND2 in front
+of the D pin of one flop (the first by name with such a gate) into a NOR2. The
+chains and the flush are unaffected, and the captured bits must differ. The
+copy with one scan enable of chain 7 tied low, from the shift simulation's
+``tests/checks/bad_scan_enable.tcl``, must fail the flush of chain 7. On
+int2_eco:
+
+=================  ====================================================================
+copy               outcome
+=================  ====================================================================
+NOR2 in bank 0     FAIL chain 14, 2 of 5,160 captured bits differ, both in pattern 8, in
+                   the port's ``address[0]`` behind the gate and in the SRAM port
+                   register that takes it between the two pulses. The 15 other chains
+                   pass
+chain 7 broken     FAIL chain 7, flush returned 341 of 646 bits wrong, and the captures
+                   of nine other chains differ
+=================  ====================================================================

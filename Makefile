@@ -259,6 +259,7 @@ test-own-checks:
 	  --out $(OWN_BUILD) --prefix bad_ir > $(OWN_BUILD)/bad_ir.log 2>&1
 	grep -q "^FAIL ir_capture .*no ring wire in front" $(OWN_BUILD)/bad_ir.log
 	rm -f $(OWN_BUILD)/bad_utilization.odb $(OWN_BUILD)/bad_tm2.odb
+	$(MAKE) --no-print-directory test-gate-sims test-view-checks
 
 # the own checks, each seen to fail on a deliberately broken input
 test-checks: place

@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 PLATFORM_DIR = FLOW_HOME / "platforms" / "ihp-sg13g2"
+TECH_LEF = PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
 SRAMS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # supply of the slow corner
@@ -42,6 +43,38 @@ def pad_sources(config):
     return [(net, layer, x, y) for net in ("VDD", "VSS") for layer, x, y in sources[net]]
 
 
+def kit_ohms(lef=TECH_LEF):
+    """Sheet resistance of each routing layer and cut resistance of each via layer, in ohms."""
+    try:
+        lines = Path(lef).read_text().splitlines()
+    except OSError as error:
+        raise MapError(f"cannot read the technology LEF {lef}: {error}")
+    ohms = {}
+    layer = kind = None
+    for line in lines:
+        fields = line.split("#", 1)[0].replace(";", " ").split()
+        if not fields:
+            continue
+        if fields[0] == "LAYER" and layer is None and len(fields) == 2:
+            layer, kind = fields[1], None
+        elif layer is not None and fields[0] == "END" and fields[1:] == [layer]:
+            layer = None
+        elif layer is not None and fields[0] == "TYPE":
+            kind = fields[1]
+        elif layer is not None and fields[0] == "RESISTANCE" and kind in ("ROUTING", "CUT"):
+            value = fields[2] if kind == "ROUTING" and fields[1] == "RPERSQ" else fields[1]
+            try:
+                ohms[layer] = float(value)
+            except ValueError:
+                raise MapError(f"{lef}: cannot read '{line.strip()}'")
+            if not math.isfinite(ohms[layer]) or ohms[layer] <= 0.0:
+                raise MapError(f"{lef}: {layer} has no positive resistance")
+    for name in ("Metal1", "Via1", "TopMetal2"):
+        if name not in ohms:
+            raise MapError(f"{lef} gives no resistance for {name}")
+    return ohms
+
+
 # Analysis
 
 def analyze(args):
@@ -54,6 +87,7 @@ def analyze(args):
                SDC=str(ROOT / "constraints" / "func.sdc"), ACTIVITY=str(args.activity),
                SOURCES=" ".join("{%s %s %r %r}" % source for source in pad_sources(args.config)),
                VOLTS=str(SUPPLY_V), OUT=str(out), PLATFORM_DIR=str(PLATFORM_DIR),
+               KIT_OHMS=" ".join(f"{layer} {value!r}" for layer, value in kit_ohms().items()),
                SPEF=str(args.spef or ""), AT_RING="1" if args.at_ring else "0")
     log = out / "ir_maps.log"
     with open(log, "w") as file:
@@ -64,7 +98,8 @@ def analyze(args):
     if done.returncode != 0 or "ERROR" in text or "[ERROR" in text:
         raise MapError(f"openroad failed, see {log}")
     print("".join(line + "\n" for line in text.splitlines()
-                  if line.startswith(("source ", "global_connect", "Net ", "Worstcase IR drop", "Percentage drop", "Total power"))), end="")
+                  if line.startswith(("source ", "global_connect", "resistance ", "PADS ", "BONDS ", "Net ", "Worstcase IR drop",
+                                     "Percentage drop", "Total power"))), end="")
 
 
 # Reading

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Shows that scripts/ir_maps.py draws nothing from a missing, empty or unreadable voltage file
+# Shows that scripts/ir_maps.py draws nothing from a missing, empty or unreadable voltage file,
+# and takes no resistances from a technology LEF that lacks or garbles them
 set -u
 cd "$(dirname "$0")/.."
 work=build/ir_maps_test
@@ -42,6 +43,33 @@ check pass good
 check fail missing
 check fail empty
 check fail garbled
+
+# Resistances
+mkdir -p $work/lef
+printf 'LAYER Metal1\n  TYPE ROUTING ;\n  RESISTANCE RPERSQ 0.135 ;\nEND Metal1\n' > $work/lef/layers.txt
+printf 'LAYER Via1\n  TYPE CUT ;\n  RESISTANCE 20 ;\nEND Via1\n' >> $work/lef/layers.txt
+printf 'LAYER TopMetal2\n  TYPE ROUTING ;\n  RESISTANCE RPERSQ 0.0145 ;\nEND TopMetal2\n' >> $work/lef/layers.txt
+cp $work/lef/layers.txt $work/lef/good.lef
+grep -v "RPERSQ 0.135" $work/lef/layers.txt > $work/lef/missing.lef
+sed 's/RPERSQ 0.0145/RPERSQ 0,0145/' $work/lef/layers.txt > $work/lef/garbled.lef
+lef() {
+  expected=$1
+  case=$2
+  python3 -c "import sys; sys.path.insert(0, 'scripts'); import ir_maps; print(ir_maps.kit_ohms('$work/lef/$case.lef'))" \
+    > $work/lef/$case.log 2>&1
+  status=$?
+  if [ $expected = pass ] && [ $status -eq 0 ] && grep -q "'Metal1': 0.135" $work/lef/$case.log; then
+    passed=$((passed + 1))
+  elif [ $expected = fail ] && [ $status -ne 0 ] && grep -q "MapError" $work/lef/$case.log; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL lef $case: exit $status"
+    failed=$((failed + 1))
+  fi
+}
+lef pass good
+lef fail missing
+lef fail garbled
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

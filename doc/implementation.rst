@@ -35,39 +35,69 @@ Clock tree
 ----------
 
 The core tree runs from the ``clk`` pad near the middle of the south edge to
-about 9,000 registers and the twelve SRAMs spread over a 2.3 mm core. We let
-the ORFS tree builder (TritonCTS) make an H-tree of ``sg13g2_buf_16`` and
-change four things around it.
+about 9,200 rising-edge registers, 864 falling-edge registers (the SRAM input
+registers, each behind a clock inverter) and the twelve SRAMs. The ORFS tree
+builder (TritonCTS) makes H-trees of ``sg13g2_buf_16``, and the hooks around it
+shape the result. The limits, and the pins that they count, are in the
+specification (*Clocking and reset*, *Clock trees*).
 
 Repeater distance. Liberty's fanout limit of 8 binds the tree, so leaf
 clusters hold 8 sinks at most (``CTS_CLUSTER_SIZE``). With repeaters every
 100 µm the H-tree had 18 to 19 buffers from root to register, each about
-0.12 ns at the slow corner. At 300 µm (``CTS_BUF_DISTANCE``) it has 9 to 10,
-and the wire between repeaters adds little, because a ``buf_16`` barely sees
-300 µm of clock wire.
+0.12 ns at the slow corner. At 300 µm (``CTS_BUF_DISTANCE``) it has 9 to 10.
 
 Pad buffer. The pad drove the 1.4 mm trunk to the middle of the core itself,
 which took 0.72 ns. ``flow/pre_cts.tcl`` puts a ``buf_16`` right inside the
-core in front of the pad, and the tree is built from its output.
+core in front of the pad, and the trees are built from its output.
+
+Falling-edge tree. The pad falls about 0.8 ns slower than it rises at the slow
+corner (0.55 ns at the fast one) with the 0.5 ns board edge, so on one tree the
+falling-edge registers came 0.9 ns after the rising ones and set both the
+insertion and the skew. The pre-CTS hook clones the clock inverters next to
+their registers (``repair_clock_inverters``, which the tree step would run
+anyway) and moves them to a net of their own, ``core_clk_fall``, behind a
+``buf_16`` beside the pad buffer. The tree builder then gives that net a tree
+of its own. It hangs the root behind the small tree that it builds for the test
+clock muxes, so ``flow/post_cts.tcl`` puts the root back on the pad buffer's
+net.
+
+Balance. The post-CTS hook puts a second ``buf_16`` in front of everything else
+on the pad buffer's net and then one delay cell in front of the earlier of the
+two trees, chosen among the ``dlygate4sd`` cells and the buffers as the one that
+brings the latest sinks of both nearest. The figures are read at the slow corner
+from ``report_arrival -scene slow``, because with both corners loaded a pin's
+arrival property mixes them for the falling-edge registers. On int-2's
+placement the rising tree took a ``dlygate4sd2_1`` (0.40 ns). At the fast
+corner the pad's lead and the cell both shrink, so the falling-edge registers
+end up about 0.2 ns later there than at the slow corner, relative to the rest.
 
 SRAM clock pins. The tree builder gives macros a tree of their own and does not
-balance it against the registers: the SRAMs were clocked 2.2 to 2.7 ns after
-the pad, against 3.3 to 3.6 ns at the registers. A read has a whole period, so
-that early clock did no harm there, but the SRAM inputs are launched on the
-falling edge of ``core_clk`` and lost the difference from their half period
-(``A_WEN`` setup was −0.28 ns). The pre-CTS hook therefore takes the
-``A_CLK`` and ``A_BIST_CLK`` pins off the clock net, and ``flow/post_cts.tcl``
-hangs both pins of each SRAM on the nearest register leaf with room for them.
+balance it against the registers, so the pre-CTS hook takes the ``A_CLK`` and
+``A_BIST_CLK`` pins off the clock net. After the tree each SRAM gets a
+``buf_8`` of its own for both pins, just outside its pin edge, on the net that
+feeds the nearest register leaf, so that it is clocked with the registers. On
+a register leaf itself the two pins slowed the leaf's edge to 196 ps at the
+typical corner.
 
-Divider. ``core_div2_clk`` comes from a register clocked at the end of the core
-tree, followed by its buffer, the test mux and a tree of its own. Its registers
-were clocked 1.7 ns after the ``core_clk`` registers that feed them, which was
-a 1.7 ns hold miss on every path into the link out. The post-CTS hook moves the
-divider's clock pin to the pad buffer's net and lets ``repair_clock_nets``
-buffer the 1.5 mm wire (``-max_wire_length 1000``, long enough to leave the
-H-tree's own 300 µm segments alone). The divider then sees the clock at about
-0.8 ns, and the ``core_div2_clk`` registers at the same time as the
-``core_clk`` registers.
+Leaf buffers. A leaf drives eight sinks at most within 50 µm, which a ``buf_8``
+does with a fast edge. The tree builder puts a ``buf_16`` on every leaf, and
+rows of them beside an SRAM's registers made the worst supply drop of int-2, so
+every leaf buffer is resized to ``buf_8``.
+
+Fanout. The tree builder leaves the roots of small trees (``rx_clk`` with 32
+leaf buffers, ``spi_clk`` with 16) driving every leaf. Each clock net with more
+than 8 loads gets one more level: its loads are split in halves by location
+until each group has 8 at most, and each group gets a ``buf_16`` at its centre.
+Every load of that net moves down one level, so the tree stays balanced.
+
+Divider. ``core_div2_clk`` comes from a register on ``core_clk``, followed by its
+buffer, the test mux and a tree of its own, which together take about 2.8 ns at
+the slow corner. The divider's clock pin is the root of that tree, so the hook
+moves it to the core tree net whose arrival is earlier than the mean of the
+``core_clk`` leaves by that much (in practice the pad buffer's net), and lets
+``repair_clock_nets`` buffer the long wire (``-max_wire_length 1000``, long
+enough to leave the H-tree's own 300 µm segments alone). The ``core_div2_clk``
+registers then see the clock with the ``core_clk`` leaves.
 
 Forwarded clock. With the slow and fast corners in one session, the timer mixes
 corners in ``tx_clk``'s latency and reported ``tx_data`` 4 ns short, which the
@@ -83,9 +113,10 @@ clocks propagated (port budgets follow the tree) and runs ORFS's
 ``repair_timing`` for setup and hold at a hold margin of 0.03 ns
 (``HOLD_SLACK_MARGIN``), then legalizes.
 
-``rx_clk`` and ``spi_clk`` get short trees of their own from their pads (two
-levels each). ``rx_ready`` is timed against the ``rx_clk`` pin, so its register
-must sit at the pad on the shortest branch; that is a placement matter.
+``rx_clk`` and ``spi_clk`` get trees of their own from their pads, three levels
+each after the fanout split. ``rx_ready`` is timed against the ``rx_clk`` pin, so
+its register is clocked from the root of the tree, ahead of the buffers (the ECO
+stage moves it there).
 
 Global routing
 --------------

@@ -633,6 +633,50 @@ between them are timed, without synchronizers. In ``test_mode`` every register
 runs on ``clk`` through the clock muxes, the divider is bypassed, and every
 reset comes straight from ``rst_n``.
 
+Clock trees
+~~~~~~~~~~~
+
+Every clock reaches its registers through a built tree from its pad, and each
+tree holds these limits at the slow and at the fast corner unless a corner is
+named.
+
+=========================  ==========================================  ==========================
+item                       pins                                        limit
+=========================  ==========================================  ==========================
+``core_clk`` insertion     latest arrival at a leaf of ``core_clk``    3.5 ns
+                           or ``core_div2_clk``, from the ``clk`` pad
+``core_clk`` skew          latest less earliest arrival over the       0.6 ns
+                           same leaves
+fanout                     every driver in every clock tree            8
+clock-pin slew             every register and SRAM clock pin, at the   150 ps
+                           typical corner
+port register window       clock arrival of a register on a port       3% of the period or 0.5 ns,
+                           path against the mean arrival of its clock  whichever is larger
+=========================  ==========================================  ==========================
+
+The skew and insertion figures count exactly these leaves:
+
+- the clock pin of every register on ``core_clk``, on either edge,
+- the clock pin of every clock gate on ``core_clk``,
+- both clock pins of every SRAM (``A_CLK`` and ``A_BIST_CLK``),
+- the clock pin of every register on ``core_div2_clk``.
+
+A falling-edge register (the SRAM input registers) counts from the falling edge
+of ``clk``, so its figure includes the pad's fall, which is about 0.8 ns slower
+than its rise at the slow corner with the 0.5 ns board edge. A ``core_div2_clk``
+register counts from the ``clk`` pad through the divider register, its buffer,
+the test mux and the ``core_div2_clk`` tree. The divider register's own clock
+pin is the root of that tree and is not a leaf. Arrivals are the late ones with
+the 5% derate. For example, a ``core_clk`` register at 3.2 ns, an SRAM
+input register at 3.4 ns after the falling edge and a ``tx_data`` register at
+3.0 ns after the rising edge give an insertion of 3.4 ns and a skew of 0.4 ns.
+
+The ``rx_ready`` register is clocked from the root of the ``rx_clk`` tree,
+because its output path has 5.2 ns from the ``rx_clk`` pin (the 9.6 ns output
+budget in a 14.7964 ns period) for the pad in, the register, the force gate and
+the 16 mA pad into 5 pF. It is the only register clocked apart for pin timing,
+and the sign-off configuration lists it with that reason.
+
 Resets
 ~~~~~~
 

@@ -1,7 +1,98 @@
-# Clock taps: sinks that the tree builder would time badly are hung on the register tree by hand
+# Clock taps: sinks that the tree builder would time badly are hung on the trees by hand
 
-# The SRAM clock pins stay off the tree builder's nets. It gives macros a tree of their
-# own, which reached the SRAMs 1.5 ns before the registers and was not balanced.
+proc net_loads { net } {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
+proc iterm_center { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { $found == 1 } {
+    return [list $x $y]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc sta_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_arrival { iterm } {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Clock nets that carry core_clk alone and have room for more loads, with the arrival
+# at their driver
+proc core_tree_nets { room } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" || [net_loads $net] + $room > 8 } {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set pin [sta_pin $driver]
+    if { [get_name [get_property $pin clocks]] ne "core_clk" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" } {
+      continue
+    }
+    lappend nets [list $net $driver $arrival]
+  }
+  return $nets
+}
+
+# The tree net with room whose driver arrival is nearest target_ns; distance breaks ties
+proc nearest_tree_net { nets x y target_ns reach_um } {
+  set reach [ord::microns_to_dbu $reach_um]
+  set best "NULL"
+  set best_cost 1e30
+  foreach entry $nets {
+    lassign $entry net driver arrival
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if { $distance > $reach } {
+      continue
+    }
+    set cost [expr {abs($arrival - $target_ns) * 1e6 + $distance}]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+# SRAM clock pins
+# They stay off the tree builder's nets. It gives macros a tree of their own, which
+# reached the SRAMs 1.5 ns before the registers and was not balanced.
 proc detach_sram_clocks { } {
   set ::sram_clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -22,112 +113,80 @@ proc detach_sram_clocks { } {
   utl::info FLW 922 "Detached [llength $::sram_clock_pins] SRAM clock pins before the tree."
 }
 
-proc net_loads { net } {
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-}
-
-proc iterm_center { iterm } {
-  lassign [$iterm getAvgXY] found x y
-  if { $found == 1 } {
-    return [list $x $y]
-  }
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_iterm { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-# Clock nets of a tree: those that a clock buffer of the tree drives
-proc tree_nets { pattern } {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] ne "CLOCK" || ![string match $pattern [$net getName]] } {
-      continue
-    }
-    set driver [driver_iterm $net]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    lappend nets [list $net $driver]
-  }
-  return $nets
-}
-
-proc driver_arrival { driver } {
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-# Hang iterms on the tree net whose driver arrival is nearest to target_ns (or the nearest
-# leaf if target_ns is empty), among the nets with room for them and within reach_um.
-proc hang_on_tree { iterms pattern target_ns reach_um } {
-  lassign [iterm_center [lindex $iterms 0]] x y
-  set reach [ord::microns_to_dbu $reach_um]
-  set best ""
-  set best_cost 1e30
-  foreach entry [tree_nets $pattern] {
-    lassign $entry net driver
-    if { [net_loads $net] + [llength $iterms] > 8 } {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if { $distance > $reach } {
-      continue
-    }
-    if { $target_ns eq "" } {
-      set cost $distance
-    } else {
-      set arrival [driver_arrival $driver]
-      if { $arrival eq "" } {
-        continue
-      }
-      set cost [expr {abs($arrival - $target_ns) * 1e6 + $distance}]
-    }
-    if { $cost < $best_cost } {
-      set best_cost $cost
-      set best $net
-    }
-  }
-  if { $best eq "" } {
-    return "NULL"
-  }
-  foreach iterm $iterms {
-    if { [$iterm getNet] ne "NULL" } {
-      $iterm disconnect
-    }
-    $iterm connect $best
-  }
-  return $best
-}
-
-# Each SRAM takes both clock pins from a register leaf beside them.
-proc attach_sram_clocks { pattern } {
+# Each SRAM gets a leaf buffer of its own for both clock pins, on the net that feeds the
+# nearest register leaf, so that it is clocked with the registers. On a register leaf
+# itself the two pins slowed the leaf's edge past 150 ps.
+proc attach_sram_clocks { leaf_master } {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_master]
   set by_inst [dict create]
+  if { ![info exists ::sram_clock_pins] } {
+    set ::sram_clock_pins {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] eq "BLOCK" } {
+        foreach pin {A_CLK A_BIST_CLK} {
+          if { [[$inst findITerm $pin] getNet] eq "NULL" } {
+            lappend ::sram_clock_pins [list [$inst getName] $pin {}]
+          }
+        }
+      }
+    }
+  }
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin net_name
     dict lappend by_inst $inst_name [[$block findInst $inst_name] findITerm $pin]
   }
+  set index 0
   dict for {inst_name iterms} $by_inst {
-    set net "NULL"
-    foreach reach {200 400 800 1600} {
-      set net [hang_on_tree $iterms $pattern "" $reach]
-      if { $net ne "NULL" } {
-        break
+    lassign [iterm_center [lindex $iterms 0]] x y
+    set macro [[$block findInst $inst_name] getBBox]
+
+    # Leaf buffers near the pins, and the nets that feed them
+    set best "NULL"
+    set best_distance 1e30
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" || ![string match *leaf* [$net getName]] || [string match *core_clk_fall* [$net getName]] } {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set parent [[input_iterm [$driver getInst]] getNet]
+      if { [net_loads $parent] >= 8 } {
+        continue
+      }
+      lassign [inst_center [$driver getInst]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $parent
       }
     }
-    if { $net eq "NULL" } {
-      utl::error FLW 923 "No register leaf with room for the clock pins of $inst_name."
+    if { $best eq "NULL" } {
+      utl::error FLW 923 "No register leaf with room near the clock pins of $inst_name."
     }
-    utl::info FLW 924 "$inst_name clock pins on [$net getName]."
+
+    # Just outside the macro's pin edge
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    set gap [ord::microns_to_dbu 4]
+    if { $y - [$macro yMin] < [$macro yMax] - $y } {
+      set y [expr {[$macro yMin] - $gap}]
+    } else {
+      set y [expr {[$macro yMax] + $gap}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 924 [format "%s clock pins on %s, beside the leaves of %s (%.0f um)." $inst_name \
+      [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr index
   }
 }
 
@@ -158,4 +217,246 @@ proc buffer_clock_pad { pad_name master_name } {
   $buffer setPlacementStatus PLACED
   utl::info FLW 925 "Buffered the $pad_name pad with [$buffer getName]."
   return $buffered
+}
+
+# Falling-edge sinks
+# The clk pad falls 0.55 to 0.8 ns slower than it rises, so the registers behind the
+# clock inverters (the SRAM input registers) get a tree of their own: the inverters move
+# to a net of their own behind a buffer at the pad buffer, and the tree builder treats it
+# as one more clock net.
+proc split_falling_sinks { net root_master } {
+  set block [ord::get_db_block]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] core_clk_fall_root]
+  set fall_net [odb::dbNet_create $block core_clk_fall]
+  $fall_net setSigType CLOCK
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] } {
+      incr count
+      $iterm disconnect
+      $iterm connect $fall_net
+    }
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $fall_net
+  lassign [[[driver_iterm $net] getInst] getLocation] x y
+  $root setLocation [expr {$x + [ord::microns_to_dbu 12]}] $y
+  $root setPlacementStatus PLACED
+  utl::info FLW 926 "$count clock inverters of falling-edge registers moved to [$fall_net getName]."
+}
+
+# The tree builder puts the falling root behind the small tree that it builds for the
+# test clock muxes, two buffers late, so the root goes back on the pad buffer's net.
+proc rehang_falling_root { net } {
+  set block [ord::get_db_block]
+  set input [[$block findInst core_clk_fall_root] findITerm A]
+  if { [$input getNet] ne $net } {
+    utl::info FLW 927 "Falling root moved from [[$input getNet] getName] to [$net getName]."
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# Registers behind the falling tree's inverters
+proc falling_clock_pins { } {
+  set pins {}
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst core_clk_fall_root] findITerm X] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      if { $output eq "" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      if { [string match sg13g2_buf_* $master] } {
+        lappend nets [$output getNet]
+      } elseif { [string match sg13g2_inv_* $master] } {
+        foreach load [[$output getNet] getITerms] {
+          if { [$load getInst] ne $inst } {
+            lappend pins [sta_pin $load]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# A delay cell in front of loads on one net, chosen among cells (delay cells and
+# buffers by default) as the one that brings the arrival at probe nearest target_ns
+# later. The driver of the loads can be resized too (trim, among trim_cells) for the
+# steps between two cells. One cell only: the estimator's state breaks on a second
+# insertion after a cell swap (EST-0104).
+proc delay_loads { loads probe target_ns location name {cells {}} {trim ""} {trim_cells {}} } {
+  set start_ns [get_property $probe arrival_max_rise]
+  if { $cells eq {} } {
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 \
+      sg13g2_buf_8 sg13g2_buf_16}
+  }
+  if { $trim eq "" } {
+    set trim_cells {""}
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name
+  set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  $net setSigType CLOCK
+  set inst [get_cells [[[driver_iterm $net] getInst] getName]]
+  estimate_parasitics -placement
+  set best ""
+  set best_added ""
+  foreach trim_cell $trim_cells {
+    if { $trim_cell ne "" } {
+      replace_cell $trim [lindex [get_lib_cells */$trim_cell] 0]
+    }
+    foreach cell $cells {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      set trial [expr {[get_property $probe arrival_max_rise] - $start_ns}]
+      if { $best_added eq "" || abs($target_ns - $trial) < abs($target_ns - $best_added) } {
+        set best [list $cell $trim_cell]
+        set best_added $trial
+      }
+    }
+  }
+  lassign $best cell trim_cell
+  replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+  if { $trim_cell ne "" } {
+    replace_cell $trim [lindex [get_lib_cells */$trim_cell] 0]
+  }
+  utl::info FLW 936 [format "%s (%s%s): delayed by %.3f ns for %.3f ns." [get_full_name $inst] $cell \
+    [expr {$trim_cell eq "" ? "" : ", driver $trim_cell"}] $best_added $target_ns]
+  return $best_added
+}
+
+# Fanout
+# The kit's fanout limit of 8 holds on clocks too. The tree builder leaves the roots of
+# small trees (rx_clk, spi_clk) driving every leaf buffer, so each such net gets one more
+# level: its loads are split in halves by location until each group has 8 at most, and
+# each group gets a buffer at its centre. Every load moves down one level, so the tree
+# stays balanced.
+proc split_groups { iterms } {
+  if { [llength $iterms] <= 8 } {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+  set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+  return [concat [split_groups $low] [split_groups $high]]
+}
+
+proc split_clock_fanout { master_name } {
+  set block [ord::get_db_block]
+  set split 0
+  set done 0
+  while { !$done } {
+    set done 1
+    foreach net [$block getNets] {
+      if { [net_loads $net] <= 8 || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if { $driver eq "NULL" || [llength [get_property [sta_pin $driver] clocks]] == 0 } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { $iterm ne $driver } {
+          lappend loads $iterm
+        }
+      }
+      set count 0
+      foreach group [split_groups $loads] {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $group {
+          lassign [iterm_center $iterm] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [sta_pin $iterm]
+        }
+        set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+        set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_split_$count
+        insert_buffer -buffer_cell $master_name -load_pins $pins -location [list $x $y] \
+          -buffer_name clkbuf_$name -net_name clknet_$name
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr count
+      }
+      utl::info FLW 928 "[$net getName]: [llength $loads] loads split over $count buffers."
+      incr split
+      set done 0
+      break
+    }
+  }
+  return $split
+}
+
+# Leaf buffers
+# A leaf of the core trees drives eight sinks at most within 50 um, which a buf_8 does
+# with a fast edge. Leaves that spread wider (the core_div2_clk registers beside the
+# east pads) keep their buf_16.
+# The tree builder puts a buf_16 on every leaf, and rows of them beside an SRAM's
+# registers made the chip's worst drop.
+proc resize_leaf_buffers { master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] getName] ne "sg13g2_buf_16" || ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set leaf 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver } {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      set load [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$load getMaster] getName]] && ![string match clkload* [$load getName]] } {
+        set leaf 0
+        break
+      }
+    }
+    if { !$leaf || [llength $xs] == 0 } {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if { $span <= [ord::microns_to_dbu 100] } {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  utl::info FLW 929 "$count leaf buffers resized to $master_name."
 }

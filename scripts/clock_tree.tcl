@@ -1,4 +1,4 @@
-# Clock insertion and skew at every sink, from the pins' own arrival times, at one corner
+# Insertion and skew over the leaves of core_clk and core_div2_clk from the clk pad, at one corner
 # Usage: openroad -exit -no_init scripts/clock_tree.tcl with env ODB, SPEF, CORNER, LIBS and SDC.
 # PARASITICS=placement instead of SPEF estimates the wires (for a database without routing).
 
@@ -45,6 +45,8 @@ read_db $::env(ODB)
 if { [catch { read_sdc $::env(SDC) } message] } {
   stop "SDC: $message"
 }
+# Clocks are propagated first: the estimate leaves out the wires of an ideal clock.
+set_propagated_clock [all_clocks]
 if { $estimated } {
   if { ![info exists ::env(PLATFORM_DIR)] } {
     stop "PLATFORM_DIR is needed to estimate parasitics"
@@ -58,7 +60,6 @@ if { $estimated } {
   }
   set parasitics "from [file tail $::env(SPEF)]"
 }
-set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null
 info_line "parasitics_$corner" "$parasitics, [file tail $::env(ODB)]"
 
@@ -115,13 +116,34 @@ proc arrival_of { pin clock_name transition {edges {^ v}} } {
   return [list $early $late [lsort -unique $edges_seen]]
 }
 
-proc sinks_of { clock_name } {
+# The divider register: the register whose output drives the source pin of core_div2_clk
+proc divider_clock_pin { } {
+  foreach source [get_property [get_clocks core_div2_clk] sources] {
+    set input [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if { [llength $clock_pin] == 1 } {
+      return $clock_pin
+    }
+  }
+  stop "no divider register found in front of core_div2_clk"
+}
+
+# Leaves of a clock: register clock pins, clock gate clock pins and SRAM clock pins
+proc leaves_of { clock_name } {
   set pins [all_registers -clock [get_clocks $clock_name] -clock_pins]
-  # SRAM clock pins, which the timer does not count as registers
   foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
     if { [[$inst getMaster] getType] eq "BLOCK" } {
-      set pin [get_pins -quiet "[$inst getName]/A_CLK"]
-      if { [llength $pin] == 1 && [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] >= 0 } {
+      set candidates [get_pins -quiet "[$inst getName]/A_CLK [$inst getName]/A_BIST_CLK"]
+    } elseif { [string match *lgcp* $master] } {
+      set candidates [get_pins -quiet "[$inst getName]/CLK"]
+    } else {
+      continue
+    }
+    foreach pin $candidates {
+      if { [lsearch -exact [get_name [get_property $pin clocks]] $clock_name] >= 0 } {
         lappend pins $pin
       }
     }
@@ -129,25 +151,24 @@ proc sinks_of { clock_name } {
   return [lsort -unique $pins]
 }
 
-# Latest and earliest arrival at every sink of a clock
-proc measure { clock_name } {
+# Latest and earliest arrival at every leaf of a clock
+proc measure { clock_name {except {}} } {
   set late {}
   set early {}
-  set missing 0
-  set srams 0
-  foreach pin [sinks_of $clock_name] {
-    set arrival [arrival_of $pin $clock_name rise]
-    if { $arrival eq {} } {
-      incr missing
+  set missing {}
+  foreach pin [leaves_of $clock_name] {
+    if { [lsearch -exact $except [get_full_name $pin]] >= 0 } {
       continue
     }
-    if { [string match */A_CLK [get_full_name $pin]] } {
-      incr srams
+    set arrival [arrival_of $pin $clock_name rise]
+    if { $arrival eq {} } {
+      lappend missing [get_full_name $pin]
+      continue
     }
-    lappend early [list [lindex $arrival 0] [get_full_name $pin]]
-    lappend late [list [lindex $arrival 1] [get_full_name $pin] [lindex $arrival 2]]
+    lappend early [list [lindex $arrival 0] [get_full_name $pin] $clock_name]
+    lappend late [list [lindex $arrival 1] [get_full_name $pin] $clock_name [lindex $arrival 2]]
   }
-  return [list [lsort -real -index 0 $late] [lsort -real -index 0 $early] $missing $srams]
+  return [list $late $early $missing]
 }
 
 proc spread_text { sorted } {
@@ -157,37 +178,65 @@ proc spread_text { sorted } {
     [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1]]
 }
 
-# core_clk from the clk pad
-lassign [measure core_clk] late early missing srams
-if { [llength $late] == 0 } {
-  result "core_clk_insertion_$corner" 0 "no core_clk sink has a clock arrival"
+# core_clk and core_div2_clk from the clk pad
+# The divider register is the root of core_div2_clk's tree, so its clock pin is no leaf.
+# The core_div2_clk registers count from the clk pad through the divider.
+if { [llength [get_clocks -quiet core_clk]] == 0 || [llength [get_clocks -quiet core_div2_clk]] == 0 } {
+  stop "the SDC has no core_clk or no core_div2_clk"
+}
+set divider [divider_clock_pin]
+lassign [measure core_clk [list [get_full_name $divider]]] core_late core_early core_missing
+lassign [measure core_div2_clk] div2_late div2_early div2_missing
+set late [lsort -real -index 0 [concat $core_late $div2_late]]
+set early [lsort -real -index 0 [concat $core_early $div2_early]]
+set missing [concat $core_missing $div2_missing]
+set srams [llength [lsearch -all [lmap entry $core_late {lindex $entry 1}] */A_*CLK]]
+
+if { [llength $core_late] == 0 || [llength $div2_late] == 0 } {
+  result "core_clk_insertion_$corner" 0 "no leaf of core_clk or core_div2_clk has a clock arrival"
 } else {
+  info_line "core_clk_leaves_$corner" [format "%d core_clk leaves (%d SRAM clock pins) and %d core_div2_clk leaves, %d without an arrival" \
+    [llength $core_late] $srams [llength $div2_late] [llength $missing]]
+  foreach pin [lrange $missing 0 9] {
+    puts "     no arrival at $pin"
+  }
+  set divider_arrival [arrival_of $divider core_clk rise]
+  info_line "divider_$corner" [format "%.3f ns at %s, root of core_div2_clk" [lindex $divider_arrival 1] [get_full_name $divider]]
+
   set insertion [lindex $late end 0]
   set skew [expr {$insertion - [lindex $late 0 0]}]
-  info_line "core_clk_sinks_$corner" "[llength $late] sinks ($srams SRAM clock pins), $missing without an arrival, from the clk port"
   set over 0
   foreach entry $late {
     if { [lindex $entry 0] > $insertion_limit_ns } {
       incr over
     }
   }
-  result "core_clk_insertion_$corner" [expr {$insertion <= $insertion_limit_ns && $missing == 0}] \
-    [format "%.3f ns at %s, %d sinks over the limit of %.1f ns (late, derated)" $insertion [lindex $late end 1] \
+  result "core_clk_insertion_$corner" [expr {$insertion <= $insertion_limit_ns && [llength $missing] == 0}] \
+    [format "%.3f ns at %s, %d leaves over the limit of %.1f ns (late, derated)" $insertion [lindex $late end 1] \
       $over $insertion_limit_ns]
-  result "core_clk_skew_$corner" [expr {$skew <= $skew_limit_ns && $missing == 0}] \
+  result "core_clk_skew_$corner" [expr {$skew <= $skew_limit_ns && [llength $missing] == 0}] \
     "[spread_text $late], limit $skew_limit_ns ns, spread of the late arrivals"
   info_line "core_clk_skew_early_$corner" [spread_text $early]
 
-  # Sinks on the rising and on the falling edge of clk, each on its own
-  foreach edge {^ v} label {rising falling} {
-    set group {}
-    foreach entry $late {
-      if { [lindex $entry 2] eq $edge } {
-        lappend group $entry
-      }
+  # Rising-edge, falling-edge and core_div2_clk leaves on their own
+  set rising {}
+  set falling {}
+  foreach entry $core_late {
+    if { [lindex $entry 3] eq "^" } {
+      lappend rising $entry
+    } else {
+      lappend falling $entry
     }
+  }
+  foreach group [list $rising $falling $div2_late] label {rising falling core_div2_clk} {
     if { [llength $group] > 0 } {
-      info_line "core_clk_skew_${label}_$corner" "[llength $group] sinks, [spread_text $group]"
+      set group [lsort -real -index 0 $group]
+      set sum 0.0
+      foreach entry $group {
+        set sum [expr {$sum + [lindex $entry 0]}]
+      }
+      info_line "core_clk_skew_${label}_$corner" [format "%d leaves, mean %.3f ns, %s" [llength $group] \
+        [expr {$sum / [llength $group]}] [spread_text $group]]
     }
   }
   set worst_pair [expr {[lindex $late end 0] - [lindex $early 0 0]}]
@@ -195,18 +244,20 @@ if { [llength $late] == 0 } {
 }
 
 # The other clocks
-foreach clock_name {rx_clk spi_clk core_div2_clk} {
+foreach clock_name {rx_clk spi_clk} {
   if { [llength [get_clocks -quiet $clock_name]] == 0 } {
     result "${clock_name}_$corner" 0 "no clock $clock_name in the SDC"
     continue
   }
-  lassign [measure $clock_name] late early missing srams
+  lassign [measure $clock_name] late early missing
+  set late [lsort -real -index 0 $late]
+  set early [lsort -real -index 0 $early]
   if { [llength $late] == 0 } {
-    result "${clock_name}_$corner" 0 "no sink has a clock arrival"
+    result "${clock_name}_$corner" 0 "no leaf has a clock arrival"
     continue
   }
-  info_line "${clock_name}_insertion_$corner" [format "%.3f ns latest, %.3f ns earliest, %d sinks, %d without an arrival" \
-    [lindex $late end 0] [lindex $early 0 0] [llength $late] $missing]
+  info_line "${clock_name}_insertion_$corner" [format "%.3f ns latest, %.3f ns earliest, %d leaves, %d without an arrival" \
+    [lindex $late end 0] [lindex $early 0 0] [llength $late] [llength $missing]]
   info_line "${clock_name}_skew_$corner" [spread_text $late]
 }
 

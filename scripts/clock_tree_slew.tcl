@@ -51,6 +51,8 @@ if { $read_failed } {
   stop "SDC: $message"
 }
 
+# Clocks are propagated first: the estimate leaves out the wires of an ideal clock.
+set_propagated_clock [all_clocks]
 if { $estimated } {
   if { ![info exists ::env(PLATFORM_DIR)] } {
     stop "PLATFORM_DIR is needed to estimate parasitics"
@@ -64,7 +66,6 @@ if { $estimated } {
   }
   set parasitics "from [file tail $::env(SPEF)]"
 }
-set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null
 
 # Pins of the clock tree: every pin on the latest clock path to a register or SRAM clock pin

@@ -1,26 +1,281 @@
 # ECO on the routed database
 # Run through ORFS's run target in the ECO variant, whose results folder holds the routed
-# database as 5_route.odb and 5_route.sdc and its parasitics as 5_route.spef. Writes
-# 6_1_fill.odb and 6_1_fill.sdc there for the flow's final report and GDS.
+# database as 5_route.odb and 5_route.sdc and its parasitics as 5_route_CORNER.spef
+# (flow/eco_extract.tcl). Writes 6_1_fill.odb and 6_1_fill.sdc there for the flow's
+# final report and GDS. With ECO_DRY_RUN=1 it stops after the first repair, having
+# written only its reports.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_scenes.tcl]
+
+# Timing view of sign-off
+# Every mode's SDC, every corner's Liberty and the sign-off corners' parasitics. The
+# platform's wire RC only serves the nets that the ECO changes.
+eco_load $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+eco_report before
 
-# Parasitics of the routed wires, from flow/eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set_dont_use $::env(DONT_USE_CELLS)
+# The weakest buffer is left out of the repairs: on int-2 a buf_1 drove 254 fF of a
+# lane-store enable.
+set_dont_use sg13g2_buf_1
 
-# Placement record
-# Cells that stay as they are keep their place. Only new and resized cells move, and
-# only their nets are routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Parasitics of changed nets
+# Nets that the repairs change get Steiner estimates. repair_timing would switch a routed
+# design to estimates from the global routes, which on this database reach only some
+# pins of a net (RSZ-0074 in int-2, and at once here), so the design counts as unrouted.
+rename design_is_routed {}
+proc design_is_routed { args } {
+  return 0
 }
+
+# Liberty's fanout limit, which binds clock nets too
+set max_fanout 8
+
+# ECO_ROUNDS caps the rounds of repair and routing.
+set max_rounds 3
+if { [env_var_exists_and_non_empty ECO_ROUNDS] } {
+  set max_rounds $::env(ECO_ROUNDS)
+}
+
+# Instance record
+# Master, place and nets of each instance, to find what a round changed
+proc eco_snapshot { block } {
+  set record [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $record
+}
+
+# Antenna diodes
+# repair_design counts them as loads, which sign-off does not, and then buffers nets that
+# only the diodes take over the fanout limit. Each diode leaves its net for the repair and
+# goes back to the net of the gate it stands beside.
+proc eco_detach_diodes { block } {
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if { ![eco_is_diode $inst] } {
+      continue
+    }
+    foreach diode [$inst getITerms] {
+      set net [$diode getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest ""
+      set distance 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [eco_is_diode [$iterm getInst]] } {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] gate_x gate_y
+        set d [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if { $nearest eq "" || $d < $distance } {
+          set nearest $iterm
+          set distance $d
+        }
+      }
+      if { $nearest ne "" } {
+        $diode disconnect
+        lappend pairs [list $diode $nearest]
+      }
+    }
+  }
+  return $pairs
+}
+
+proc eco_attach_diodes { pairs } {
+  foreach pair $pairs {
+    lassign $pair diode gate
+    set net [$gate getNet]
+    if { $net ne "NULL" } {
+      $diode connect $net
+    }
+  }
+}
+
+# Clock drivers over the fanout limit
+# The tree builder left the rx_clk and spi_clk roots with 32 and 16 buffers, against
+# Liberty's 8, and repair_design never touches a clock net. The root buffer is copied,
+# each copy on the same input, and the loads are shared out by place in groups of 8.
+proc eco_partition { loads limit } {
+  if { [llength $loads] <= $limit } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set split [expr {(($groups + 1) / 2) * $limit}]
+  return [concat [eco_partition [lrange $loads 0 [expr {$split - 1}]] $limit] \
+                 [eco_partition [lrange $loads $split end] $limit]]
+}
+
+proc eco_split_clock_driver { block driver limit } {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set net [$driver getNet]
+  set input "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set input $iterm
+    }
+  }
+  if { $input eq "NULL" || ![string match sg13g2_buf_* [$master getName]] } {
+    utl::warn FLW 941 "[$inst getName] drives [eco_fanout $net] clock loads and is no buffer to copy."
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![eco_is_diode [$iterm getInst]] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set groups [eco_partition $loads $limit]
+  set nearest 0
+  set distance -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach load [lindex $groups $index] {
+      set d [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]
+      if { $distance < 0 || $d < $distance } {
+        set nearest $index
+        set distance $d
+      }
+    }
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if { $index == $nearest } {
+      continue
+    }
+    set group [lindex $groups $index]
+    set x [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]]] / [llength $group])}]
+    set name [$inst getName]_split$index
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType [$net getSigType]
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $branch setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$copy getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect [$input getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $branch
+      }
+    }
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend nets $branch
+  }
+  utl::info FLW 942 "[$inst getName] split into [llength $groups] drivers of at most $limit loads."
+  return $nets
+}
+
+# Electrical misses that repair_design leaves
+# Its Steiner estimates read shorter wires than the extracted ones, and it left SRAM pins
+# and a pad's core-side output over their limits. A strong buffer goes right after each
+# driver still over its slew or capacitance limit, and an SRAM input that sees too slow
+# an edge gets a buffer beside it. Clock nets are left to the tree.
+proc eco_buffer_misses {} {
+  set drivers [dict create]
+  set macro_inputs [dict create]
+  foreach corner $::eco_corners {
+    foreach kind {max_slew max_capacitance} {
+      foreach item [eco_electrical func_$corner $kind] {
+        set pin [sta::find_pin [lindex $item 0]]
+        if { $pin eq "NULL" || [$pin is_top_level_port] } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+          continue
+        }
+        if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+          dict set macro_inputs [get_full_name $pin] $pin
+          continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if { [llength $driver] == 1 } {
+          dict set drivers [get_full_name $net] [list $net $driver]
+        }
+      }
+    }
+  }
+  dict for {name pin} $macro_inputs {
+    set location [eco_pin_location [sta::sta_to_db_pin $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+      -buffer_name eco_pin_buffer_[incr ::eco_buffer_count]
+  }
+  dict for {name item} $drivers {
+    lassign $item net driver
+    set location [eco_pin_location [sta::sta_to_db_pin $driver]]
+    if { [catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location \
+                   -buffer_name eco_drive_buffer_[incr ::eco_buffer_count]} message] } {
+      utl::warn FLW 943 "No buffer after [get_full_name $driver]: $message"
+    }
+  }
+  utl::info FLW 944 "[dict size $macro_inputs] SRAM inputs and [dict size $drivers] drivers buffered for slew and capacitance."
+}
+
+# Antenna report
+# The checker's report names the nets.
+proc eco_antenna_nets { file } {
+  check_antennas -report_file $file
+  set names {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if { [regexp {^Net: (\S+)} $line -> name] } {
+      lappend names $name
+    }
+  }
+  close $report
+  return [lsort -unique $names]
+}
+
+# Misses in the ECO's own view after a round: setup or hold in any scene, or a slew,
+# capacitance or fanout limit at any corner
+proc eco_misses {} {
+  set misses 0
+  foreach scene [eco_scenes] {
+    foreach side {max min} {
+      set worst [eco_worst_path $scene $side]
+      if { $worst ne {} && [lindex $worst 0] < 0 } {
+        incr misses
+      }
+    }
+  }
+  foreach corner $::eco_corners {
+    foreach kind {max_slew max_capacitance max_fanout} {
+      incr misses [llength [eco_electrical func_$corner $kind]]
+    }
+  }
+  return $misses
+}
+
 remove_fillers
+set ::eco_clock_nets {}
+set ::eco_buffer_count 0
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -29,96 +284,145 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock taps and timing repair
-global_route -start_incremental
-source [file join [file dirname [info script]] eco_clock_taps.tcl]
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  utl::info FLW 950 "ECO round $round."
+  set before [eco_snapshot $block]
+  global_route -start_incremental
+  est::set_parasitics_src placement
 
-# The rx_ready register's output net stays as routed. In run int-2 the timing repair
-# stopped on it (RSZ-0074: its global route reached one of its pins), and the path is
-# bound by the output pad rather than by this net.
-set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
-repair_timing_helper
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+  if { $round == 1 } {
+    source [file join [file dirname [info script]] eco_clock_taps.tcl]
+    source [file join [file dirname [info script]] eco_ports.tcl]
 
-# A cell that repair made larger may now overlap a locked neighbour, so it is freed
-# for the legalizer.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
-       [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
+    foreach item [eco_electrical func_slow max_fanout] {
+      set driver [eco_find_iterm [lindex $item 0]]
+      if { $driver ne "NULL" && [[$driver getNet] getSigType] eq "CLOCK" } {
+        lappend ::eco_clock_nets {*}[eco_split_clock_driver $block $driver $max_fanout]
+      }
+    }
+
+    # The rx_ready register's output net stays as routed. In run int-2 the timing repair
+    # stopped on it (RSZ-0074: its global route reached one of its pins), and the path is
+    # bound by the output pad rather than by this net.
+    set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
+  }
+
+  # Electrical repair
+  set diodes [eco_detach_diodes $block]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  eco_attach_diodes $diodes
+  eco_buffer_misses
+
+  # Timing repair
+  # Setup first, then hold in every mode at once, then setup again, each over every
+  # scene: a hold buffer for a test mode is refused where it would cost setup in another.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+  eco_report repaired_$round
+  if { [env_var_equals ECO_DRY_RUN 1] } {
+    exit
+  }
+
+  # A cell that repair made larger may now overlap a locked neighbour, so it is freed
+  # for the legalizer.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+         [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Antennas
+  # A margin of 20% leaves room for the rerouted wires, which broke the rule again on
+  # 18 nets of int-2 at a margin of 10%. The router's congestion check stops the run
+  # (GRT-0232) around the lane store, where the repairs crowd in, so the global route
+  # may overflow there and detailed routing clears it.
+  set antenna_nets [eco_antenna_nets $::env(REPORTS_DIR)/eco_antennas_before_$round.log]
+  utl::info FLW 952 "[llength $antenna_nets] nets break the antenna rules before round $round."
+  if { [llength $antenna_nets] > 0 } {
+    repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+  }
+
+  detailed_placement
+  foreach inst $locked {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # Wires of the changed nets
+  # A net is routed again when one of its instances is new, was resized or moved, or
+  # changed nets, and so is each net that an instance left.
+  set after [eco_snapshot $block]
+  set changed_nets [dict create]
+  set changed_cells 0
+  dict for {name now} $after {
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    incr changed_cells
+    set names [lindex $now 2]
+    if { [dict exists $before $name] } {
+      lappend names {*}[lindex [dict get $before $name] 2]
+    }
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set changed_nets $net_name $net
+      }
+    }
+  }
+  foreach net [concat $::eco_clock_nets [lmap name $antenna_nets { $block findNet $name }]] {
+    if { $net ne "NULL" } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+  set ::eco_clock_nets {}
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 953 "Round $round: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again."
+  if { $changed_cells == 0 && [dict size $changed_nets] == 0 } {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # Routing
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+
+  # Another round repairs what the new wires and diodes broke. Nets that no round changed
+  # keep the extracted parasitics, and the changed ones their Steiner estimates.
+  set antenna_nets [eco_antenna_nets $::env(REPORTS_DIR)/eco_antennas_$round.log]
+  set misses [eco_misses]
+  utl::info FLW 954 "After round $round: [llength $antenna_nets] antenna nets, $misses timing and electrical misses."
+  if { [llength $antenna_nets] == 0 && $misses == 0 } {
+    break
   }
 }
-
-# Antennas
-# The checker's report names the nets; each takes diodes at its gates.
-set antenna_report $::env(REPORTS_DIR)/eco_antennas_before.log
-check_antennas -report_file $antenna_report
-set antenna_nets {}
-set report [open $antenna_report]
-foreach line [split [read $report] "\n"] {
-  if { [regexp {^Net: (\S+)} $line -> name] } {
-    lappend antenna_nets $name
-  }
-}
-close $report
-set antenna_nets [lsort -unique $antenna_nets]
-utl::info FLW 952 "[llength $antenna_nets] nets break the antenna rules after routing."
-if { [llength $antenna_nets] > 0 } {
-  repair_antennas -iterations 3 -ratio_margin 10
-}
-
-detailed_placement
 foreach inst $locked {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED
   }
 }
-
-# Wires of the changed nets
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net $::eco_clock_nets {
-  dict set changed_nets [$net getName] $net
-}
-foreach name $antenna_nets {
-  set net [$block findNet $name]
-  if { $net ne "NULL" } {
-    dict set changed_nets $name $net
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 953 "$changed_cells cells new or changed, [dict size $changed_nets] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Routing
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+eco_report routed
 
 # Fill
 filler_placement $::env(FILL_CELLS)
@@ -127,8 +431,9 @@ global_connect
 # The placement check reports what it finds and the run goes on, so the database can be
 # read; sign-off's placement check judges it.
 if { [catch {check_placement -verbose -report_file $::env(REPORTS_DIR)/eco_placement.rpt} message] } {
-  utl::warn FLW 954 "Placement check after the ECO failed: $message (see eco_placement.rpt)."
+  utl::warn FLW 955 "Placement check after the ECO failed: $message (see eco_placement.rpt)."
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The flow's own constraints go on to its final report unchanged.
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

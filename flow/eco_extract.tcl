@@ -1,12 +1,49 @@
-# Parasitics of the routed database for the ECO
+# Parasitics of a routed database for the ECO, one SPEF a corner
 # Extraction drops the router's patches from the wires, so it runs in a session of its
-# own, which writes only the SPEF.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# own, which writes only the SPEF files. ECO_STAGE names the database (5_route before the
+# ECO, 6_1_fill after it).
+set stage 5_route
+if { [info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne "" } {
+  set stage $::env(ECO_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Cut resistances of the kit's LEF, as sign-off extracts with them. The platform's
+# setRC.tcl, which every flow stage sources, stores a tenth of them in the database.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set nominal $::env(RESULTS_DIR)/$stage.spef
+write_spef $nominal
+
+# Corner files
+# The extraction rules are nominal. Sign-off takes max RC at the slow corner and min RC
+# at the fast one as the rules' capacitance times 1.12 and 0.88, and scales it through
+# the SPEF's capacitance unit, so the corner files differ from the nominal one in that
+# line alone.
+foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
+  set input [open $nominal r]
+  set output [open $::env(RESULTS_DIR)/${stage}_$corner.spef w]
+  fconfigure $input -translation binary
+  fconfigure $output -translation binary
+  set scaled 0
+  while { [gets $input line] >= 0 } {
+    if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit] } {
+      puts $output "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if { !$scaled } {
+    utl::error FLW 971 "No *C_UNIT line in $nominal."
+  }
+}
+utl::info FLW 970 "Parasitics of $stage.odb written for the slow, typical and fast corners."

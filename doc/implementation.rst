@@ -62,14 +62,16 @@ clock muxes, so ``flow/post_cts.tcl`` puts the root back on the pad buffer's
 net.
 
 Balance. The post-CTS hook puts a second ``buf_16`` in front of everything else
-on the pad buffer's net and then one delay cell in front of the earlier of the
-two trees, chosen among the ``dlygate4sd`` cells and the buffers as the one that
-brings the latest sinks of both nearest. The figures are read at the slow corner
-from ``report_arrival -scene slow``, because with both corners loaded a pin's
-arrival property mixes them for the falling-edge registers. On int-2's
-placement the rising tree took a ``dlygate4sd2_1`` (0.40 ns). At the fast
-corner the pad's lead and the cell both shrink, so the falling-edge registers
-end up about 0.2 ns later there than at the slow corner, relative to the rest.
+on the pad buffer's net, and then delay cells in front of the earlier of the two
+trees until the latest sinks of both meet. Each cell is chosen among the
+``dlygate4sd`` cells and the buffers as the slowest one that does not pass what
+is left, so the later tree (the falling one) still sets the insertion, and up to
+four go in a chain. The figures are read at the slow corner from
+``report_arrival -scene slow``, because with both corners loaded a pin's arrival
+property mixes them for the falling-edge registers. On int-2's placement the
+rising tree took a ``dlygate4sd2_1`` (0.39 ns). At the fast corner the pad's
+lead and the cells both shrink, so the falling-edge registers end up about
+0.2 ns later there than at the slow corner, relative to the rest.
 
 SRAM clock pins. The tree builder gives macros a tree of their own and does not
 balance it against the registers, so the pre-CTS hook takes the ``A_CLK`` and
@@ -79,10 +81,12 @@ feeds the nearest register leaf, so that it is clocked with the registers. On
 a register leaf itself the two pins slowed the leaf's edge to 196 ps at the
 typical corner.
 
-Leaf buffers. A leaf drives eight sinks at most within 50 µm, which a ``buf_8``
-does with a fast edge. The tree builder puts a ``buf_16`` on every leaf, and
-rows of them beside an SRAM's registers made the worst supply drop of int-2, so
-every leaf buffer is resized to ``buf_8``.
+Leaf buffers. A leaf of the core trees drives eight sinks at most within
+50 µm, which a ``buf_8`` does with a fast edge. The tree builder puts a
+``buf_16`` on every leaf, and rows of them beside an SRAM's registers made the
+worst supply drop of int-2, so every leaf buffer whose sinks lie within 100 µm
+is resized to ``buf_8``. The few wider leaves (the ``core_div2_clk`` registers
+beside the east pads) keep their ``buf_16``.
 
 Fanout. The tree builder leaves the roots of small trees (``rx_clk`` with 32
 leaf buffers, ``spi_clk`` with 16) driving every leaf. Each clock net with more
@@ -90,14 +94,20 @@ than 8 loads gets one more level: its loads are split in halves by location
 until each group has 8 at most, and each group gets a ``buf_16`` at its centre.
 Every load of that net moves down one level, so the tree stays balanced.
 
-Divider. ``core_div2_clk`` comes from a register on ``core_clk``, followed by its
-buffer, the test mux and a tree of its own, which together take about 2.8 ns at
-the slow corner. The divider's clock pin is the root of that tree, so the hook
-moves it to the core tree net whose arrival is earlier than the mean of the
-``core_clk`` leaves by that much (in practice the pad buffer's net), and lets
-``repair_clock_nets`` buffer the long wire (``-max_wire_length 1000``, long
-enough to leave the H-tree's own 300 µm segments alone). The ``core_div2_clk``
-registers then see the clock with the ``core_clk`` leaves.
+Divider. ``core_div2_clk`` comes from a register on ``core_clk``, followed by
+its buffer, the test mux and a tree of its own, which together take about 2.8 ns
+at the slow corner. The divider's clock pin is the root of that tree, so the
+hook moves it to the latest ``buf_8`` or ``buf_16`` net of the core trees that
+is at least 0.1 ns earlier than the mean of the ``core_clk`` leaves less that
+delay, lets ``repair_clock_nets`` buffer the long wire
+(``-max_wire_length 1000``, long enough to leave the H-tree's own 300 µm
+segments alone), and puts a small buffer in front of the clock pin if the ``core_div2_clk`` registers still
+come early. They are aimed 0.1 ns after the mean, since at the fast corner they
+come about 0.1 ns earlier against it. On int-2's placement the divider took the
+falling tree's root net, 0.49 ns from the pad. Its data loads go behind a
+``buf_2`` of their own first: a hold buffer that the repair put on its output
+took load off it and moved the ``core_div2_clk`` registers 0.14 ns early. The
+repair may not resize the divider, its buffer or the mux (``set_dont_touch``).
 
 Forwarded clock. With the slow and fast corners in one session, the timer mixes
 corners in ``tx_clk``'s latency and reported ``tx_data`` 4 ns short, which the

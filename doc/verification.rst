@@ -82,20 +82,27 @@ Clock tree
 
 ``scripts/clock_tree.tcl`` loads one corner per session (the target runs slow
 and fast) with the functional constraints and propagated clocks. It reads the
-arrival of ``core_clk`` at every register clock pin and every SRAM clock pin
-from ``report_arrival``, less the time of the clock edge that launched it, so
-the figure counts from the ``clk`` port and includes the pad and the clock
-mux. Registers on the falling edge (the SRAM input registers) count from that
-edge, so their figure includes the pad's falling delay, which is several times
-its rising delay with the 0.5 ns board edge. Insertion is the latest late
-arrival, and skew is the spread of the late arrivals over all sinks. The
-spreads of the rising-edge and the falling-edge sinks on their own are printed
-too. We compute skew ourselves because ``report_clock_skew`` pairs a late
-launch with an early capture and adds the derates, so it reads several times
-the physical spread. Its figure is printed beside ours for comparison. The
-script also prints the insertion and spread of ``rx_clk``, ``spi_clk`` and
-``core_div2_clk``, and how far ``tx_data`` and ``tx_sof`` trail ``tx_clk`` at
-the east pads, late against late and early against early.
+arrival at every leaf that the specification counts (*Clocking and reset*,
+*Clock trees*): the clock pins of the ``core_clk`` registers on either edge,
+of the clock gates and both SRAM clock pins, and of the ``core_div2_clk``
+registers from the ``clk`` port through the divider. The divider register,
+found in front of ``core_div2_clk``'s source pin, is the root of that tree and
+is left out. Each arrival is read from ``report_arrival``, less the time of the
+clock edge that launched it, so the figure counts from the ``clk`` port and
+includes the pad and the clock mux. Registers on the falling edge (the SRAM
+input registers) count from that edge, so their figure includes the pad's
+falling delay, which is several times its rising delay with the 0.5 ns board
+edge. Insertion is the latest late arrival, and skew is the spread of the late
+arrivals over all counted leaves; the spreads of the rising-edge, falling-edge
+and ``core_div2_clk`` leaves on their own are printed too. With
+``PARASITICS=placement`` the clocks are propagated before the wires are
+estimated, and the capacitance is scaled per corner as in the flow. We compute
+skew ourselves because ``report_clock_skew`` pairs a late launch with an early
+capture and adds the derates, so it reads several times the physical spread.
+Its figure is printed beside ours for comparison. The script also prints the
+insertion and spread of ``rx_clk`` and ``spi_clk``, and how far ``tx_data`` and
+``tx_sof`` trail ``tx_clk`` at the east pads, late against late and early
+against early.
 
 ``scripts/clock_tree_slew.tcl`` collects every pin on the clock paths to the
 register and SRAM clock pins (ports, pads, buffers, gates, muxes and the

@@ -40,10 +40,6 @@ proc sta_pin { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc pin_arrival { iterm } {
-  return [get_property [sta_pin $iterm] arrival_max_rise]
-}
-
 # Clock nets that carry core_clk alone and have room for more loads, with the arrival
 # at their driver
 proc core_tree_nets { room } {
@@ -53,7 +49,8 @@ proc core_tree_nets { room } {
       continue
     }
     set driver [driver_iterm $net]
-    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    if { $driver eq "NULL" || [lsearch -exact {sg13g2_buf_8 sg13g2_buf_16} [[[$driver getInst] getMaster] getName]] < 0 \
+      || [string match *_delay* [[$driver getInst] getName]] } {
       continue
     }
     set pin [sta_pin $driver]
@@ -69,19 +66,23 @@ proc core_tree_nets { room } {
   return $nets
 }
 
-# The tree net with room whose driver arrival is nearest target_ns; distance breaks ties
+# The tree net with room whose driver arrival is latest but at most target_ns, within
+# reach; distance breaks ties
 proc nearest_tree_net { nets x y target_ns reach_um } {
   set reach [ord::microns_to_dbu $reach_um]
   set best "NULL"
   set best_cost 1e30
   foreach entry $nets {
     lassign $entry net driver arrival
+    if { $arrival > $target_ns } {
+      continue
+    }
     lassign [inst_center [$driver getInst]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if { $distance > $reach } {
       continue
     }
-    set cost [expr {abs($arrival - $target_ns) * 1e6 + $distance}]
+    set cost [expr {($target_ns - $arrival) * 1e6 + $distance}]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $net
@@ -293,10 +294,10 @@ proc falling_clock_pins { } {
 }
 
 # A delay cell in front of loads on one net, chosen among cells (delay cells and
-# buffers by default) as the one that brings the arrival at probe nearest target_ns
-# later. The driver of the loads can be resized too (trim, among trim_cells) for the
-# steps between two cells. One cell only: the estimator's state breaks on a second
-# insertion after a cell swap (EST-0104).
+# buffers by default) as the one that brings the arrival at probe latest without
+# passing target_ns (or the least late if every cell passes it). The driver of the loads can be resized too (trim, among trim_cells) for the
+# steps between two cells. One cell only, and the wires are estimated again at the end:
+# an insertion after a cell swap breaks the estimator's state otherwise (EST-0104).
 proc delay_loads { loads probe target_ns location name {cells {}} {trim ""} {trim_cells {}} } {
   set start_ns [get_property $probe arrival_max_rise]
   if { $cells eq {} } {
@@ -321,7 +322,8 @@ proc delay_loads { loads probe target_ns location name {cells {}} {trim ""} {tri
     foreach cell $cells {
       replace_cell $inst [lindex [get_lib_cells */$cell] 0]
       set trial [expr {[get_property $probe arrival_max_rise] - $start_ns}]
-      if { $best_added eq "" || abs($target_ns - $trial) < abs($target_ns - $best_added) } {
+      if { $best_added eq "" || ($trial <= $target_ns + 0.01 && ($best_added > $target_ns + 0.01 || $trial > $best_added)) \
+        || ($best_added > $target_ns + 0.01 && $trial < $best_added) } {
         set best [list $cell $trim_cell]
         set best_added $trial
       }
@@ -334,6 +336,7 @@ proc delay_loads { loads probe target_ns location name {cells {}} {trim ""} {tri
   }
   utl::info FLW 936 [format "%s (%s%s): delayed by %.3f ns for %.3f ns." [get_full_name $inst] $cell \
     [expr {$trim_cell eq "" ? "" : ", driver $trim_cell"}] $best_added $target_ns]
+  estimate_parasitics -placement
   return $best_added
 }
 
@@ -362,6 +365,39 @@ proc split_groups { iterms } {
   return [concat [split_groups $low] [split_groups $high]]
 }
 
+proc buffer_groups { net groups master_name } {
+  set count 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $group {
+      lassign [iterm_center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta_pin $iterm]
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+    set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_split_$count
+    insert_buffer -buffer_cell $master_name -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_$name -net_name clknet_$name
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr count
+  }
+  return $count
+}
+
+proc net_loads_list { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc split_clock_fanout { master_name } {
   set block [ord::get_db_block]
   set split 0
@@ -376,31 +412,8 @@ proc split_clock_fanout { master_name } {
       if { $driver eq "NULL" || [llength [get_property [sta_pin $driver] clocks]] == 0 } {
         continue
       }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if { $iterm ne $driver } {
-          lappend loads $iterm
-        }
-      }
-      set count 0
-      foreach group [split_groups $loads] {
-        set sum_x 0
-        set sum_y 0
-        set pins {}
-        foreach iterm $group {
-          lassign [iterm_center $iterm] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          lappend pins [sta_pin $iterm]
-        }
-        set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
-        set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
-        set name [string map {/ _ [ _ ] _ \\ {}} [$net getName]]_split_$count
-        insert_buffer -buffer_cell $master_name -load_pins $pins -location [list $x $y] \
-          -buffer_name clkbuf_$name -net_name clknet_$name
-        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-        incr count
-      }
+      set loads [net_loads_list $net]
+      set count [buffer_groups $net [split_groups $loads] $master_name]
       utl::info FLW 928 "[$net getName]: [llength $loads] loads split over $count buffers."
       incr split
       set done 0

@@ -93,29 +93,52 @@ set rise_root [[driver_iterm [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] ge
 [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
 estimate_parasitics -placement
 
-set rising_latest [latest_arrival [rising_sinks]]
-set falling_latest [latest_arrival $falling_pins]
-utl::info FLW 934 [format "Rising sinks at %.3f ns (latest %.3f), falling sinks at %.3f ns (latest %.3f)." \
-  [mean_arrival [rising_sinks]] $rising_latest [mean_arrival $falling_pins] $falling_latest]
-if { $falling_latest - $rising_latest > 0.05 } {
-  delay_loads [list [sta_pin [input_iterm $rise_root]]] [lindex [rising_sinks] 0] \
-    [expr {$falling_latest - $rising_latest}] $location clk_rise_delay {} \
-    [get_cells [$rise_root getName]] {sg13g2_buf_16 sg13g2_buf_8}
-} elseif { $rising_latest - $falling_latest > 0.05 } {
-  delay_loads [list [get_pins core_clk_fall_root/A]] [get_pins core_clk_fall_root/X] \
-    [expr {$rising_latest - $falling_latest}] $location clk_fall_delay
+# A chain of up to four cells, each short of what is left, so that the later tree's
+# latest sinks are not passed
+foreach step {0 1 2 3} {
+  set rising_latest [latest_arrival [rising_sinks]]
+  set falling_latest [latest_arrival $falling_pins]
+  utl::info FLW 934 [format "Rising sinks at %.3f ns (latest %.3f), falling sinks at %.3f ns (latest %.3f)." \
+    [mean_arrival [rising_sinks]] $rising_latest [mean_arrival $falling_pins] $falling_latest]
+  if { $falling_latest - $rising_latest > 0.04 } {
+    delay_loads [list [sta_pin [input_iterm $rise_root]]] [lindex [rising_sinks] 0] \
+      [expr {$falling_latest - $rising_latest}] $location clk_rise_delay_$step {} \
+      [get_cells [$rise_root getName]] {sg13g2_buf_16 sg13g2_buf_8}
+  } elseif { $rising_latest - $falling_latest > 0.04 } {
+    delay_loads [list [get_pins core_clk_fall_root/A]] [get_pins core_clk_fall_root/X] \
+      [expr {$rising_latest - $falling_latest}] $location clk_fall_delay_$step
+  } else {
+    break
+  }
 }
 utl::info FLW 937 [format "Rising sinks at %.3f ns (latest %.3f), falling sinks at %.3f ns (latest %.3f)." \
   [mean_arrival [rising_sinks]] [latest_arrival [rising_sinks]] [mean_arrival $falling_pins] \
   [latest_arrival $falling_pins]]
 
+# Divider data loads
+# They go behind a buffer of their own, so that the divider's output load stays as it
+# is now. A hold buffer that the repair put there took load off it and moved the
+# core_div2_clk registers 0.14 ns early.
+set divider_inst [get_cells -of_objects $::divider_clock]
+set divider_output [get_pins -of_objects $divider_inst -filter "direction == output"]
+set data_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects $divider_output] -filter "direction == input"] {
+  if { [get_full_name $pin] ne "u_core/u_clock_reset/u_div2_buffer/u_buffer/A" } {
+    lappend data_loads $pin
+  }
+}
+lassign [inst_center [[sta::sta_to_db_pin $::divider_clock] getInst]] x y
+insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $data_loads \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name divider_data -net_name divider_data
+estimate_parasitics -placement
+
 # Divider tap
 # The divider is clocked ahead by the delay of the divider and its own tree, so that the
-# core_div2_clk registers meet the core_clk sinks. It takes the core tree net whose
-# arrival is nearest that, the long wire to it is buffered, and a buffer in front of its
-# clock pin makes up the rest. At the fast corner the core_div2_clk registers come
-# about 0.1 ns earlier against the core mean than at the slow one, so they are set that
-# much after it here.
+# core_div2_clk registers meet the core_clk sinks. It takes the latest core tree net
+# that is 0.1 ns earlier than that at least, the long wire to it is buffered, and a
+# buffer in front of its clock pin makes up the rest. At the fast corner the
+# core_div2_clk registers come about 0.1 ns earlier against the core mean than at the
+# slow one, so they are set that much after it here.
 set core_mean [expr {([mean_arrival [rising_sinks]] * [llength [rising_sinks]] + \
   [mean_arrival $falling_pins] * [llength $falling_pins]) / ([llength [rising_sinks]] + [llength $falling_pins])}]
 set div2_target [expr {$core_mean + 0.1}]
@@ -127,7 +150,17 @@ utl::info FLW 931 [format "Divider clock at %.3f ns, core_div2_clk registers at 
 
 set divider_iterm [sta::sta_to_db_pin $::divider_clock]
 lassign [iterm_center $divider_iterm] x y
-set tap [nearest_tree_net [core_tree_nets 1] $x $y $target 3000]
+set tap [nearest_tree_net [core_tree_nets 1] $x $y [expr {$target - 0.1}] 3000]
+if { $tap eq "NULL" } {
+  set earliest ""
+  foreach entry [core_tree_nets 1] {
+    lassign $entry net driver arrival
+    if { $earliest eq "" || $arrival < $earliest } {
+      set earliest $arrival
+      set tap $net
+    }
+  }
+}
 if { $tap eq "NULL" } {
   utl::error FLW 932 "No core_clk tree net with room for the divider."
 }
@@ -147,8 +180,7 @@ utl::info FLW 933 [format "Divider on %s: divider clock at %.3f ns, core_div2_cl
   [$tap getName] [slow_arrival $::divider_clock] \
   [mean_arrival [all_registers -clock core_div2_clk -clock_pins]] $core_mean]
 
-# Timing repair leaves the divider's clock path as it is: a faster divider made the
-# core_div2_clk registers 0.14 ns early.
+# Timing repair leaves the divider's clock path as it is
 set_dont_touch [get_cells -of_objects [concat $::divider_clock [get_pins u_core/u_clock_reset/u_div2_buffer/u_buffer/A] \
   [get_pins u_core/u_clock_reset/u_div2_mux/u_mux/A0]]]
 

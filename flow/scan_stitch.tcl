@@ -153,12 +153,12 @@ foreach inst $flops {
   }
 }
 if { [llength $sync_buffers] > 0 } {
-  utl::info FLW 936 "Removing [llength $sync_buffers] buffers between [llength $sync_moves] synchronizer stages."
+  utl::info FLW 938 "Removing [llength $sync_buffers] buffers between [llength $sync_moves] synchronizer stages."
   # remove_buffers strips every buffer when a name matches nothing, so each name is
   # checked first.
   foreach name $sync_buffers {
     if { [llength [get_cells $name]] != 1 } {
-      utl::error FLW 937 "Buffer $name is not found by name."
+      utl::error FLW 939 "Buffer $name is not found by name."
     }
   }
   remove_buffers {*}$sync_buffers

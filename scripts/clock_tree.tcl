@@ -52,6 +52,7 @@ if { $estimated } {
     stop "PLATFORM_DIR is needed to estimate parasitics"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] .. flow set_rc.tcl]
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 } else {

@@ -84,6 +84,10 @@ name = ["u_pad_rx_ready/pad", "u_pad_spi_miso/pad", "u_pad_tx_clk/pad", "u_pad_t
         "g_link_pads*.u_pad_tx_data/pad"]
 reason = "every output drives the 5 pF board load, above the 16 mA pad's Liberty limit of 2.1 pF, while its delay tables reach 15 pF"
 
+[[timing.offset]]
+name = ["u_core/u_link_rx/ready_reg*"]
+reason = "rx_ready leaves its register through the force gate and a 16 mA pad into 5 pF within 5.2 ns of the rx_clk pin (9.6 ns output budget in 14.7964 ns), so the register takes rx_clk at the root of its tree, ahead of the tree's buffers"
+
 # Test modes come first, since they bypass the reset synchronizers and hold the tester's pins
 [[crossing]]
 scheme = "other"

@@ -33,7 +33,7 @@ proc design_is_routed { args } {
 set max_fanout 8
 
 # ECO_ROUNDS caps the rounds of repair and routing.
-set max_rounds 3
+set max_rounds 2
 if { [env_var_exists_and_non_empty ECO_ROUNDS] } {
   set max_rounds $::env(ECO_ROUNDS)
 }

@@ -16,15 +16,14 @@ its corner are marked as estimates.
 Die and pads
 ------------
 
-On int-2 the die is 3,061.8 µm square. The outline fixed at RTL freeze is
-2,933.28 µm square, so the pad positions below move with the next layout. Pad
-order does not change, because it is set by the pad ring script
-(``flow/pad_ring.tcl``).
+The die is 2,933.28 µm square, the outline fixed at RTL freeze. The pad order
+is set by the pad ring script (``flow/pad_ring.tcl``), and the positions below
+are those of the floorplan of run int-3, which every later layout keeps.
 
 Every pad has a 70 × 70 µm bond pad on TopMetal2, whose centre lies 105 µm
 inside the die edge (70 µm of seal ring, then the bond pad). The pad cells are
 80 µm wide and 180 µm deep, and the four corners hold ``sg13g2_Corner`` cells.
-The tables give the bond pad centres along each edge on int-2, west and east
+The tables give the bond pad centres along each edge, west and east
 from bottom to top, south and north from left to right. Numbered pads follow
 one another at the pitch given.
 
@@ -33,30 +32,30 @@ West edge (x = 105 µm), host link in:
 ==================  ======  ============================  ==================
 pad                 dir     function                      centre y (µm)
 ==================  ======  ============================  ==================
-``rx_clk``          in      link clock from the host      393
-``rx_ready``        out     chip can take a frame         506
-``rx_sof``          in      first word of a frame         619
-``rx_data[0..7]``   in      frame words, scan inputs      732 to 1,523,
-                                                          pitch 113
-IOVDD               supply  pad supply                    1,636
-IOVSS               supply  pad ground                    1,749
-``rx_data[8..15]``  in      frame words, scan inputs      1,862 to 2,653,
-                                                          pitch 113
+``rx_clk``          in      link clock from the host      387
+``rx_ready``        out     chip can take a frame         494
+``rx_sof``          in      first word of a frame         601
+``rx_data[0..7]``   in      frame words, scan inputs      708 to 1,457,
+                                                          pitch 107
+IOVDD               supply  pad supply                    1,564
+IOVSS               supply  pad ground                    1,671
+``rx_data[8..15]``  in      frame words, scan inputs      1,778 to 2,527,
+                                                          pitch 107
 ==================  ======  ============================  ==================
 
-East edge (x = 2,956 µm), link out:
+East edge (x = 2,828 µm), link out:
 
 ==================  ======  ============================  ==================
 pad                 dir     function                      centre y (µm)
 ==================  ======  ============================  ==================
-``tx_clk``          out     link clock, ``clk``/2         399
-``tx_sof``          out     first word of a result        518
-``tx_data[0..7]``   out     result words, scan outputs    637 to 1,470,
-                                                          pitch 119
-IOVDD               supply  pad supply                    1,589
-IOVSS               supply  pad ground                    1,708
-``tx_data[8..15]``  out     result words, scan outputs    1,827 to 2,660,
-                                                          pitch 119
+``tx_clk``          out     link clock, ``clk``/2         393
+``tx_sof``          out     first word of a result        506
+``tx_data[0..7]``   out     result words, scan outputs    619 to 1,410,
+                                                          pitch 113
+IOVDD               supply  pad supply                    1,523
+IOVSS               supply  pad ground                    1,636
+``tx_data[8..15]``  out     result words, scan outputs    1,749 to 2,540,
+                                                          pitch 113
 ==================  ======  ============================  ==================
 
 South edge (y = 105 µm), control, clock and test:
@@ -64,37 +63,37 @@ South edge (y = 105 µm), control, clock and test:
 =====  ===============  ======  ==============================  =============
 order  pad              dir     function                        centre x (µm)
 =====  ===============  ======  ==============================  =============
-1      IOVSS            supply  pad ground                      427
-2      VDD              supply  core supply                     574
-3      VSS              supply  core ground                     721
-4      ``spi_sclk``     in      SPI clock                       868
-5      ``spi_cs_n``     in      SPI select                      1,015
-6      ``spi_mosi``     in      SPI data in                     1,162
-7      ``spi_miso``     out     SPI data out                    1,309
-8      VDD              supply  core supply                     1,456
-9      VSS              supply  core ground                     1,603
-10     ``clk``          in      core clock                      1,750
-11     ``rst_n``        in      reset                           1,897
-12     ``test_mode``    in      scan mode, 0 in operation       2,044
-13     ``scan_en``      in      scan shift enable               2,191
-14     VDD              supply  core supply                     2,338
-15     VSS              supply  core ground                     2,485
-16     IOVDD            supply  pad supply                      2,632
+1      IOVSS            supply  pad ground                      419
+2      VDD              supply  core supply                     558
+3      VSS              supply  core ground                     697
+4      ``spi_sclk``     in      SPI clock                       836
+5      ``spi_cs_n``     in      SPI select                      975
+6      ``spi_mosi``     in      SPI data in                     1,114
+7      ``spi_miso``     out     SPI data out                    1,253
+8      VDD              supply  core supply                     1,392
+9      VSS              supply  core ground                     1,531
+10     ``clk``          in      core clock                      1,670
+11     ``rst_n``        in      reset                           1,809
+12     ``test_mode``    in      scan mode, 0 in operation       1,948
+13     ``scan_en``      in      scan shift enable               2,087
+14     VDD              supply  core supply                     2,226
+15     VSS              supply  core ground                     2,365
+16     IOVDD            supply  pad supply                      2,504
 =====  ===============  ======  ==============================  =============
 
-North edge (y = 2,956 µm), supplies only:
+North edge (y = 2,828 µm), supplies only:
 
 =====  =====  ============  =============
 order  pad    function      centre x (µm)
 =====  =====  ============  =============
-1      VDD    core supply   557
-2      VSS    core ground   834
-3      IOVDD  pad supply    1,111
-4      VDD    core supply   1,388
-5      VSS    core ground   1,665
-6      IOVSS  pad ground    1,942
-7      VDD    core supply   2,219
-8      VSS    core ground   2,496
+1      VDD    core supply   543
+2      VSS    core ground   806
+3      IOVDD  pad supply    1,069
+4      VDD    core supply   1,332
+5      VSS    core ground   1,595
+6      IOVSS  pad ground    1,858
+7      VDD    core supply   2,121
+8      VSS    core ground   2,384
 =====  =====  ============  =============
 
 The LEF abstract of the hand-off views (see below) holds the same bond pads as

@@ -200,3 +200,33 @@ decap, plus the twelve SRAMs.
      - not run
      - 1.41 cells + 0.85 SRAM
      - ``integrated_second.rst``
+   * - ir-correlation
+     - final layout of int-2
+     - own static IR analysis against sign-off's ``ir`` on the same layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ir_correlation.rst``
+   * - int-3
+     - frozen RTL of 4fe9e03 on the 2,933.28 µm die, flow of dbaa807 with the clock tree of int-2
+     - detailed route; the old ECO stopped on RSZ-0074
+     - −0.042 (placed, slow corner's capacitance)
+     - n/a
+     - not run
+     - 0
+     - 0 router markers, 134 antenna nets
+     - 1.41 cells + 0.85 SRAM placed (49.1%)
+     - ``integrated_third.rst``
+   * - ci-6
+     - 75be0a4, clean clone through ``.ci/run``
+     - the whole test command, 46 minutes
+     - −0.042 (placed)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
+     - ``integrated_third.rst``

@@ -1,0 +1,78 @@
+Third integrated layout (int-3 and int-3b)
+==========================================
+
+Run int-3 rebuilds the frozen RTL (commit 4fe9e03, its synthesis taken from
+int-2) on the outline fixed at RTL freeze: a 2,933.28 µm square die with a
+2,144.16 × 2,147.04 µm core at the 393.12 µm inset. The bank columns, channels,
+band and corner SRAMs are placed by the same scripts, which find the core edges
+by query, and the power grid keeps its base pitch (10 µm TopMetal1 and
+TopMetal2 straps at 100.8 µm). Run int-3 went on through routing with the clock
+tree of int-2. Run int-3b takes the placement of int-3 through the new clock
+trees, routing and the new ECO to the final layout that is signed off.
+
+Outline and placement
+---------------------
+
+The first placement attempt stopped in the scan stitching::
+
+    [ERROR FLW-0934] u_core/u_link_rx/u_status_sync/sync_stage1\[4\]$_DFF_PN0_ drives 0 second stages.
+
+Timing-driven global placement had put that synchronizer's two stages apart and
+left a buffer on the wire between them. The stitching now takes such buffers out
+and moves the first stage onto its second, which detailed placement then
+legalizes (af3978e); on int-3 that was one buffer.
+
+The placement repair now also works with the wire capacitance that sign-off
+reads at each corner (``flow/set_rc.tcl``, see ``runs/timing_correlation.rst``).
+
+==========================  ==================================================
+item                        int-3 placement (``scripts/check_floorplan.tcl``)
+==========================  ==================================================
+die                         2,933.28 × 2,933.28 µm, 65 pads in order
+macros                      twelve, banks in two columns with 100.5 µm channels
+placed utilization          49.1% (cells 1,407,133 µm², SRAMs 851,168 µm²,
+                            core 4,603,597 µm²), before the tree and repair
+spine density               37.8% of 764,508 µm² (limit 65%)
+keep-out                    no cell within 20 µm of a macro
+scan                        16 chains of 645 to 646 flops, 25 lockup latches
+core_clk setup, placed      −0.042 ns with ideal clocks and the slow corner's
+                            capacitance (``check-placed``); only ``rx_ready``
+                            misses in the repair's own view
+==========================  ==================================================
+
+Floorplan, placement and repair took 13 minutes at eight threads.
+
+Routing with the old tree (int-3)
+---------------------------------
+
+With the clock scripts of int-2, global routing had no overflow (32.4% of the
+resources) and detailed routing ended with no marker after 43 minutes, with 134
+nets over the antenna ratio. The old ECO then stopped in timing repair on a lane
+store net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_core/g_lane\[0\].u_lane/u_store/u_store/_52880_/Y' ...
+
+That is the failure that int-2 met on the ``rx_ready`` net; the new ECO counts
+the design as unrouted for its repairs, so that changed nets get estimates.
+int-3 was not taken further.
+
+New clock trees and routing (int-3b)
+------------------------------------
+
+The clock tree stage of int-3b builds the falling-edge tree of the SRAM input
+registers, balances it against the rising tree with a delay cell, hangs the
+SRAM clock pins on leaf buffers of their own and splits the ``spi_clk`` root::
+
+    [INFO FLW-0934] Rising sinks at 2.720 ns (latest 2.838), falling sinks at 3.216 ns (latest 3.502).
+    [INFO FLW-0936] clk_rise_delay43677 (sg13g2_dlygate4sd3_1, driver sg13g2_buf_8): delayed by 0.706 ns for 0.664 ns.
+    [INFO FLW-0937] Rising sinks at 3.426 ns (latest 3.544), falling sinks at 3.207 ns (latest 3.492).
+    [INFO FLW-0933] Divider on core_clk_fall: divider clock at 0.499 ns, core_div2_clk registers at 3.531 ns, core_clk sinks at 3.407 ns.
+
+After the tree's repair 451 endpoints still missed setup in the flow's view,
+most of them the recovery of the falling-edge SRAM port registers from the core
+reset (−0.34 ns at ``g_bank[5]`` ``port_address[7]``), since the rising tree now
+launches the reset 0.7 ns later. The repair at global route left 15 endpoints
+(``rx_ready`` worst). Global routing had no overflow (32.6%), and detailed
+routing ended with no marker after 44 minutes (41,764 markers in the first
+pass), with 135 nets over the antenna ratio. The tree took 7 minutes and global
+routing 20.

@@ -5,8 +5,8 @@
 # pad (1.38 ns for the two). The register, the gate and the core register that forces
 # rx_ready low are moved to the core edge in front of the pad, the gate drives the pad
 # directly, and the register and gate take their strongest variants. Sourced by
-# flow/eco.tcl before timing repair, with the design loaded; the moved cells are left
-# to detailed placement.
+# flow/eco.tcl before timing repair, with the design loaded and its cells locked; the
+# moved cells are freed for detailed placement.
 
 set block [ord::get_db_block]
 set pad [get_cells u_pad_rx_ready]
@@ -73,8 +73,8 @@ foreach inst [$block getInsts] {
 set offset 0
 foreach cell [list $driver_cell $register $force] {
   set inst [sta::sta_to_db_inst $cell]
-  $inst setLocation $x [expr {$y + $offset}]
   $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $offset}]
   set offset [expr {$offset + $row}]
 }
 utl::info FLW 965 [format "rx_ready path: %s (%s) drives the pad; it, %s (%s) and %s moved to (%.1f, %.1f) um." \

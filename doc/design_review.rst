@@ -98,14 +98,18 @@ First review
        a register beside the pins misses by about 0.8 ns.
      - Every SRAM input is launched from a falling-edge register beside the
        macro, which gives half a period of hold.
-     - Hold on the SRAM pins at the slow and fast corners in the placed and routed
-       runs (not run yet).
+     - Hold on the SRAM pins at the slow and fast corners in the routed runs:
+       +3.39 ns on A_DIN and +3.67 ns on A_ADDR at global route of int-1 (slow),
+       and no SRAM pin among the hold misses of the whole sign-off run of int-2
+       (func and bist, slow and fast).
    * - R10
      - moderate
      - The 16 mA output pad's Liberty maximum capacitance is below the 5 pF load.
      - The output pads' outside pins are listed under ``[[timing.macro_pin]]``
        with that reason and held to their tables' range.
-     - The electrical check of the whole sign-off run (not run yet).
+     - The electrical check of the whole sign-off run, with the output pads'
+       outside pins listed: on int-2 (whole3) its worst misses are core pins of
+       the lane store.
 
 Second review
 -------------

@@ -292,7 +292,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   if { $round == 1 } {
     source [file join [file dirname [info script]] eco_clock_taps.tcl]
-    source [file join [file dirname [info script]] eco_ports.tcl]
 
     foreach item [eco_electrical func_slow max_fanout] {
       set driver [eco_find_iterm [lindex $item 0]]

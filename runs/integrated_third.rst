@@ -76,3 +76,36 @@ launches the reset 0.7 ns later. The repair at global route left 15 endpoints
 routing ended with no marker after 44 minutes (41,764 markers in the first
 pass), with 135 nets over the antenna ratio. The tree took 7 minutes and global
 routing 20.
+
+ECO (int-3b)
+------------
+
+The new ECO (``runs/timing_correlation.rst``) first ran with
+``flow/eco_ports.tcl``, a step that took the buffer out from in front of the
+``rx_ready`` pad. Its first repair read ``rx_ready`` at −1.99 ns: on int-3b the
+gate in front of the pad sat about a millimetre away and drove 178 fF into that
+buffer. The step was changed to move the ``rx_ready`` register, its gate and the
+force register to the core edge in front of the pad (eee2014). That run stopped
+at once on the ECO's cell lock::
+
+    [ERROR ODB-0359] Attempt to change the origin of LOCKED instance u_core/u_link_rx/_3176_
+
+With the cells freed first (8abd205) the ECO ran through, with one round
+(``ECO_ROUNDS=1``, to leave time for a whole sign-off run in the session; the
+default is two). The round repaired 213 antenna nets' worth of diodes, 181
+``repair_design`` buffers and 113 resized cells, and rerouted 5,439 nets.
+Its own report after the new extraction of the result::
+
+    [INFO FLW-0980] final func_slow      setup  -2.3325 ns     20 ends failing  u_core/u_link_rx/ready_reg$_DFF_PN0_/D
+    [INFO FLW-0980] final shift_slow     hold   -0.7496 ns     11 ends failing  u_core/u_clock_reset/u_core_reset/sync_stage2$_DFF_PN0_/RESET_B
+    [INFO FLW-0980] final capture_slow   setup  -0.4324 ns     18 ends failing  u_core/g_lane[0].u_lane/bank_write_data[33]$_DFF_PN0_/D
+    [INFO FLW-0981] final func_slow      max_slew           8 pins over  worst {u_core/u_link_rx/ready_reg$_DFF_PN0_/D} 2.5074 3.6217
+    [INFO ANT-0002] Found 167 net violations.
+
+The move was a mistake. The moved registers kept their nets to logic across
+the core, and nothing repaired those nets, because the repair took their
+parasitics from the old extraction: the register's D arrives 2.33 ns late with
+a 3.6 ns edge, and the force register drives 200 fF into the gate, so
+``rx_ready`` got worse, not better. HEAD no longer runs the step (cf7cb52). The
+lane store paths of int-2, the electrical misses of the lane and the test-mode
+hold of the chain inputs are repaired in this layout.

@@ -203,7 +203,8 @@ def main():
 
     # Build and run
     sources = [TESTBENCH, models, stubs, args.netlist] + kit
-    binary = build(args, sources, args.work)
+    # The run starts in the work folder, so the binary is named by its full path.
+    binary = os.path.abspath(build(args, sources, args.work))
     name = f"{args.fault}_{args.sram}" if args.fault else "good"
     if args.random_start is not None:
         name += f"_seed{args.random_start}"

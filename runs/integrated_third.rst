@@ -92,8 +92,9 @@ at once on the ECO's cell lock::
 
 With the cells freed first (8abd205) the ECO ran through, with one round
 (``ECO_ROUNDS=1``, to leave time for a whole sign-off run in the session; the
-default is two). The round repaired 213 antenna nets' worth of diodes, 181
-``repair_design`` buffers and 113 resized cells, and rerouted 5,439 nets.
+default is two). Before the round, 213 nets broke the antenna rules. The round
+added 181 ``repair_design`` buffers, resized 113 cells, added the hold buffers
+and diodes, and rerouted 5,439 nets.
 Its own report after the new extraction of the result::
 
     [INFO FLW-0980] final func_slow      setup  -2.3325 ns     20 ends failing  u_core/u_link_rx/ready_reg$_DFF_PN0_/D
@@ -106,6 +107,81 @@ The move was a mistake. The moved registers kept their nets to logic across
 the core, and nothing repaired those nets, because the repair took their
 parasitics from the old extraction: the register's D arrives 2.33 ns late with
 a 3.6 ns edge, and the force register drives 200 fF into the gate, so
-``rx_ready`` got worse, not better. HEAD no longer runs the step (cf7cb52). The
-lane store paths of int-2, the electrical misses of the lane and the test-mode
-hold of the chain inputs are repaired in this layout.
+``rx_ready`` got worse, not better. HEAD no longer runs the step (cf7cb52).
+
+Own checks on the final layout
+------------------------------
+
+==============================  ===============================================
+check                           int-3b
+==============================  ===============================================
+utilization                     52.27% of the core (1,555,008 µm² of cells and
+                                851,168 µm² of SRAMs over 4,603,597 µm²)
+core_clk insertion              3.431 ns slow, 1.787 ns fast (limit 3.5)
+core_clk skew                   0.782 ns slow (fails), 0.565 ns fast: the
+                                ``core_div2_clk`` leaves arrive at 2.65 ns, the
+                                ``core_clk`` leaves at 2.70 to 3.43 ns
+signal layers                   no signal wire or via above Metal5
+scan enable                     10,330 SCE pins driven from ``scan_en``
+TopMetal2 spacing               5.00 µm closest on a run over 50 µm
+four-state reset                no output X or Z, RTL and final netlist
+scan shift                      16 of 16 chains return their pattern
+scan capture                    8 patterns of two pulses, 82,640 captured bits
+                                equal to the placed netlist's, 6,488 strobes
+hand-off views                  written and read back; each Liberty model
+                                within 0.05 ns of the layout at its ports
+virus power and IR              not measured (see below)
+==============================  ===============================================
+
+The virus ranking on the final netlist again puts a scan capture cycle first
+(``capture_4``, 9,076.5 weighted toggles per ns against 2,460.0 for the
+workload), but the power run then stopped::
+
+    FAIL power_virus_capture_4        4 drivers without parasitics in .../base_eco/6_final.spef
+
+Timing repair in the clock tree stage had copied the ``core_div2_clk`` mux and
+named the copy ``clone_1_u_core/u_clock_reset/u_div2_mux/u_mux``. The SPEF
+writer keeps the ``/`` of that flat name, and the database's reader then finds
+neither the instance nor its net (STA-1648, STA-1650), so the power and the IR
+drop of int-3b were not measured. The copy has no load, and sign-off's
+structure check also names its unconnected test-mode input. The clock tree
+stage of dd600b4 keeps repair off the divider, its buffer and the mux.
+
+Sign-off (whole4)
+-----------------
+
+``signoff run signoff/mwf_chip.toml --record`` ran on this layout at ten jobs
+in FILL_MINUTES minutes (whole4) and ended in SIGNOFF FAIL: FILL_COUNTS. The
+failures outside the pending list at the time of the run were the structure
+item above and the global density of two layers::
+
+    fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1466.64, 1466.64) in mwf_chip
+    fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1466.64, 1466.64) in mwf_chip
+
+The density deck reads GatPoly at 14.35% and Metal2 at 34.89%. The fill of
+``flow/gds_finish.py`` met both on the larger die of int-2, where more of the
+core was free. Both now stand in ``signoff/pending``.
+
+==================================  ==================  ==================
+item (slow corner unless named)     int-2 (whole3)      int-3b (whole4)
+==================================  ==================  ==================
+setup, func                         −0.515 (124 ends)   −2.33 (19 ends)
+setup, lane store write enables     −0.515              met
+``rx_ready`` output                 −0.209              −1.44
+hold, func fast                     −0.042              met
+removal, shift and capture          −1.56               −0.75
+hold, chain inputs in shift         −2.04               −0.32 (fast)
+slew / capacitance / fanout         186 / 162 / 2       8 / 7 / 0
+antenna nets                        18                  167
+clock pin slew, typical             196 ps              216 ps
+port window, shift                  2.01 ns             2.69 ns
+DRC                                 no marker           2 density rules
+==================================  ==================  ==================
+
+Not checked
+-----------
+
+int-3b's clock tree is that of 75be0a4; the later tree of dd600b4, which
+balances the two trees more closely and keeps repair off the divider's mux,
+was tried only on int-2's placement. The ECO ran one round, not the default
+two. No layout has been built from HEAD.

@@ -96,6 +96,16 @@ buffer on a row between straps in the north-east. Most of the die stays under
 half of that. The worst VSS drop is at 791, 1,656 µm in lane 0's store. The
 analysis counts 291 mW in all (SRAMs and pads included).
 
+On the final layout of int-3b the ranking (``make capture-power``) again puts
+``capture_4`` first, at 9,076.5 weighted toggles per ns against 2,460.0 for
+``workload``, but its power and the drop were not measured: four drivers of
+the dead clone of the ``core_div2_clk`` mux stay without parasitics (see
+``runs/integrated_third.rst``), and the script stops on them rather than leave
+them out. The figures of the aligned method are those of int-2 in
+``runs/ir_correlation.rst``: VDD 7.32 mV (0.68%) and VSS 8.19 mV (0.76%) at
+1.25 times the capture virus, where the rows above read the database's
+resistances, ten times the kit's on Metal1.
+
 ``capture-power-int2`` and ``ir-capture-int2`` ran on the final layout of run
 int-2 (``int2_eco/6_final.odb`` with its SPEF and netlist). The ranking again
 puts ``capture_4`` first (9,056.5 weighted toggles per ns against 2,463.5 for

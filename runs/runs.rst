@@ -230,3 +230,13 @@ decap, plus the twelve SRAMs.
      - not run
      - 1.41 cells + 0.85 SRAM
      - ``integrated_third.rst``
+   * - int-3b
+     - frozen RTL of 4fe9e03, placement of int-3, clock trees of 75be0a4, ECO of 8abd205 for one round
+     - final layout and GDS, whole sign-off run whole4 (SIGNOFF FAIL)
+     - −2.33 (sign-off, the ``rx_ready`` register moved by the ECO); lane store read paths −0.43
+     - −5.53 (func, slow, sign-off)
+     - func met; shift and capture removal −0.75, chain inputs −0.32 fast
+     - 0
+     - 0 router markers; DRC density GatPoly 14.35% and Metal2 34.89% under their global minimums; 167 antenna nets
+     - 1.56 cells + 0.85 SRAM (52.27%)
+     - ``integrated_third.rst``

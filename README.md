@@ -42,13 +42,13 @@ layout of int-3b (sign-off run whole4) unless the run column names another.
 | clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | fanout met on every clock (`rx_clk` and `spi_clk` roots split); one clock pin at 216 ps (the moved `rx_ready` register); in shift the divider register 2.69 ns from the mean against 1.2 | int-3b (whole4) | open |
 | cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,243 at synthesis, of which 80,945 logic (sign-off's count) | int-2 synthesis, whole4 | met |
 | die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.27% of the core on the final layout | int-3b, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% | FILL_IR | FILL_IRRUN | FILL_IRSTATE |
-| virus power | ≥ 1.3 × workload | FILL_VIRUS | FILL_VIRUSRUN | FILL_VIRUSSTATE |
-| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops, all shift a pattern through on the final netlist; FILL_CAPTURE | int-3b | FILL_SCANSTATE |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | FILL_BIST | int-3b | FILL_BISTSTATE |
-| mutants | 85% of 30, 70% of 20 in control | FILL_MUTANTS | int-3b (whole4) | met |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | not measured on int-3b (its SPEF names a dead clone of the `core_div2_clk` mux so that our reader misses 4 drivers); on int-2, with our analysis aligned to sign-off's method, VDD 7.32 mV (0.68%) and VSS 8.19 mV (0.76%), no hot spot, so no local strap was needed | ir-correlation (int-2) | met on int-2, open on int-3b |
+| virus power | ≥ 1.3 × workload | on the final netlist of int-3b a scan capture cycle ranks first (9,076.5 weighted toggles per ns against 2,460.0 for the workload); its power was not measured there (same fault); on int-2 it took 1.43 × the workload's standard-cell power | int-3b ranking, capture-power-int2 | met on int-2, open on int-3b |
+| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops, all shift a pattern through on the final netlist; 8 capture patterns give 82,640 bits equal to the placed netlist's | int-3b | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port, done 24.1 µs after the request); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | int-3b, int-2 | met |
+| mutants | 85% of 30, 70% of 20 in control | passes (survivors 2, 4, 90 and 98 reasoned in `doc/testbench.rst`) | int-3b (whole4) | met |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.05% of branches, in CI | int-3b (whole4), ci-6 | met |
-| DRC, LVS, seal ring and fill | clean | FILL_DRC | int-3b (whole4) | FILL_DRCSTATE |
+| DRC, LVS, seal ring and fill | clean | the kit's decks fail two global density rules, GatPoly 14.35% (at least 15%) and Metal2 34.89% (at least 35%), and pass every other rule; FILL_LVS; seal ring and fill in the GDS | int-3b (whole4) | open |
 | antenna | none over the ratio | 167 nets over the ratio of 200 (the three that sign-off names reach 226, 273 and 930); the ECO's one round rerouted 5,439 nets after placing its diodes | int-3b (whole4) | open |
 | slew, capacitance, fanout | Liberty limits | 8 slew and 7 capacitance misses at the slow corner (the moved `rx_ready` registers' nets and a few lane store drivers); fanout met everywhere, clocks included (int-2: 186, 162 and 2) | int-3b (whole4) | open |
 | netlist structure | no undriven pin | one: timing repair at the clock tree stage left a clone of the `core_div2_clk` mux with no load and its test-mode input unconnected | int-3b (whole4) | open |
@@ -86,8 +86,10 @@ reroute; the test-mode `rst_n` removal and the chain inputs' hold; 167 antenna
 nets, which the ECO's one round did not close; the core clock skew at the slow
 corner, set by the `core_div2_clk` leaves; the divider's port window in shift;
 a dead clone of the `core_div2_clk` mux that timing repair left (HEAD's clock
-tree stage no longer lets repair touch that mux); and the electrical misses on
-the moved nets. The routing check's top-layer item reads the bond-pad ports on
+tree stage no longer lets repair touch that mux), which also kept our power and
+IR runs from reading int-3b's parasitics; the global GatPoly and Metal2
+density, just under the kit's minimums on the smaller die; and the electrical
+misses on the moved nets. The routing check's top-layer item reads the bond-pad ports on
 TopMetal2 as signal nets above Metal5. That item stays open with a 'tool:' row,
 and our own `make check-signal-layers` stands in: it finds no signal wire or
 via above Metal5 in the final DEF.

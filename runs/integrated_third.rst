@@ -151,9 +151,18 @@ Sign-off (whole4)
 -----------------
 
 ``signoff run signoff/mwf_chip.toml --record`` ran on this layout at ten jobs
-in FILL_MINUTES minutes (whole4) and ended in SIGNOFF FAIL: FILL_COUNTS. The
-failures outside the pending list at the time of the run were the structure
-item above and the global density of two layers::
+in 52 minutes (whole4) and ended in SIGNOFF FAIL: 21 checks pass (LVS,
+gatesim, equivalence, the RTL comparison, crossings, power, mutants, coverage,
+the goals with the die area among them), routing, antenna, slack, clocks and
+electrical are open with their rows, and structure, ir and drc fail. The ir
+check stopped on its configuration, whose supply sources still named the pad
+positions of int-2's larger die::
+
+    drop/VDD: power.sources: ['TopMetal2', 1456.0, 289.0] lies on no wire of VDD
+
+The sources now name the pads of this die, checked against its supply wires,
+and the ir check alone ran again (ir4, below). The other failures were the
+structure item above and the global density of two layers::
 
     fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1466.64, 1466.64) in mwf_chip
     fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1466.64, 1466.64) in mwf_chip

@@ -47,13 +47,14 @@ fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm
 # Power and drop
 # The core supply enters only through the three VDD and three VSS pads on each of the
 # north and south edges, so the grid is fed at those pads' core buses (TopMetal2 on
-# sg13g2_IOPadVdd, TopMetal1 on sg13g2_IOPadVss), at the centre of each pad.
+# sg13g2_IOPadVdd, TopMetal1 on sg13g2_IOPadVss), at the centre of each pad, or 16 um off
+# it where the centre falls in a gap of the pad's bus (the north-east VSS pad).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 574.0, 289.0], ["TopMetal2", 1456.0, 289.0], ["TopMetal2", 2338.0, 289.0],
-               ["TopMetal2", 557.0, 2772.0], ["TopMetal2", 1388.0, 2772.0], ["TopMetal2", 2219.0, 2772.0]]
-sources.VSS = [["TopMetal1", 721.0, 309.0], ["TopMetal1", 1603.0, 309.0], ["TopMetal1", 2504.0, 309.0],
-               ["TopMetal1", 834.0, 2752.0], ["TopMetal1", 1648.0, 2752.0], ["TopMetal1", 2496.0, 2752.0]]
+sources.VDD = [["TopMetal2", 558.0, 289.0], ["TopMetal2", 1392.0, 289.0], ["TopMetal2", 2226.0, 289.0],
+               ["TopMetal2", 543.0, 2644.0], ["TopMetal2", 1332.0, 2644.0], ["TopMetal2", 2121.0, 2644.0]]
+sources.VSS = [["TopMetal1", 697.0, 309.0], ["TopMetal1", 1531.0, 309.0], ["TopMetal1", 2365.0, 309.0],
+               ["TopMetal1", 806.0, 2624.0], ["TopMetal1", 1595.0, 2624.0], ["TopMetal1", 2400.0, 2624.0]]
 
 # Decks
 # Over 10,000 cells the extra rules are left out, as at a release, which keeps the

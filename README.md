@@ -15,7 +15,12 @@ The picture is the final layout of run int-3b (`runs/integrated_third.rst`):
 the frozen RTL of commit 4fe9e03 on the outline fixed at RTL freeze, placed by
 the flow of dbaa807, with the clock trees of 75be0a4 and the ECO of 8abd205
 run for one round. The whole sign-off run whole4 on that layout ends in
-SIGNOFF FAIL (see below), so the chip is not signed off. Its figures are in
+SIGNOFF FAIL, so the chip is not signed off: besides the open rows of
+`signoff/pending`, the kit's global density rules for GatPoly and Metal2, one
+undriven pin of a dead clock-mux copy, and the ir check, whose supply sources
+still named the pads of the previous die, failed. The first two are now
+pending rows; the sources are corrected and the ir check was run again alone
+(run ir4). Its figures are in
 `runs/signoff.csv` (written by `signoff run --record`), and every miss stands in
 `signoff/pending`. HEAD (the commit that holds this README) differs from the
 flow that made int-3b in two scripts: its clock-tree stage has the later
@@ -48,7 +53,7 @@ layout of int-3b (sign-off run whole4) unless the run column names another.
 | memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port, done 24.1 µs after the request); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | int-3b, int-2 | met |
 | mutants | 85% of 30, 70% of 20 in control | passes (survivors 2, 4, 90 and 98 reasoned in `doc/testbench.rst`) | int-3b (whole4) | met |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.05% of branches, in CI | int-3b (whole4), ci-6 | met |
-| DRC, LVS, seal ring and fill | clean | the kit's decks fail two global density rules, GatPoly 14.35% (at least 15%) and Metal2 34.89% (at least 35%), and pass every other rule; FILL_LVS; seal ring and fill in the GDS | int-3b (whole4) | open |
+| DRC, LVS, seal ring and fill | clean | the kit's decks fail two global density rules, GatPoly 14.35% (at least 15%) and Metal2 34.89% (at least 35%), and pass every other rule; LVS passes; seal ring and fill in the GDS | int-3b (whole4) | open |
 | antenna | none over the ratio | 167 nets over the ratio of 200 (the three that sign-off names reach 226, 273 and 930); the ECO's one round rerouted 5,439 nets after placing its diodes | int-3b (whole4) | open |
 | slew, capacitance, fanout | Liberty limits | 8 slew and 7 capacitance misses at the slow corner (the moved `rx_ready` registers' nets and a few lane store drivers); fanout met everywhere, clocks included (int-2: 186, 162 and 2) | int-3b (whole4) | open |
 | netlist structure | no undriven pin | one: timing repair at the clock tree stage left a clone of the `core_div2_clk` mux with no load and its test-mode input unconnected | int-3b (whole4) | open |

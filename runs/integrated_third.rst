@@ -161,7 +161,10 @@ positions of int-2's larger die::
     drop/VDD: power.sources: ['TopMetal2', 1456.0, 289.0] lies on no wire of VDD
 
 The sources now name the pads of this die, checked against its supply wires,
-and the ir check alone ran again (ir4, below). The other failures were the
+and the ir check alone ran again (``--only ir``, run ir4, 13 minutes). It
+passes at the power of ``test=virus``: VDD 3.6 mV (0.33%) at a clock buffer at
+2,117, 1,425 µm and VSS 3.2 mV (0.30%), against sign-off's 1.6%. The other
+failures were the
 structure item above and the global density of two layers::
 
     fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1466.64, 1466.64) in mwf_chip

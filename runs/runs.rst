@@ -240,3 +240,13 @@ decap, plus the twelve SRAMs.
      - 0 router markers; DRC density GatPoly 14.35% and Metal2 34.89% under their global minimums; 167 antenna nets
      - 1.56 cells + 0.85 SRAM (52.27%)
      - ``integrated_third.rst``
+   * - ci-7
+     - b33f1ca, clean clone through ``.ci/run``
+     - the whole test command, 46 minutes
+     - −0.042 (placed)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
+     - ``integrated_third.rst``

@@ -47,7 +47,7 @@ layout of int-3b (sign-off run whole4) unless the run column names another.
 | clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | fanout met on every clock (`rx_clk` and `spi_clk` roots split); one clock pin at 216 ps (the moved `rx_ready` register); in shift the divider register 2.69 ns from the mean against 1.2 | int-3b (whole4) | open |
 | cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,243 at synthesis, of which 80,945 logic (sign-off's count) | int-2 synthesis, whole4 | met |
 | die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.27% of the core on the final layout | int-3b, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | not measured on int-3b (its SPEF names a dead clone of the `core_div2_clk` mux so that our reader misses 4 drivers); on int-2, with our analysis aligned to sign-off's method, VDD 7.32 mV (0.68%) and VSS 8.19 mV (0.76%), no hot spot, so no local strap was needed | ir-correlation (int-2) | met on int-2, open on int-3b |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | sign-off's ir at the power of test=virus on int-3b: VDD 3.6 mV (0.33%), VSS 3.2 mV (0.30%) against its 1.6% (run ir4); our own run at 1.25 × the capture virus was not measured on int-3b (its SPEF names a dead clone of the `core_div2_clk` mux so that our reader misses 4 drivers); on int-2, with our analysis aligned to sign-off's method, VDD 7.32 mV (0.68%) and VSS 8.19 mV (0.76%), no hot spot, so no local strap was needed | ir4 (int-3b), ir-correlation (int-2) | met on int-2, open on int-3b |
 | virus power | ≥ 1.3 × workload | on the final netlist of int-3b a scan capture cycle ranks first (9,076.5 weighted toggles per ns against 2,460.0 for the workload); its power was not measured there (same fault); on int-2 it took 1.43 × the workload's standard-cell power | int-3b ranking, capture-power-int2 | met on int-2, open on int-3b |
 | scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops, all shift a pattern through on the final netlist; 8 capture patterns give 82,640 bits equal to the placed netlist's | int-3b | met |
 | memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port, done 24.1 µs after the request); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | int-3b, int-2 | met |
@@ -125,7 +125,7 @@ Icarus Verilog and Python 3 with pytest. `.ci/run` installs pytest.
                        # design, bench, coverage and mutants, the flow through
                        # placement, the placed checks, signoff --early, the scan
                        # shift, scan enable and four-state reset checks and the
-                       # checks' own tests (28 minutes on a clean clone, run ci-5)
+                       # checks' own tests (46 minutes on a clean clone, run ci-6)
     bash tb/run.sh     # the top-level testbench alone, about 20 s
     make cases         # schedule, microcode and testbench cases from the model
     make place         # the flow through detailed placement

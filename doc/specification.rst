@@ -141,17 +141,17 @@ The SPI registers hold λ as L·2⁻¹⁶ (16 bits), μ as M·2⁻¹² (16 bits)
 H·2⁻¹⁶ (16 bits). When a write is taken into the core, the core computes the
 derived set:
 
-=========  ==========================================================  ==============
-name       definition                                                  use
-=========  ==========================================================  ==============
-LAMBDA     entry_from_uint(L', 16), L' = L clamped to [0xC000, 0xFFF0]  speech update
-BETA       entry_from_uint(65536 − L', 16)                              speech update
-LINV       recip(LAMBDA)                                               1/λ scaling
-LOB        entry_from_uint(floor(L'·2²⁰ / (65536 − L')), 20)            λ/β
-MU         entry_from_uint(max(M, 0x0040), 12)                         denominator
-ETA        entry_from_uint(H, 16)                                      output mix
-OMETA      entry_from_uint(65536 − H, 16)                              output mix
-=========  ==========================================================  ==============
+=========  ============================================================  ==============
+name       definition                                                    use
+=========  ============================================================  ==============
+LAMBDA     entry_from_uint(L', 16), L' = L clamped to [0xC000, 0xFFF0]   speech update
+BETA       entry_from_uint(65536 − L', 16)                               speech update
+LINV       recip(LAMBDA)                                                 1/λ scaling
+LOB        entry_from_uint(floor(L'·2²⁰ / (65536 − L')), 20)             λ/β
+MU         entry_from_uint(max(M, 0x0040), 12)                           denominator
+ETA        entry_from_uint(H, 16)                                        output mix
+OMETA      entry_from_uint(65536 − H, 16)                                output mix
+=========  ============================================================  ==============
 
 The legal range of λ is 0.75 to 0.99976 and the floor of μ is 1/64. Values
 outside are clamped when the set is derived, never stored back in the register.

@@ -473,3 +473,61 @@ proc resize_leaf_buffers { master_name } {
   }
   utl::info FLW 929 "$count leaf buffers resized to $master_name."
 }
+
+# rx_ready register on the root of the rx_clk tree
+# The rx_ready path runs from the rx_clk pad through the test-mode mux, the register,
+# the force gate and a 16 mA pad into 5 pF, in 5.2 ns, so the register takes its clock
+# from the mux's own net, ahead of the tree's buffers; placement put the two side by
+# side at the rx_ready pad (flow/link_ready.tcl). The rest of the tree goes behind one
+# more buffer beside the mux, so that the mux drives two short loads and the register's
+# clock edge stays sharp (216 ps at the typical corner in run int-3b, where the mux
+# drove the tree's trunk and the register). The timing repair that follows mends hold
+# on the register's fan-out, which is now clocked earlier than its neighbours.
+proc ready_register_on_root { register_pattern master_name } {
+  set block [ord::get_db_block]
+  set ready "NULL"
+  foreach inst [$block getInsts] {
+    if { [string match $register_pattern [$inst getName]] } {
+      set ready $inst
+    }
+  }
+  if { $ready eq "NULL" } {
+    utl::error FLW 989 "No register matches $register_pattern."
+  }
+  set clock_pin [$ready findITerm CLK]
+  set leaf [$clock_pin getNet]
+
+  # Up the tree's buffers (never an inverter, which would turn the edge) to the first
+  # net that no buffer drives
+  set root $leaf
+  while { 1 } {
+    set driver [driver_iterm $root]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $root eq $leaf } {
+    utl::error FLW 990 "No clock tree found above [$leaf getName]."
+  }
+  set driver [driver_iterm $root]
+  if { $driver eq "NULL" } {
+    utl::error FLW 991 "The rx_clk tree's root net [$root getName] has no driver."
+  }
+
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  lassign [iterm_center $driver] x y
+  insert_buffer -buffer_cell $master_name -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name rx_clk_trunk -net_name rx_clk_trunk
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $root
+  utl::info FLW 992 "[$ready getName] moved from [$leaf getName] to the rx_clk root [$root getName];\
+    the tree hangs behind rx_clk_trunk."
+}

@@ -17,6 +17,12 @@ FILL_DATATYPE = 22
 # and keep 1.5 um off every cell outline, since no device layer may lie over a cell.
 # Their boxes are as large as AFil.a and GFil.a allow (5 um), 1.1 um apart (AFil.c,
 # GFil.d): the global Activ density is short of its 35% otherwise.
+#
+# On the 2,933 um die the core's rows, the SRAMs and the pads leave little room for
+# fill, and the separate GatPoly box alone gave 14.35% against GFil.g's 15% (run
+# int-3b). So a second GatPoly box covers each Activ box, with the 0.18 um end cap of
+# GFil.j on every side; the Activ box is narrowed to 4.64 um for it, so that the
+# GatPoly box stays within GFil.a's 5 um and 0.85 um from its neighbours (GFil.c).
 METAL_FILL = [
     # name, layer, width, height, pitch x, pitch y, space
     ("Metal1", 8, 3.5, 3.5, 5.0, 5.0, 0.42),
@@ -30,7 +36,8 @@ METAL_FILL = [
 ACTIV, GATPOLY, TRANS, NOMETFILLER = 1, 5, 26, 160
 DEVICE_TILE = (5.85, 8.0)
 DEVICE_BOXES = [
-    (ACTIV, (0.0, 0.0, 5.0, 4.4)),
+    (ACTIV, (0.18, 0.0, 4.82, 4.4)),
+    (GATPOLY, (0.0, -0.18, 5.0, 4.58)),
     (GATPOLY, (0.0, 5.5, 5.0, 6.9)),
 ]
 DEVICE_CLEARANCE = 1.5
@@ -48,11 +55,13 @@ CELL_BOUNDARY = (189, 4)
 # 5 um (MFil.a2) at the kit's 0.42 um fill space (MFil.b), 85% where nothing is drawn,
 # as in the band between the pad ring and the core. That band is narrow beside an 800 um
 # window and the pad cells next to it hold little Metal2, so every window stays well
-# under the 75% of MFil.k. Metal3 to Metal5 meet their density with 0.6 um.
+# under the 75% of MFil.k. Metal3 to Metal5 meet their density with 0.6 um. On the
+# 2,933 um die Metal2 came to 34.89% against M2.j's 35% (run int-3b), so Metal2 also
+# takes long boxes of 1 by 5 um between its routes and 1 by 2 um boxes in the last gaps.
 FILL_MIN_SPACE = 0.42
 SMALL_FILL = {
     # layer: fill space, boxes (width, height)
-    10: (0.42, [(3.0, 3.0), (2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
+    10: (0.42, [(3.0, 3.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (4.0, 1.0), (1.0, 4.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]),
     30: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
     50: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),
     67: (0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)]),

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 split_clock_fanout sg13g2_buf_16
 estimate_parasitics -placement
 
+ready_register_on_root {u_core/u_link_rx/ready_reg*} sg13g2_buf_16
+estimate_parasitics -placement
+
 # Arrivals of core_clk in ns at the slow corner, each sink from its own clock edge
 # With both corners loaded, a pin's arrival property mixes them for the falling-edge
 # sinks, so the slow corner's figures are read from report_arrival.

@@ -238,6 +238,63 @@ proc eco_buffer_misses {} {
   utl::info FLW 944 "[dict size $macro_inputs] SRAM inputs and [dict size $drivers] drivers buffered for slew and capacitance."
 }
 
+# Removal at reset pins in the test modes
+# In shift and capture every reset comes straight from rst_n, which the tester moves
+# from 0 to 16 ns after the rising clock edge. The reset synchronizers' stages and a few
+# other rising-edge registers see the release too soon after their clock (-0.75 ns slow,
+# -0.58 ns fast in int-3b), while the falling-edge SRAM input registers behind the same
+# nets leave 0.55 ns of recovery before the falling edge at 20 ns. repair_timing put
+# its delay cells on the shared net at the pad and stopped there. Here each failing
+# reset pin gets delay cells of its own, on a branch that feeds only the failing pins
+# of one net, so no other pin's recovery changes. In func the reset is timed by
+# set_max_delay alone (7.4 ns), which the added delay stays well inside.
+proc eco_removal_delays { max_steps margin } {
+  for {set step 1} {$step <= $max_steps} {incr step} {
+    set by_net [dict create]
+    set worst {}
+    foreach scene [eco_scenes] {
+      if { ![string match shift_* $scene] && ![string match capture_* $scene] } {
+        continue
+      }
+      foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin -scenes $scene] {
+        set pin [$path pin]
+        set name [get_full_name $pin]
+        if { ![string match */RESET_B $name] } {
+          continue
+        }
+        set slack [$path slack]
+        if { $worst eq {} || $slack < $worst } {
+          set worst $slack
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict set by_net $net $name $pin
+      }
+    }
+    if { [dict size $by_net] == 0 } {
+      utl::info FLW 957 "Reset removal in the test modes met after [expr {$step - 1}] delay steps."
+      return
+    }
+    set pins 0
+    dict for {net loads} $by_net {
+      set xs {}
+      set ys {}
+      foreach pin [dict values $loads] {
+        lassign [eco_pin_location [sta::sta_to_db_pin $pin]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [dict values $loads] \
+        -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
+      incr pins [dict size $loads]
+    }
+    utl::info FLW 958 [format "Reset removal step %d: worst %.3f ns; a delay cell before %d reset pins on %d nets." \
+      $step $worst $pins [dict size $by_net]]
+  }
+}
+
 # Antenna report
 # The checker's report names the nets.
 proc eco_antenna_nets { file } {
@@ -315,6 +372,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # scene: a hold buffer for a test mode is refused where it would cost setup in another.
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+  eco_removal_delays 4 0.05
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {

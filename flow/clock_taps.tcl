@@ -515,6 +515,14 @@ proc ready_register_on_root { register_pattern master_name } {
     utl::error FLW 991 "The rx_clk tree's root net [$root getName] has no driver."
   }
 
+  # The tree builder moves the mux that drives the tree to the middle of its sinks, 560 um
+  # from the pads (int-3 and int-4), which cost 0.15 ns of wire from the rx_clk pad and
+  # 0.3 ns in the mux. It goes back beside the register; detailed placement legalizes it.
+  set mux [$driver getInst]
+  set ready_box [$ready getBBox]
+  $mux setLocation [$ready_box xMax] [$ready_box yMin]
+  $mux setPlacementStatus PLACED
+
   set loads {}
   foreach iterm [$root getITerms] {
     if { [$iterm isInputSignal] } {
@@ -528,6 +536,6 @@ proc ready_register_on_root { register_pattern master_name } {
   [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
   $clock_pin disconnect
   $clock_pin connect $root
-  utl::info FLW 992 "[$ready getName] moved from [$leaf getName] to the rx_clk root [$root getName];\
-    the tree hangs behind rx_clk_trunk."
+  utl::info FLW 992 "[$ready getName] moved from [$leaf getName] to the rx_clk root [$root getName]\
+    beside [$mux getName]; the tree hangs behind rx_clk_trunk."
 }

@@ -53,7 +53,12 @@ north  VDD, VSS, IOVDD, VDD, VSS, IOVSS, VDD, VSS
 
 ``rx_clk``, ``rx_ready`` and ``tx_clk`` take the southern pads of their edges,
 next to the link registers, because the ``rx_ready`` path has the least margin
-of all ports. ``clk`` sits near the middle of the south edge, so the core tree
+of all ports. The frame SRAM fills the core's south-west corner in front of the
+``rx_clk`` and ``rx_ready`` pads, so the ``rx_ready`` output stage (the register,
+its force gate and force register, and the ``rx_clk`` test-mode mux) is placed
+at the core's west edge just above the SRAM's halo, about 110 µm from both pad
+pins (``flow/link_ready.tcl``). Global placement had left it with the rest of
+the receiver, 800 µm further north. ``clk`` sits near the middle of the south edge, so the core tree
 starts close to the centre of the band.
 
 Power grid

@@ -675,7 +675,13 @@ The ``rx_ready`` register is clocked from the root of the ``rx_clk`` tree,
 because its output path has 5.2 ns from the ``rx_clk`` pin (the 9.6 ns output
 budget in a 14.7964 ns period) for the pad in, the register, the force gate and
 the 16 mA pad into 5 pF. It is the only register clocked apart for pin timing,
-and the sign-off configuration lists it with that reason.
+and the sign-off configuration lists it with that reason. The register, the
+force gate, the force register and the ``rx_clk`` test-mode mux are placed beside
+the ``rx_ready`` pad, just above the frame SRAM, and the rest of the ``rx_clk``
+tree hangs behind one buffer next to the mux, so the mux drives two short loads.
+At the slow corner with the 5% derate the pad alone takes 3.58 ns of the 4.75 ns
+left after the clock uncertainty, and the pad in, the mux, the register, the
+gate and the pad's driver take about 1.35 ns (run int-4 at the tree stage).
 
 Resets
 ~~~~~~

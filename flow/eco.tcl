@@ -286,8 +286,11 @@ proc eco_removal_delays { max_steps margin } {
       }
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [dict values $loads] \
+      set load_pins [dict values $loads]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
         -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
+      set_dont_touch [get_cells -of_objects [get_pins -of_objects \
+        [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]
       incr pins [dict size $loads]
     }
     utl::info FLW 958 [format "Reset removal step %d: worst %.3f ns; a delay cell before %d reset pins on %d nets." \
@@ -371,9 +374,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Setup first, then hold in every mode at once, then setup again, each over every
   # scene: a hold buffer for a test mode is refused where it would cost setup in another.
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  # The last pass may not remove buffers: on int-3b it took out five hold buffers on the
+  # rst_n paths that the hold pass had just put in.
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
   eco_removal_delays 4 0.05
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {
     exit

@@ -275,6 +275,8 @@ test-checks: place
 	grep -q "^FAIL sdc" build/checks/bad_names.log
 	! ODB=$(PLACED_ODB) openroad -exit -no_init tests/checks/bad_scan_enable_source.tcl > build/checks/bad_scan_enable_source.log
 	grep -q "^FAIL 1 of " build/checks/bad_scan_enable_source.log
+	! ODB=$(PLACED_ODB) openroad -exit -no_init tests/checks/bad_scan_enable_tie.tcl > build/checks/bad_scan_enable_tie.log
+	grep -q "^FAIL 1 of " build/checks/bad_scan_enable_tie.log
 
 # scan shift simulation on the stitched placed netlist, and on a copy with one scan enable tied low
 SCAN_BUILD = build/scan_shift/$(FLOW_VARIANT)

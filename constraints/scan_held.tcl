@@ -1,7 +1,8 @@
 # Scan paths with scan_en held low
 # With scan_en at 0, SCE is 0 at every scan flop, since nothing but scan_en and
-# its buffers drives SCE (scripts/check_scan_enable.tcl), so SCD never reaches
-# Q. The kit's scan flop still checks SCD whatever SCE is.
+# its buffers drives SCE, the clock divider's tie-low aside
+# (scripts/check_scan_enable.tcl), so SCD never reaches Q. The kit's scan flop
+# still checks SCD whatever SCE is.
 
 # Clock group of a clock: core_clk and core_div2_clk are timed as one source
 proc scan_group { clock } {

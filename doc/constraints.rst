@@ -269,9 +269,11 @@ at an ``rx_data`` pad, so without exceptions ``func`` and ``bist`` would time
 these shift paths as functional paths between any two clocks.
 
 In ``func``, ``bist`` and ``capture`` the enable is held at 0, and nothing
-but ``scan_en`` drives an ``SCE`` pin. ``scripts/check_scan_enable.tcl``
-walks back from every ``SCE`` pin of a layout and fails on any driver other
-than a buffer, a delay cell or the ``scan_en`` pad. On the final layout of
+but ``scan_en`` drives an ``SCE`` pin, except the clock divider's, which is tied
+low (see the scan description). ``scripts/check_scan_enable.tcl`` walks back
+from every ``SCE`` pin of a layout and fails on any driver other than a buffer,
+a delay cell or the ``scan_en`` pad, and on a tie cell anywhere but at the
+divider. On the final layout of
 run int-1 all 10,321 pins hang on the pad through 1,839 buffers. ``SCE`` is
 thus 0 at every scan flop and ``SCD`` never reaches ``Q``, so the paths into
 ``SCD`` are treated as below. Every ``SCD`` pin has exactly one chain element

@@ -1,12 +1,21 @@
 Scan
 ====
 
-Every flip-flop of the chip is a scan flop (``sg13g2_sdfrbpq_1``) on one of
-sixteen chains. Chain *c* enters on ``rx_data[c]`` and leaves on
+Every flip-flop of the chip is a scan flop (``sg13g2_sdfrbpq_1``), and all but
+one are on one of sixteen chains. Chain *c* enters on ``rx_data[c]`` and leaves on
 ``tx_data[c]``. With ``test_mode`` high every register runs on ``clk`` and every
 reset comes straight from ``rst_n``, and ``scan_en`` then selects shift. The
 chains are built by the flow, not in the RTL: the RTL only provides the output
 muxes in front of the ``tx_data`` pads.
+
+The clock divider register (``u_core/u_clock_reset/divider``) is the one flop
+left off the chains. Its clock is taken about 2.7 ns ahead of the other
+``core_clk`` registers so that the ``core_div2_clk`` registers meet the
+``core_clk`` leaves, and on a chain it would be a port register in shift, far
+outside sign-off's window around the mean clock arrival (2.69 ns against 1.2 ns
+in run int-3b). Its ``SCE`` and ``SCD`` are tied low (``scan_divider_tie``), so
+it is cleared by ``rst_n`` and toggles on every ``clk`` edge in both test modes
+instead of being loaded.
 
 Pins in test mode
 -----------------
@@ -196,7 +205,8 @@ Shift simulation
 database and runs ``scripts/scan_shift.py`` on it. The script traces each chain
 in the netlist from its output mux back to its ``rx_data`` pad, through flops,
 lockup latches and the buffers and delay cells of repair, and fails if a flop
-is on no chain or on two. It then shifts a random pattern through all chains at
+is on no chain or on two (the clock divider aside, which it finds behind the
+``core_div2_clk`` buffer). It then shifts a random pattern through all chains at
 once in Verilator, in shift mode with the pin timing above, on cell models that
 Yosys builds from the slow Liberty files (the SRAMs, pads without function and
 physical cells are empty shells). Each chain must return its pattern after the

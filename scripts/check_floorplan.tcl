@@ -336,10 +336,24 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
 }
 result scan_chains [expr {[llength $broken] == 0}] \
   [expr {[llength $broken] == 0 ? "16 chains from rx_data to tx_data" : "broken: [lrange $broken 0 3]"}]
+
+# The clock divider, the flop behind the core_div2_clk buffer, is left off the chains
+set divider {}
+set divider_buffer [$block findInst u_core/u_clock_reset/u_div2_buffer/u_buffer]
+if { $divider_buffer ne "NULL" } {
+  set source [driver_of [[$divider_buffer findITerm A] getNet]]
+  while { $source ne {} && [string match sg13g2_buf_* [[$source getMaster] getName]] } {
+    set source [driver_of [[$source findITerm A] getNet]]
+  }
+  if { $source ne {} && [string match sg13g2_sdf* [[$source getMaster] getName]] } {
+    set divider $source
+  }
+}
+set off_chain [expr {$divider ne {} && ![info exists on_chain($divider)]}]
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest [tcl::mathfunc::max {*}$chain_lengths]
-result scan_lengths [expr {$traced == $flops && $longest - $shortest <= 2}] \
-  "$traced of $flops flip-flops on chains of $shortest to $longest"
+result scan_lengths [expr {$traced + $off_chain == $flops && $longest - $shortest <= 2}] \
+  "$traced of $flops flip-flops on chains of $shortest to $longest[expr {$off_chain ? ", the clock divider off them" : ""}]"
 result scan_sync_stages [expr {[llength $stage1_ends] == 0 && [llength $stage1_apart] == 0}] \
   "[llength $stage1_ends] chains end on a first synchronizer stage, [llength $stage1_apart] first stages not followed by their second"
 

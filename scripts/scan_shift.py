@@ -15,6 +15,7 @@ STROBE_NS = 24
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 MODULE = re.compile(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", re.S | re.M)
+DIVIDER_BUFFER = "u_core/u_clock_reset/u_div2_buffer/u_buffer"
 
 
 def plain(name):
@@ -119,9 +120,25 @@ def trace_chains(instances, directions, chain_count):
         order.reverse()
         edges = [clock_edge(name) for name in order]
         chains.append({"flops": order, "falling": edges, "lockups": lockups})
-    missing = flops - seen
+
+    # The clock divider, the flop behind the core_div2_clk buffer, is the one flop
+    # that the stitching leaves off the chains.
+    divider = None
+    net = instances.get(DIVIDER_BUFFER, (None, {}))[1].get("A")
+    while net in drivers:
+        source, _pin = drivers[net]
+        cell, pins = instances[source]
+        if cell.startswith("sg13g2_sdf"):
+            divider = source
+            break
+        if not cell.startswith("sg13g2_buf_"):
+            break
+        net = pins.get("A")
+    missing = flops - seen - {divider}
     if missing:
         fail(f"netlist: {len(missing)} flops on no chain, first {sorted(missing)[0]}")
+    if divider is not None and divider not in seen:
+        print(f"off chain: {divider}, the clock divider")
     return chains
 
 

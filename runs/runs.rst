@@ -250,3 +250,13 @@ decap, plus the twelve SRAMs.
      - not run
      - 1.41 cells + 0.85 SRAM
      - ``integrated_third.rst``
+   * - fill-int3b
+     - int-3b's routed layout, fill of ``flow/gds_finish.py`` at 18b0568
+     - GDS and ``signoff run --only drc,lvs``
+     - not read
+     - not read
+     - not read
+     - n/a
+     - no marker; GatPoly 18.73%, Metal2 35.39%, Activ 35.27%; LVS 26 of 26
+     - 1.56 cells + 0.85 SRAM
+     - ``fill_density.rst``

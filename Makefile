@@ -102,16 +102,33 @@ gds: finish
 	$(MAKE) --no-print-directory do-gds
 
 # the same steps without the dependency check, on the results as they stand
+# The ECO runs in passes. Inside a pass the nets that the router moved without a change of
+# their own keep their old parasitics, and in int-4 the last reroute of the first pass
+# left setup at -0.43 ns, hold at -0.12 ns and 12 electrical misses that the pass's own
+# view did not show. Each later pass starts from the previous pass's database and its
+# fresh extraction, and none runs once the check after a pass finds nothing.
+ECO_PASSES ?= 2
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)
 .PHONY: do-eco do-finish do-gds
 do-eco:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route*.spef $(ECO_RESULTS)/6_1_fill*.spef
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	ECO_STAGE=5_route $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	ECO_STAGE=6_1_fill $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  if [ $$pass -gt 1 ]; then \
+	    clean=0; $(PYTHON) scripts/eco_clean.py $(ECO_REPORTS) || clean=$$?; \
+	    if [ $$clean -eq 0 ]; then break; elif [ $$clean -ne 1 ]; then exit 1; fi; \
+	    mkdir -p $(ECO_REPORTS)/pass_$$((pass - 1)); \
+	    mv $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_*.log $(ECO_REPORTS)/pass_$$((pass - 1))/; \
+	    mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_route.odb; \
+	    for corner in slow typ fast; do mv $(ECO_RESULTS)/6_1_fill_$$corner.spef $(ECO_RESULTS)/5_route_$$corner.spef; done; \
+	  fi; \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_$$pass || exit 1; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  ECO_STAGE=6_1_fill $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_$$pass || exit 1; \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$pass || exit 1; \
+	done
 
 do-finish:
 	$(ECO_MAKE) do-6_report

@@ -334,7 +334,8 @@ proc eco_misses {} {
 }
 
 remove_fillers
-set ::eco_clock_nets {}
+source [file join [file dirname [info script]] dead_cells.tcl]
+set ::eco_clock_nets [remove_dead_clones]
 set ::eco_buffer_count 0
 set locked {}
 foreach inst [$block getInsts] {

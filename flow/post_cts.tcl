@@ -1,4 +1,6 @@
 # After the clock tree: taps by hand, then timing repair
+source [file join [file dirname [info script]] dead_cells.tcl]
+remove_dead_clones
 
 # Falling-edge tree and SRAM clock pins
 rehang_falling_root $::clock_root

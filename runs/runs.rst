@@ -260,3 +260,23 @@ decap, plus the twelve SRAMs.
      - no marker; GatPoly 18.73%, Metal2 35.39%, Activ 35.27%; LVS 26 of 26
      - 1.56 cells + 0.85 SRAM
      - ``fill_density.rst``
+   * - ci-8
+     - e819a45, clean clone through ``.ci/run``
+     - the whole test command, 30 minutes
+     - −0.028 (placed)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 1.41 cells + 0.85 SRAM
+     - ``integrated_fourth.rst``
+   * - int-4
+     - frozen RTL of 4fe9e03; int-3's global placement, the flow of 18b0568 to 72eabca, ECO of b3e1b00
+     - final layout and GDS, whole sign-off run whole5 (SIGNOFF FAIL)
+     - −0.429 (sign-off, 15 lane store write data endpoints); ``rx_ready`` −0.068
+     - −1.56 (func, slow, sign-off)
+     - func met; shift and capture removal −0.123 fast (58 endpoints), chain input −0.019 fast
+     - 0
+     - 0 router markers; 0 antenna nets
+     - 1.55 cells + 0.85 SRAM (52.16%)
+     - ``integrated_fourth.rst``

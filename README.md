@@ -20,10 +20,10 @@ the chip is not signed off. DRC (density included), LVS, antennas, the power
 grid, sign-off's IR drop and every functional check pass. Setup misses by
 0.43 ns on 15 lane-store endpoints and `rx_ready` by 0.068 ns, the test-mode
 reset removal by 0.12 ns at the fast corner, and 12 electrical limits and one
-structure item fail; the last two are not in `signoff/pending`, which is why
-the verdict is FAIL rather than OPEN. Its figures are in `runs/signoff.csv`
-(written by `signoff run --record`), and every miss stands in
-`signoff/pending`.
+structure item fail. The last two had no row in `signoff/pending` when the run
+was made, which is why its verdict is FAIL rather than OPEN; they have rows
+now. Its figures are in `runs/signoff.csv` (written by `signoff run
+--record`), and every miss stands in `signoff/pending`.
 
 HEAD (the commit that holds this README) runs the ECO in passes from a fresh
 extraction (993228c), removes the tree builder's dead mux copy (4cf510e and

@@ -8,10 +8,13 @@ kit (``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs). The
 protocols on the pins are in the interface specification (*Cambric-MWF
 interface*).
 
-Every measured figure names the run that produced it. The figures below are
-from run int-2, whose final layout is described in *Second integrated layout
-(int-2)*. Figures that rest on an SRAM abstract or on an SRAM view outside
-its corner are marked as estimates.
+Every measured figure names the run that produced it. The port slacks and
+sign-off's power and drop are from run int-4, the latest signed-off layout
+(*Fourth integrated layout*); the pin models and our own power and drop
+analysis are still from run int-2 (*Second integrated layout (int-2)*), since
+int-4's dead mux copy kept our power analysis from reading its parasitics.
+Figures that rest on an SRAM abstract or on an SRAM view outside its corner
+are marked as estimates.
 
 Die and pads
 ------------
@@ -221,24 +224,25 @@ cuts a level that the host samples (see *Timing constraints*, Crossings).
 The link out is source-synchronous, and the Liberty views cannot express it
 (see below), so its margins are given from the full layout only. In the same
 way as sign-off (5% derates, the specified uncertainty, the extracted
-parasitics of each corner), the final layout of int-2 leaves these slacks at
-the pins:
+parasitics of each corner), the final layout of int-4 leaves these slacks at
+the pins (``make views``, port_slack files):
 
 =======================================  ===============  ===============  ===============
-int-2, setup / hold slack                slow             typ              fast
+int-4, setup / hold slack                slow             typ              fast
 =======================================  ===============  ===============  ===============
-``rx_sof``, ``rx_data``                  1.31 / 0.29 ns   2.51 / 0.06 ns   3.18 / −0.04 ns
-``rx_ready``                             −0.21 / 4.23 ns  1.77 / 2.35 ns   2.71 / 1.49 ns
-``tx_sof``, ``tx_data`` against          2.10 / 1.00 ns   3.10 / 0.45 ns   3.65 / 0.19 ns
+``rx_sof``, ``rx_data``                  0.04 / 1.37 ns   1.78 / 0.74 ns   2.70 / 0.41 ns
+``rx_ready``                             −0.07 / 4.04 ns  1.85 / 2.24 ns   2.76 / 1.43 ns
+``tx_sof``, ``tx_data`` against          1.91 / 1.22 ns   2.97 / 0.62 ns   3.56 / 0.31 ns
 ``tx_clk``
-``spi_cs_n``, ``spi_mosi``               49.52 / 0.21 ns  50.41 / 0.22 ns  50.89 / 0.23 ns
-``spi_miso``                             45.87 / 4.84 ns  48.30 / 2.73 ns  49.52 / 1.75 ns
+``spi_cs_n``, ``spi_mosi``               48.82 / 1.20 ns  49.95 / 0.80 ns  50.54 / 0.55 ns
+``spi_miso``                             46.04 / 4.77 ns  48.40 / 2.69 ns  49.57 / 1.74 ns
 =======================================  ===============  ===============  ===============
 
-Two of these miss on int-2 and stand open in the sign-off: ``rx_ready`` setup
-at the slow corner (the 16 mA pad takes most of the 4.76 ns left to the chip)
-and the input hold at ``rx_data[12]`` at the fast corner. Sign-off times the
-slow and fast corners only. The typical column is our own.
+``rx_ready`` setup at the slow corner misses on int-4 and stands open in the
+sign-off: the 16 mA pad into 5 pF takes 3.58 ns of the 4.75 ns left to the
+chip. Sign-off times the slow and fast corners only. The typical column is our
+own. On int-2 the same table read −0.21 ns for ``rx_ready`` and −0.04 ns of
+input hold at the fast corner.
 
 Power and IR drop
 -----------------
@@ -278,6 +282,10 @@ VSS        11.88 mV (1.10%)    21.6 mV                                          
            (estimate)
 VDD, VSS   0.38% (4.15 mV)     1.6%         at sign-off's ``test=virus`` power    int-2, whole2
            (estimate)                       (2% at 1.25 times that power)
+VDD        0.35% (3.80 mV)     1.6%         at sign-off's ``test=virus`` power    int-4, whole5
+           (estimate)                       (120.0 mW in all)
+VSS        0.30% (3.23 mV)     1.6%                                               int-4, whole5
+           (estimate)
 =========  ==================  ===========  ====================================  ================
 
 The drop figures are estimates because each SRAM enters the analysis as its

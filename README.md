@@ -100,7 +100,10 @@ Open, with the figures above and the rows of `signoff/pending`:
   runs from reading int-4's parasitics (removed by the flow from 4cf510e on);
 - the divider's port window in shift (the flow leaves it off the chains from
   35fecb9 on);
-- the core clock skew, 0.948 ns slow and 0.762 ns fast against 0.6 ns.
+- the core clock skew, 0.948 ns slow and 0.762 ns fast against 0.6 ns;
+- `make check-views` on int-4: the slow Liberty model's `rx_ready` hold
+  slack is 0.087 ns off the full layout's (4.346 against 4.259 ns), beyond
+  the check's 0.05 ns; every other port and corner agrees.
 
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5; it was run again on int-4 with the same result. That

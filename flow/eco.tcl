@@ -57,9 +57,12 @@ proc eco_snapshot { block } {
 
 # Antenna diodes
 # repair_design counts them as loads, which sign-off does not, and then buffers nets that
-# only the diodes take over the fanout limit. Each diode leaves its net for the repair and
-# goes back to the net of the gate it stands beside.
-proc eco_detach_diodes { block } {
+# only the diodes take over the fanout limit. Each diode on a net over the limit leaves it
+# for the repair and goes back to the net of the gate it stands beside. Diodes on other
+# nets stay: a pin that leaves and rejoins a net inside the incremental global route
+# costs the net its wires, and in int-4b 764 of the 765 nets with diodes lost theirs in a
+# round that changed nothing else and so routed nothing.
+proc eco_detach_diodes { block limit } {
   set pairs {}
   foreach inst [$block getInsts] {
     if { ![eco_is_diode $inst] } {
@@ -68,6 +71,15 @@ proc eco_detach_diodes { block } {
     foreach diode [$inst getITerms] {
       set net [$diode getNet]
       if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads <= $limit } {
         continue
       }
       lassign [$inst getLocation] x y
@@ -366,7 +378,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Electrical repair
-  set diodes [eco_detach_diodes $block]
+  set diodes [eco_detach_diodes $block $max_fanout]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   eco_attach_diodes $diodes
   eco_buffer_misses
@@ -442,6 +454,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       }
     }
   }
+  foreach pair $diodes {
+    set net [[lindex $pair 1] getNet]
+    if { $net ne "NULL" } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
   foreach net [concat $::eco_clock_nets [lmap name $antenna_nets { $block findNet $name }]] {
     if { $net ne "NULL" } {
       dict set changed_nets [$net getName] $net
@@ -455,7 +473,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
   utl::info FLW 953 "Round $round: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again."
-  if { $changed_cells == 0 && [dict size $changed_nets] == 0 } {
+  if { $changed_cells == 0 && [dict size $changed_nets] == 0 && [llength $diodes] == 0 } {
     global_route -end_incremental -allow_congestion
     break
   }

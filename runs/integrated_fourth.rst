@@ -119,3 +119,62 @@ BIST on all twelve SRAMs, and scan capture compares 82,640 bits equal with
 the placed netlist. ``make capture-power`` fails on the dead copy's name (4
 drivers without parasitics), so virus power and our own IR maps were not
 measured on int-4.
+
+int-4b: a second ECO pass on int-4's result
+-------------------------------------------
+
+int-4b takes int-4's ECO result (``6_1_fill.odb``) through ``make do-eco``
+again, at 4cf510e and ade1f9f, on eight threads. Its first step removed the
+dead copy and the tree buffer that had fed only the copy::
+
+    [INFO FLW-0995] Removed clone_1_u_core/u_clock_reset/u_div2_mux/u_mux (sg13g2_mux2_2), whose outputs reach nothing.
+    [INFO FLW-0995] Removed clkbuf_1_1__f_u_core\/u_clock_reset\/divider_clk (sg13g2_buf_8), whose outputs reach nothing.
+
+(The first attempt removed the copy alone, and detailed routing then stopped
+on the buffer's net, which had kept its driver and nothing else: DRT-0222.)
+The pass started from the extraction that sign-off had read on int-4, so its
+view began where whole5 ended (setup -0.429 ns on 16 endpoints, removal -0.123
+ns on 59), and its first round repaired 78 cells and rerouted 2,002 nets, with
+two antenna passes (46 nets, then 4, then none). The check on the pass's own
+extraction then read:
+
+================  ==================  ==================
+scene             int-4 (whole5)      int-4b pass 1
+================  ==================  ==================
+func, slow setup  -0.429 (16 ends)    -0.055 (``rx_ready``)
+shift, fast hold  -0.123 (59 ends)    -0.142 (5 ends)
+capture, fast     -0.123 (59 ends)    -0.016 (1 end)
+electrical        12 pins             0
+antenna nets      0                   0
+================  ==================  ==================
+
+The lane-store setup, the removal and the electrical misses are gone. The
+rerouting moved the ``rx_data`` chain inputs, whose hold at the fast corner now
+misses by up to 0.142 ns (``flags_odd[84]``'s ``SCD``), and one capture-mode
+input hold (``rx_data[11]``) by 0.016 ns. ``make do-eco`` went on into a second
+pass for these; it was stopped after a few minutes, to leave time for the
+sign-off run of this session, and pass 1's layout was finished and signed off
+as it stood (whole6).
+
+The layout is broken. whole6 failed the routing and parasitics checks::
+
+    fail opens: 764 of 103216 signal nets open: core_rx_data[0] (u_core/u_link_rx/u_frame_ram/port_data[0]$_DFF_NN0_/SCD
+    on Metal1 at 397.800 545.700 um does not reach g_link_pads[0].u_pad_rx_data/p2c), ...
+    fail slow_1p08V_125C: 764 of 103171 loaded nets have no or partial parasitics (unrouted or open?)
+
+and ``make capture-power`` stopped on 754 drivers without parasitics. The 764
+nets are all but one of the 765 nets that carry antenna diodes, and none has a
+wire in ``6_1_fill.odb``. Before each round's repair the ECO took every diode
+off its net (so that repair_design would not count diodes as loads) and put it
+back after, inside the incremental global route. A pin that leaves and rejoins
+a net there costs the net its wires, and the second round of the pass changed
+nothing else, so it ended without a detailed route. In int-4 the second round
+did route, and so rerouted all of those nets after its timing repair: that
+reroute, not the antenna passes alone, is where the ECO's view and the
+extraction of its result parted. From f995f43 on, the ECO takes a diode off its
+net only where the diodes push the net over the fanout limit, and routes those
+nets again in the same round.
+
+whole6 otherwise read ``rx_ready`` at -0.055 ns, the hold misses above, no
+electrical miss and a clean structure check, but those timing figures stand on
+a layout with open nets and are not counted as results.

@@ -280,3 +280,13 @@ decap, plus the twelve SRAMs.
      - 0 router markers; 0 antenna nets
      - 1.55 cells + 0.85 SRAM (52.16%)
      - ``integrated_fourth.rst``
+   * - int-4b
+     - int-4's ECO result through one more ECO pass at ade1f9f (its second pass stopped)
+     - final layout and GDS, whole sign-off run whole6 (SIGNOFF FAIL)
+     - −0.055 (``rx_ready``), on a layout with 764 open nets
+     - not counted
+     - shift chain inputs −0.142 fast, capture −0.016 fast
+     - 0
+     - 764 nets without wires (every net with an antenna diode but one); see the record
+     - 1.55 cells + 0.85 SRAM
+     - ``integrated_fourth.rst``

@@ -27,8 +27,13 @@ now. Its figures are in `runs/signoff.csv` (written by `signoff run
 
 HEAD (the commit that holds this README) runs the ECO in passes from a fresh
 extraction (993228c), removes the tree builder's dead mux copy (4cf510e and
-ade1f9f) and leaves the clock divider off the scan chains (35fecb9). No
-complete layout has been built and signed off from HEAD yet.
+ade1f9f), takes antenna diodes off their nets during repair only where they
+break the fanout limit (f995f43) and leaves the clock divider off the scan
+chains (35fecb9). One more ECO pass on int-4's result (int-4b) cleared the
+lane-store setup, the removal and the electrical misses, but lost the wires of
+764 nets with antenna diodes, the fault that f995f43 mends, so its sign-off
+run (whole6) is not counted (`runs/integrated_fourth.rst`). No complete layout
+has been built and signed off from HEAD yet.
 
 ## Targets and results
 
@@ -92,10 +97,10 @@ Open, with the figures above and the rows of `signoff/pending`:
 - `rx_ready`, 0.068 ns short in its third layout, with the pad itself taking
   3.58 ns of the 4.75 ns budget;
 - setup on 15 lane-store endpoints, the test-mode removal at the fast corner
-  and 12 electrical limits, all on nets that the ECO's last antenna passes
-  rerouted after its repairs. The ECO now runs further passes from a fresh
-  extraction; a first such pass on int-4's result (int-4b) read only
-  `rx_ready` in its own view;
+  and 12 electrical limits, on nets that the ECO's second round rerouted after
+  its repairs, since it had taken every antenna diode off its net and put it
+  back (mended in f995f43, and the ECO now runs further passes from a fresh
+  extraction);
 - the dead copy of the `core_div2_clk` mux, which also kept our power and IR
   runs from reading int-4's parasitics (removed by the flow from 4cf510e on);
 - the divider's port window in shift (the flow leaves it off the chains from

@@ -156,13 +156,15 @@ pass for these; it was stopped after a few minutes, to leave time for the
 sign-off run of this session, and pass 1's layout was finished and signed off
 as it stood (whole6).
 
-The layout is broken. whole6 failed the routing and parasitics checks::
+The layout is broken. whole6 ended in SIGNOFF FAIL (24 passed; failed:
+routing, lvs, parasitics; open: slack, clocks), on these lines::
 
     fail opens: 764 of 103216 signal nets open: core_rx_data[0] (u_core/u_link_rx/u_frame_ram/port_data[0]$_DFF_NN0_/SCD
     on Metal1 at 397.800 545.700 um does not reach g_link_pads[0].u_pad_rx_data/p2c), ...
     fail slow_1p08V_125C: 764 of 103171 loaded nets have no or partial parasitics (unrouted or open?)
 
-and ``make capture-power`` stopped on 754 drivers without parasitics. The 764
+LVS matched 25 of its 26 items, and ``make capture-power`` stopped on 754
+drivers without parasitics. The 764
 nets are all but one of the 765 nets that carry antenna diodes, and none has a
 wire in ``6_1_fill.odb``. Before each round's repair the ECO took every diode
 off its net (so that repair_design would not count diodes as loads) and put it

@@ -180,3 +180,28 @@ nets again in the same round.
 whole6 otherwise read ``rx_ready`` at -0.055 ns, the hold misses above, no
 electrical miss and a clean structure check, but those timing figures stand on
 a layout with open nets and are not counted as results.
+
+int-4c: the same pass with the diodes left on their nets
+--------------------------------------------------------
+
+int-4c repeats int-4b's pass on int-4's ECO result at f995f43 (one pass, six
+threads, 52 minutes), with the diodes taken off only the 294 nets that they
+push over the fanout limit. It was not finished to GDS nor signed off; these
+are the ECO's check on its own extraction, the figures that whole5 matched on
+int-4. Every net with a diode (768) has its wires.
+
+==================  ===================  ==================
+scene               int-4 (whole5)       int-4c
+==================  ===================  ==================
+func, slow setup    -0.429 (15 ends)     -0.139 (9 ends)
+shift, fast hold    -0.123 (58 ends)     +0.001
+capture, fast hold  -0.123 (58 ends)     +0.001
+electrical, slow    1 slew, 11 cap       1 slew, 1 cap
+antenna nets        0                    0
+==================  ===================  ==================
+
+The ECO's own view after its second round still read only ``rx_ready``
+(-0.068 ns), so the view and the extraction still part, by less: the second
+round, which changed no cell, rerouted the 294 nets whose diodes had left
+and rejoined them. The next layout runs with ``ECO_PASSES`` at 2, where a
+second pass starts from this extraction.

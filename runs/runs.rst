@@ -290,3 +290,13 @@ decap, plus the twelve SRAMs.
      - 764 nets without wires (every net with an antenna diode but one); see the record
      - 1.55 cells + 0.85 SRAM
      - ``integrated_fourth.rst``
+   * - int-4c
+     - int-4's ECO result through one ECO pass at f995f43
+     - ECO and its check on its own extraction (no GDS, no sign-off)
+     - −0.139 (9 lane-store endpoints)
+     - not read
+     - met (+0.001 fast)
+     - 0
+     - 0 antenna nets; no net without wires
+     - 1.55 cells + 0.85 SRAM
+     - ``integrated_fourth.rst``

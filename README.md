@@ -32,8 +32,11 @@ break the fanout limit (f995f43) and leaves the clock divider off the scan
 chains (35fecb9). One more ECO pass on int-4's result (int-4b) cleared the
 lane-store setup, the removal and the electrical misses, but lost the wires of
 764 nets with antenna diodes, the fault that f995f43 mends, so its sign-off
-run (whole6) is not counted (`runs/integrated_fourth.rst`). No complete layout
-has been built and signed off from HEAD yet.
+run (whole6) is not counted (`runs/integrated_fourth.rst`). The same pass at
+f995f43 (int-4c, not signed off) read setup −0.139 ns on 9 lane-store
+endpoints, hold and removal met and 2 electrical misses in the ECO's check on
+its own extraction. No complete layout has been built and signed off from HEAD
+yet.
 
 ## Targets and results
 

@@ -185,7 +185,7 @@ int-4c: the same pass with the diodes left on their nets
 --------------------------------------------------------
 
 int-4c repeats int-4b's pass on int-4's ECO result at f995f43 (one pass, six
-threads, 52 minutes), with the diodes taken off only the 294 nets that they
+threads, 55 minutes), with the diodes taken off only the 294 nets that they
 push over the fanout limit. It was not finished to GDS nor signed off; these
 are the ECO's check on its own extraction, the figures that whole5 matched on
 int-4. Every net with a diode (768) has its wires.

@@ -682,6 +682,11 @@ tree hangs behind one buffer next to the mux, so the mux drives two short loads.
 At the slow corner with the 5% derate the pad alone takes 3.58 ns of the 4.75 ns
 left after the clock uncertainty, and the pad in, the mux, the register, the
 gate and the pad's driver take about 1.35 ns (run int-4 at the tree stage).
+The force gate is built at placement as a NAND of the register and the
+inverted force bit followed by an inverter that drives the pad, in place of
+the synthesized NOR and its buffer, which takes about 0.2 ns off the path
+(a what-if on run int-4's layout). Each register's other loads sit behind a
+buffer of their own.
 
 Resets
 ~~~~~~

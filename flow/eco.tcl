@@ -345,6 +345,94 @@ proc eco_misses {} {
   return $misses
 }
 
+# Divider clock
+# The tree stage balances core_div2_clk against core_clk on estimated wires, which read
+# the divider's long tree to the east pads slower than extraction does: in run int-4 its
+# registers came 0.32 ns ahead of the core_clk registers at the slow corner and 0.23 ns
+# at the fast one. One delay cell in front of the divider's clock pin, chosen on the
+# extracted arrivals of the slow corner, brings them back to the core_clk mean.
+proc eco_arrival { pin scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 5 $pin
+  set text [sta::redirect_string_end]
+  set latest ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^\((\S+) ([\^v])\) r \S+:(\S+) f} $line -> clock edge rise_max] && $rise_max ne "---" } {
+      set edge_ns [expr {[lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]] * 1e9}]
+      set arrival [expr {$rise_max - $edge_ns}]
+      if { $latest eq "" || $arrival > $latest } {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+proc eco_mean_arrival { pins scene } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [eco_arrival $pin $scene]
+    if { $arrival ne "" } {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 1001 "No clock arrival at the pins measured in $scene."
+  }
+  return [expr {$sum / $count}]
+}
+
+proc eco_balance_divider { scene } {
+  set_mode $scene
+  set divider_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clock_reset/u_div2_buffer/u_buffer/A]] \
+    -filter "direction == output"]
+  set divider [get_cells -of_objects $divider_output]
+  set divider_clock [get_pins [get_full_name $divider]/CLK]
+  set core_pins {}
+  foreach pin [concat [all_registers -rise_clock core_clk -clock_pins] [get_pins -quiet */A_CLK]] {
+    if { $pin ne $divider_clock } {
+      lappend core_pins $pin
+    }
+  }
+  set div2_pins [all_registers -clock core_div2_clk -clock_pins]
+  set core_mean [eco_mean_arrival $core_pins $scene]
+  set div2_mean [eco_mean_arrival $div2_pins $scene]
+  set short [expr {$core_mean - $div2_mean}]
+  utl::info FLW 1002 [format "core_div2_clk registers at %.3f ns, core_clk registers at %.3f ns in %s." \
+    $div2_mean $core_mean $scene]
+  if { $short < 0.1 } {
+    return
+  }
+
+  # The generated clock's latency is not timed again after a cell swap, so each
+  # candidate is judged by the arrival at the divider's own clock pin.
+  set start [eco_arrival $divider_clock $scene]
+  unset_dont_touch $divider
+  set location [[sta::sta_to_db_inst $divider] getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_clock \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name eco_divider_delay -net_name eco_divider_delay
+  set net [[sta::sta_to_db_pin $divider_clock] getNet]
+  $net setSigType CLOCK
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $divider_clock] -filter "direction == output"]]
+  set best ""
+  set best_added ""
+  foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+    set added [expr {[eco_arrival $divider_clock $scene] - $start}]
+    if { $best eq "" || abs($added - $short) < abs($best_added - $short) } {
+      set best $cell
+      set best_added $added
+    }
+  }
+  replace_cell $delay [lindex [get_lib_cells */$best] 0]
+  set_dont_touch [list $divider $delay]
+  utl::info FLW 1003 [format "%s (%s) in front of the divider's clock pin: %.3f ns later, for %.3f ns." \
+    [get_full_name $delay] $best $best_added $short]
+}
+
 remove_fillers
 source [file join [file dirname [info script]] dead_cells.tcl]
 set ::eco_clock_nets [remove_dead_clones]
@@ -375,6 +463,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # stopped on it (RSZ-0074: its global route reached one of its pins), and the path is
     # bound by the output pad rather than by this net.
     set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
+
+    eco_balance_divider func_slow
   }
 
   # Electrical repair

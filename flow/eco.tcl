@@ -384,8 +384,9 @@ proc eco_mean_arrival { pins scene } {
   return [expr {$sum / $count}]
 }
 
+# The commands without a scene argument take the current one, which is set here.
 proc eco_balance_divider { scene } {
-  set_mode $scene
+  sta::set_cmd_scene [sta::find_scene $scene]
   set divider_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clock_reset/u_div2_buffer/u_buffer/A]] \
     -filter "direction == output"]
   set divider [get_cells -of_objects $divider_output]
@@ -403,6 +404,7 @@ proc eco_balance_divider { scene } {
   utl::info FLW 1002 [format "core_div2_clk registers at %.3f ns, core_clk registers at %.3f ns in %s." \
     $div2_mean $core_mean $scene]
   if { $short < 0.1 } {
+    sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
     return
   }
 
@@ -431,6 +433,8 @@ proc eco_balance_divider { scene } {
   set_dont_touch [list $divider $delay]
   utl::info FLW 1003 [format "%s (%s) in front of the divider's clock pin: %.3f ns later, for %.3f ns." \
     [get_full_name $delay] $best $best_added $short]
+  # eco_load leaves its last scene current, and the rest of the ECO runs that way
+  sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
 }
 
 remove_fillers

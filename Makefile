@@ -35,9 +35,11 @@ SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 c
                  check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture \
                  bist-final scan-capture-final check-views
 
+# The sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
 signoff: views
 	status=0; \
-	signoff run signoff/mwf_chip.toml || status=1; \
+	signoff run signoff/mwf_chip.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 	    FINAL_SPEF=$(ECO_RESULTS)/6_final.spef GATE_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \

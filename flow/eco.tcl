@@ -612,9 +612,42 @@ foreach inst $locked {
 }
 eco_report routed
 
-# Fill
+# Fill and supplies
+# global_connect leaves cells marked dont_touch alone, so the removal delay cells of a
+# later pass kept their supply pins open in the release run (sign-off's grid and ir
+# checks failed on them). Their mark is lifted while the supplies are connected.
 filler_placement $::env(FILL_CELLS)
+set held {}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      lappend held $inst
+      break
+    }
+  }
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr open_supplies
+    }
+  }
+}
+if { $open_supplies > 0 } {
+  utl::error FLW 1004 "$open_supplies supply pins on no net after global_connect."
+}
+utl::info FLW 1005 "[llength $held] cells marked dont_touch had their supplies connected."
 
 # The placement check reports what it finds and the run goes on, so the database can be
 # read; sign-off's placement check judges it.

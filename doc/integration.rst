@@ -8,11 +8,11 @@ kit (``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs). The
 protocols on the pins are in the interface specification (*Cambric-MWF
 interface*).
 
-Every measured figure names the run that produced it. The port slacks and
-sign-off's power and drop are from run int-4, the latest signed-off layout
-(*Fourth integrated layout*); the pin models and our own power and drop
-analysis are still from run int-2 (*Second integrated layout (int-2)*), since
-int-4's dead mux copy kept our power analysis from reading its parasitics.
+Every measured figure names the run that produced it. The port slacks, the
+power and our own drop analysis are from the release run rel-1 (*Release run
+rel-1*), built by ``make signoff`` from a clean checkout; sign-off's own drop
+check could not run on that layout (five cells with open supply pins, see
+*Release run rel-1*), so its figures are from run int-4.
 Figures that rest on an SRAM abstract or on an SRAM view outside its corner
 are marked as estimates.
 
@@ -224,64 +224,62 @@ cuts a level that the host samples (see *Timing constraints*, Crossings).
 The link out is source-synchronous, and the Liberty views cannot express it
 (see below), so its margins are given from the full layout only. In the same
 way as sign-off (5% derates, the specified uncertainty, the extracted
-parasitics of each corner), the final layout of int-4 leaves these slacks at
+parasitics of each corner), the final layout of rel-1 leaves these slacks at
 the pins (``make views``, port_slack files):
 
 =======================================  ===============  ===============  ===============
-int-4, setup / hold slack                slow             typ              fast
+rel-1, setup / hold slack                slow             typ              fast
 =======================================  ===============  ===============  ===============
-``rx_sof``, ``rx_data``                  0.04 / 1.37 ns   1.78 / 0.74 ns   2.70 / 0.41 ns
-``rx_ready``                             −0.07 / 4.04 ns  1.85 / 2.24 ns   2.76 / 1.43 ns
-``tx_sof``, ``tx_data`` against          1.91 / 1.22 ns   2.97 / 0.62 ns   3.56 / 0.31 ns
+``rx_sof``, ``rx_data``                  0.16 / 1.81 ns   1.86 / 1.05 ns   2.75 / 0.63 ns
+``rx_ready``                             −0.05 / 4.05 ns  1.86 / 2.24 ns   2.76 / 1.43 ns
+``tx_sof``, ``tx_data`` against          2.05 / 1.23 ns   3.04 / 0.63 ns   3.60 / 0.32 ns
 ``tx_clk``
-``spi_cs_n``, ``spi_mosi``               48.82 / 1.20 ns  49.95 / 0.80 ns  50.54 / 0.55 ns
-``spi_miso``                             46.04 / 4.77 ns  48.40 / 2.69 ns  49.57 / 1.74 ns
+``spi_cs_n``, ``spi_mosi``               47.93 / 1.88 ns  49.40 / 1.21 ns  50.18 / 0.83 ns
+``spi_miso``                             46.03 / 4.79 ns  48.39 / 2.70 ns  49.56 / 1.75 ns
 =======================================  ===============  ===============  ===============
 
-``rx_ready`` setup at the slow corner misses on int-4 and stands open in the
+``rx_ready`` setup at the slow corner misses on rel-1 and stands open in the
 sign-off: the 16 mA pad into 5 pF takes 3.58 ns of the 4.75 ns left to the
-chip. Sign-off times the slow and fast corners only. The typical column is our
-own. On int-2 the same table read −0.21 ns for ``rx_ready`` and −0.04 ns of
-input hold at the fast corner.
+chip. The output stage that placement builds from commit 64146dc on (a NAND
+and a pad-driving inverter in place of the synthesized NOR and its buffer)
+read +0.14 ns in run int-5, on the ECO's extraction and not yet at sign-off.
+Sign-off times the slow and fast corners only. The typical column is our own.
+On int-4 the same table read −0.07 ns for ``rx_ready`` and 0.04 ns of input
+setup at the slow corner.
 
 Power and IR drop
 -----------------
 
-Power is at the slow corner (1.08 V, 125 °C) on the final layout of int-2
+Power is at the slow corner (1.08 V, 125 °C) on the final layout of rel-1
 with its extracted parasitics, from a zero-delay simulation of the final
 netlist, as described in *Power virus: scan capture power and drop*.
 
-===========================  ==============  ========  ========  ========  ==================
-window                       standard cells  SRAMs     pads      total     run
+===========================  ==============  ========  ========  ==========
+window                       standard cells  SRAMs     pads      run
                              (clock tree)
-===========================  ==============  ========  ========  ========  ==================
-workload (``test=workload``  114.6 mW        0.49 mW   14.9 mW   130.0 mW  capture-power-int2
-bench, 2 µs)                 (71.8 mW)
-power virus (scan capture    163.5 mW        20.1 mW   35.4 mW   219.0 mW  capture-power-int2
-cycle ``capture_4``)         (71.8 mW)
-===========================  ==============  ========  ========  ========  ==================
+===========================  ==============  ========  ========  ==========
+workload (``test=workload``  97.8 mW         0.26 mW   14.9 mW   rel-1
+bench, 2 µs)                 (55.2 mW)
+power virus (scan capture    145.1 mW        18.50 mW  35.4 mW   rel-1
+cycle ``capture_4``)         (55.3 mW)
+===========================  ==============  ========  ========  ==========
 
 All of these are estimates. The simulation has no delays, so glitches are not
 counted, and the SRAMs' share comes from the kit's single-value SRAM power
-tables. The virus draws 1.43 times the workload's standard-cell power. Sign-off's
+tables. The virus draws 1.48 times the workload's standard-cell power. Sign-off's
 own power check runs the bench's ``test=virus``, which draws about what the
-workload does: 137.1 mW in all on int-2 (whole2), 72.0 mW of it in the clock
-tree.
+workload does: 120.4 mW in all on rel-1.
 
-Static drop at 1.25 times the virus's power (203.6 mW of standard cells, 273 mW
-in all with the SRAMs and pads scaled alike), fed from the twelve core supply
-pads:
+Static drop at 1.25 times the virus's power (180.5 mW of standard cells, with
+the SRAMs and pads scaled alike), fed from the twelve core supply pads:
 
 =========  ==================  ===========  ====================================  ================
 rail       worst drop          limit        where                                 run
 =========  ==================  ===========  ====================================  ================
-VDD        24.20 mV (2.24%)    21.6 mV      clock buffer beside the north-east    ir-capture-int2
-           (estimate)          (2%)         SRAM (2,046, 2,332 µm); the rest of
-                                            the die under about 12 mV
-VSS        11.88 mV (1.10%)    21.6 mV                                            ir-capture-int2
+VDD        7.36 mV (0.68%)     21.6 mV      the middle of the core, farthest      rel-1
+           (estimate)          (2%)         from the north and south supply pads
+VSS        6.74 mV (0.62%)     21.6 mV                                            rel-1
            (estimate)
-VDD, VSS   0.38% (4.15 mV)     1.6%         at sign-off's ``test=virus`` power    int-2, whole2
-           (estimate)                       (2% at 1.25 times that power)
 VDD        0.35% (3.80 mV)     1.6%         at sign-off's ``test=virus`` power    int-4, whole5
            (estimate)                       (120.0 mW in all)
 VSS        0.30% (3.23 mV)     1.6%                                               int-4, whole5
@@ -290,8 +288,9 @@ VSS        0.30% (3.23 mV)     1.6%                                             
 
 The drop figures are estimates because each SRAM enters the analysis as its
 abstract, with its current drawn at its supply pins, and the drop inside the
-SRAMs is not modelled. The VDD figure misses its limit on int-2 and stands
-open.
+SRAMs is not modelled. Both rails meet the limit with the base grid alone, so
+no local strap, via array or clock buffer move was needed (the maps are
+``runs/ir_capture_vdd.png`` and ``runs/ir_capture_vss.png``).
 
 The kit's fast SRAM view is characterized at −55 °C rather than the −40 °C of
 the fast corner, so fast-corner figures on paths through an SRAM are

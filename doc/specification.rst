@@ -666,7 +666,12 @@ of ``clk``, so its figure includes the pad's fall, which is about 0.8 ns slower
 than its rise at the slow corner with the 0.5 ns board edge. A ``core_div2_clk``
 register counts from the ``clk`` pad through the divider register, its buffer,
 the test mux and the ``core_div2_clk`` tree. The divider register's own clock
-pin is the root of that tree and is not a leaf. Arrivals are the late ones with
+pin is the root of that tree and is not a leaf. The tree stage clocks the
+divider early by the delay of its own tree, on estimated wires. Those read the
+long ``core_div2_clk`` wires to the east pads slower than extraction does, so
+the ECO puts one delay cell in front of the divider's clock pin, chosen on the
+extracted arrivals, to bring the ``core_div2_clk`` registers back to the
+``core_clk`` mean (int-4 had them 0.32 ns early). Arrivals are the late ones with
 the 5% derate. For example, a ``core_clk`` register at 3.2 ns, an SRAM
 input register at 3.4 ns after the falling edge and a ``tx_data`` register at
 3.0 ns after the rising edge give an insertion of 3.4 ns and a skew of 0.4 ns.

@@ -300,3 +300,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; no net without wires
      - 1.55 cells + 0.85 SRAM
      - ``integrated_fourth.rst``
+   * - rel-1
+     - b98d54e, clean clone, ``make signoff NUM_CORES=8`` (release run)
+     - final layout, GDS, views, sign-off (SIGNOFF FAIL) and own checks, 4 h 8 min to the end of sign-off
+     - −0.113 (sign-off, 4 lane load-data endpoints); ``rx_ready`` −0.053
+     - −0.327 (func, slow, sign-off)
+     - func met; shift chain input −0.155 fast, removal −0.077 fast (22 endpoints)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC and LVS clean; 10 open supply pins of 5 ECO cells
+     - 1.55 cells + 0.85 SRAM (52.18%)
+     - ``release_first.rst``

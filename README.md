@@ -11,62 +11,65 @@ a 135.168 MHz core clock, on a 2,933.28 µm square die.
 
 ![routed chip](runs/routed.png)
 
-The picture is the final layout of run int-4 (`runs/integrated_fourth.rst`):
-the frozen RTL of commit 4fe9e03 on the outline fixed at RTL freeze, from
-int-3's global placement, with the `rx_ready` output stage placed at its pad
-(18b0568), the clock trees of 72eabca, the ECO of b3e1b00 and the fill of
-18b0568. The whole sign-off run whole5 on that layout ends in SIGNOFF FAIL, so
-the chip is not signed off. DRC (density included), LVS, antennas, the power
-grid, sign-off's IR drop and every functional check pass. Setup misses by
-0.43 ns on 15 lane-store endpoints and `rx_ready` by 0.068 ns, the test-mode
-reset removal by 0.12 ns at the fast corner, and 12 electrical limits and one
-structure item fail. The last two had no row in `signoff/pending` when the run
-was made, which is why its verdict is FAIL rather than OPEN; they have rows
-now. Its figures are in `runs/signoff.csv` (written by `signoff run
---record`), and every miss stands in `signoff/pending`.
+## Release 1.0
 
-HEAD (the commit that holds this README) runs the ECO in passes from a fresh
-extraction (993228c), removes the tree builder's dead mux copy (4cf510e and
-ade1f9f), takes antenna diodes off their nets during repair only where they
-break the fanout limit (f995f43) and leaves the clock divider off the scan
-chains (35fecb9). One more ECO pass on int-4's result (int-4b) cleared the
-lane-store setup, the removal and the electrical misses, but lost the wires of
-764 nets with antenna diodes, the fault that f995f43 mends, so its sign-off
-run (whole6) is not counted (`runs/integrated_fourth.rst`). The same pass at
-f995f43 (int-4c, not signed off) read setup −0.139 ns on 9 lane-store
-endpoints, hold and removal met and 2 electrical misses in the ECO's check on
-its own extraction. No complete layout has been built and signed off from HEAD
-yet.
+Release 1.0 is commit b98d54e. Its release run rel-1 (`runs/release_first.rst`)
+is `make signoff` on a clean clone of that commit: synthesis of the frozen RTL
+through the flow, the ECO, fill and seal ring, the hand-off views, the sign-off
+run and our own checks, 4 h 8 min to the end of sign-off. The picture above is
+its final layout. **The chip is not signed off.** The sign-off run ends in
+SIGNOFF FAIL. DRC (density included), LVS, antennas, equivalence, crossings,
+gate-level simulation, coverage, mutants and power pass, and so do our scan,
+BIST, reset, utilization, layer, virus and IR checks. Setup, hold, removal,
+`rx_ready`, three capacitance limits, the divider's port window in shift and
+the core clock skew at the slow corner miss by small margins. Four groups
+fail outright, each for a fault of the flow or of the pending list rather than
+of the design: five ECO delay cells with open supply pins (grid, and the drop
+analysis that could not run), a pending row for a miss that the run no longer
+has (structure), and figures that were not recorded (record). The figures
+below are rel-1's unless a row names another run, and `runs/signoff.csv` holds
+them (a second sign-off run with `--record` on the same layout).
+
+HEAD (the commit that holds this README) mends the flow faults found by rel-1
+and adds what the work beside it gave, none of it yet in a signed-off layout:
+the ECO connects the supplies of cells marked dont_touch and stops if a supply
+pin stays open, `make signoff` records its figures, and the pending list
+follows rel-1. Placement rebuilds the `rx_ready` output stage as a NAND and a
+pad-driving inverter (64146dc), and the ECO balances the clock divider on its
+extracted arrivals (946a407). Run int-5 (`runs/integrated_fifth.rst`) took
+both through routing and the ECO: `rx_ready` read +0.140 ns there on the
+ECO's own extraction, against -0.053 ns in rel-1.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV, sign-off's maximum
 RC and the specified uncertainty unless a row says otherwise, on the final
-layout of int-4 (sign-off run whole5) unless the run column names another.
+layout of the release run rel-1.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 7.3982 ns, WNS ≥ 0 | func, bist and capture −0.429 ns on 15 lane-store write-data endpoints (1.56 ns in all), where a weak gate drives a net that the ECO's last antenna passes rerouted after its repairs; the ECO's own view read them met | int-4 (whole5) | open |
+| core clock, setup | 7.3982 ns, WNS ≥ 0 | func, bist and capture −0.113 ns on 4 lane load-data endpoints (0.327 ns in all); the ECO's last routing of nets with antenna diodes moved them after its repairs | rel-1 | open |
 | placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.028 ns with the slow corner's capacitance on a clean clone | ci-8 | met |
-| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | −0.068 ns: the 16 mA pad into 5 pF takes 3.58 ns of the 4.75 ns left after the clock uncertainty (int-2 −0.209, int-3b −1.44) | int-4 (whole5) | open |
-| hold and removal, fast and slow | ≥ 0 | func and bist met; in shift and capture the `rst_n` removal at 58 bank read registers misses by 0.123 ns at the fast corner, and one chain input's hold by 0.019 ns (int-3b: −0.75 and −0.32 ns) | int-4 (whole5) | open |
-| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | bench test=workload | met |
-| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | bench test=workload | met |
-| core clock tree insertion | ≤ 3.5 ns from the pad | 3.389 ns slow, 1.887 ns fast | int-4, `make check-clock-tree` | met |
-| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.948 ns slow, 0.762 ns fast: the rising leaves spread over 0.80 ns, and the `core_div2_clk` leaves come 0.32 ns before their mean | int-4, `make check-clock-tree` | open |
-| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | fanout and clock-pin slew met; in shift the divider register sits 2.41 ns from the mean against 1.2 (int-4 still has it on a chain) | int-4 (whole5) | open |
-| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,211 at synthesis, of which 80,945 logic (sign-off's count, buffers and ties aside) | whole5 | met |
-| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.16% of the core on the final layout | int-4, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | sign-off's ir at the power of test=virus (120 mW): VDD 3.80 mV (0.35%), VSS 3.23 mV (0.30%) against its 1.6%; our own run at 1.25 × the capture virus could not read int-4's parasitics (the dead mux copy's name); on int-2, with our analysis aligned to sign-off's method, VDD 7.32 mV (0.68%) and VSS 8.19 mV (0.76%), no hot spot, so no local strap was needed | whole5, ir-correlation (int-2) | met on int-2, open on int-4 |
-| virus power | ≥ 1.3 × workload | a scan capture cycle ranks first on int-3b's final netlist (9,076.5 weighted toggles per ns against 2,460.0 for the workload); its power was not measured on int-4 (same fault); on int-2 it took 1.43 × the workload's standard-cell power | int-3b ranking, capture-power-int2 | met on int-2, open on int-4 |
-| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops, all shift a pattern through on the final netlist; 8 capture patterns give 82,640 bits equal to the placed netlist's | int-4 | met |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | int-4, int-2 | met |
-| mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-4 (whole5) | met |
-| coverage | 90% of lines and branches | passes, in CI | int-4 (whole5), ci-8 | met |
-| DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included (GatPoly and Metal2 now above their minimums, `runs/fill_density.rst`); LVS 26 of 26; seal ring and fill in the GDS | int-4 (whole5) | met |
-| antenna | none over the ratio | none (183 nets before the ECO; its passes on the routed wires closed them) | int-4 (whole5) | met |
-| slew, capacitance, fanout | Liberty limits | 1 slew and 11 capacitance misses at the slow corner on nets rerouted after the ECO's repairs; fanout met everywhere, clocks included | int-4 (whole5) | open |
-| netlist structure | no undriven pin | one: the tree builder's copy of the `core_div2_clk` mux, left without a load and with its test-mode input open | int-4 (whole5) | open |
+| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | −0.053 ns, the 16 mA pad into 5 pF taking 3.58 ns of the 4.75 ns left (int-2 −0.209, int-3b −1.44, int-4 −0.068); the rebuilt output stage read +0.140 ns in int-5 on the ECO's extraction | rel-1, int-5 | open |
+| hold and removal, fast and slow | ≥ 0 | func and bist met; in shift the chain input `rx_data[2]` misses hold by 0.155 ns fast and 0.068 ns typical (4 endpoints), and the `rst_n` removal by 0.077 ns fast at 22 receiver registers in shift and capture | rel-1 | open |
+| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | rel-1, bench test=workload | met |
+| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | rel-1, bench test=workload | met |
+| core clock tree insertion | ≤ 3.5 ns from the pad | 3.333 ns slow, 1.821 ns fast | rel-1, `make check-clock-tree` | met |
+| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.628 ns slow (a falling-edge SRAM input register at 2.705 ns to a lane register at 3.333 ns), 0.541 ns fast; int-4 0.948 and 0.762 ns | rel-1, `make check-clock-tree` | open |
+| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | fanout and clock-pin slew met; in shift the clock divider sits 2.37 ns from the mean against 1.2, a port register through its `rst_n` reset | rel-1 | open |
+| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,211 at synthesis, of which 80,945 logic (sign-off's count, buffers and ties aside) | rel-1 | met |
+| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.18% of the core on the final layout | rel-1, `make check-utilization` | met |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (180.5 mW of standard cells): VDD 7.36 mV (0.68%), VSS 6.74 mV (0.62%), no hot spot, so no local strap was needed; sign-off's ir could not run on rel-1 (five cells with open supply pins) and passed on int-4 (VDD 3.80 mV, VSS 3.23 mV at test=virus's power) | rel-1, int-4 (whole5) | met by our run, open at sign-off |
+| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 145.1 mW of standard cells, 1.48 times the workload's 97.8 mW | rel-1, `make capture-power` | met |
+| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | rel-1 | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | rel-1, int-2 | met |
+| mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | rel-1 | met |
+| coverage | 90% of lines and branches | passes, in CI | rel-1, ci-8 | met |
+| DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included; LVS 26 of 26; seal ring and fill in the GDS | rel-1 | met |
+| antenna | none over the ratio | none | rel-1 | met |
+| slew, capacitance, fanout | Liberty limits | 3 capacitance misses at the slow corner (SRAM `A_DOUT` pins up to 68.8 fF against 64); slew and fanout met everywhere, clocks included | rel-1 | open |
+| power grid | every supply pin on its net | 10 supply pins of five ECO delay cells on no net (mended in the ECO at HEAD) | rel-1 | open |
+| netlist structure | no undriven pin | clean; the run failed the group only for a pending row left from int-4 | rel-1 | met |
 
 ## RTL freeze and outline
 
@@ -87,34 +90,35 @@ their bars and in CI), the constraints of all four modes with every exception
 reasoned, scan (sixteen chains stitched by location, our own shift and capture
 simulations on the final netlist), the memory BIST on the final netlist, and a
 flow from RTL to a routed, filled GDS with seal ring on the fixed outline that
-passes DRC (density included), LVS and the antenna rules. The flow times with
-the capacitance that sign-off reads at each corner, and its ECO reads
-sign-off's extraction and every mode's constraints, so the two agree to 0.1 ps
-on the same inputs (`runs/timing_correlation.rst`). The core clock tree meets
-its insertion limit. Our own IR analysis follows sign-off's method
-(`runs/ir_correlation.rst`). The hand-off views build with `make views`, and
-the integration notes are in `doc/integration.rst`.
+passes DRC (density included), LVS and the antenna rules from a clean
+checkout. The flow times with the capacitance that sign-off reads at each
+corner, and its ECO reads sign-off's extraction and every mode's constraints
+(`runs/timing_correlation.rst`). The core clock tree meets its insertion
+limit. The power virus and our own IR drop at 1.25 times its power meet their
+targets on the release layout, with the base grid alone. The hand-off views
+build with `make views`, and the integration notes are in
+`doc/integration.rst`.
 
 Open, with the figures above and the rows of `signoff/pending`:
 
-- `rx_ready`, 0.068 ns short in its third layout, with the pad itself taking
-  3.58 ns of the 4.75 ns budget;
-- setup on 15 lane-store endpoints, the test-mode removal at the fast corner
-  and 12 electrical limits, on nets that the ECO's second round rerouted after
-  its repairs, since it had taken every antenna diode off its net and put it
-  back (mended in f995f43, and the ECO now runs further passes from a fresh
-  extraction);
-- the dead copy of the `core_div2_clk` mux, which also kept our power and IR
-  runs from reading int-4's parasitics (removed by the flow from 4cf510e on);
-- the divider's port window in shift (the flow leaves it off the chains from
-  35fecb9 on);
-- the core clock skew, 0.948 ns slow and 0.762 ns fast against 0.6 ns;
-- `make check-views` on int-4: the slow Liberty model's `rx_ready` hold
-  slack is 0.087 ns off the full layout's (4.346 against 4.259 ns), beyond
-  the check's 0.05 ns; every other port and corner agrees.
+- setup on 4 lane load-data endpoints, the chain-input hold and the `rst_n`
+  removal in the test modes, and 3 capacitance limits, all within 0.16 ns or
+  5 fF. The ECO's own view read them met: its last round routes again the
+  nets whose antenna diodes left them for the repair, after the repair;
+- `rx_ready`, 0.053 ns short in its fourth layout, with the pad itself taking
+  3.58 ns of the 4.75 ns budget (the rebuilt output stage of HEAD is not yet
+  signed off);
+- the clock divider's port window in shift, where it counts as a port
+  register through its `rst_n` reset;
+- the core clock skew at the slow corner, 0.628 ns against 0.6 ns;
+- the five ECO cells with open supply pins, which kept sign-off's drop
+  analysis from running (mended at HEAD);
+- `make check-views`: the slow Liberty model's `rx_ready` hold slack is
+  0.070 ns off the full layout's (4.332 against 4.262 ns), beyond the check's
+  0.05 ns; every other port and corner agrees.
 
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
-signal nets above Metal5; it was run again on int-4 with the same result. That
+signal nets above Metal5; it was run again on rel-1 with the same result. That
 item stays open with a 'tool:' row, and our own `make check-signal-layers`
 stands in: it finds no signal wire or via above Metal5 in the final DEF.
 

@@ -28,14 +28,14 @@ took 0.231 ns. The force register drove 0.22 pF, because its other load sits
 A what-if on int-4's final database (OpenSTA with placement-estimated wires,
 so only the differences count) compared the stages:
 
-==========================================================  =============  =============
-stage after the registers                                   ready path     force path
-==========================================================  =============  =============
-NOR2B and ``buf_8`` (int-4)                                 -0.174         +0.173
-same, the force register's far load behind a ``buf_2``      -0.128         +0.883
-AND2 of the register and the inverted force bit, ``buf_8``  -0.077         +0.808
-NAND2 of the same and an ``inv_8`` driving the pad          -0.004         +0.863
-==========================================================  =============  =============
+============================================================  =============  =============
+stage after the registers                                     ready path     force path
+============================================================  =============  =============
+NOR2B and ``buf_8`` (int-4)                                   -0.174         +0.173
+same, the force register's far load behind a ``buf_2``        -0.128         +0.883
+AND2 of the register and the inverted force bit, ``buf_8``    -0.077         +0.808
+NAND2 of the same and an ``inv_8`` driving the pad            -0.004         +0.863
+============================================================  =============  =============
 
 ``flow/link_ready.tcl`` now builds the last form at placement: an inverter on
 the force bit, ``sg13g2_nand2_2`` and ``sg13g2_inv_8`` beside the pad, both
@@ -114,3 +114,23 @@ and its buffer. The ECO's check after the first pass read setup -0.431 ns on
 status synchronizer inputs at the fast corner, and 8 capacitance misses, the
 same kind of remainder that rel-1's first pass left and its second pass cut
 to -0.113 ns.
+
+``make check-clock-tree``'s script on the database and nominal extraction of
+that pass shows the divider balanced and the rest of the spread as in int-4,
+whose placement int-5 shares:
+
+======================================  =================  =================
+figure                                  int-4 (final)      int-5 (ECO pass 1)
+======================================  =================  =================
+``core_div2_clk`` mean less rising      -0.302 ns          -0.039 ns
+mean, slow
+skew, slow                              0.948 ns           0.743 ns
+rising leaves' spread, slow             0.796 ns           0.713 ns
+skew, fast                              0.762 ns           0.518 ns
+insertion, slow / fast                  3.389 / 1.887 ns   3.387 / 1.785 ns
+======================================  =================  =================
+
+At the slow corner the spread now runs from a falling-edge SRAM input register
+of bank 1 (2.644 ns) to a bank 6 write-data register (3.387 ns) at the end of
+one late rising branch, the same kind of branch as int-4's. rel-1, placed
+afresh, had no such branch (rising spread 0.439 ns) and missed by 0.028 ns.

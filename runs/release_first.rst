@@ -116,6 +116,9 @@ clock skew                          0.628 ns slow, 0.541 ns fast                
 scan shift                          16 chains, 10,329 flops                     pass
 scan capture                        16 chains equal to the placed netlist       pass
 memory BIST                         12 of 12 SRAMs pass March C-                pass
+BIST and scan on broken inputs      a stuck bit (SRAM 6) and a coupling fault   pass
+                                    (SRAM 11) fail their SRAM alone; a changed
+                                    gate and a broken enable fail the capture
 virus ratio                         capture_4 at 1.48 times the workload        pass
 IR at 1.25 times the virus          VDD 7.36 mV (0.68%), VSS 6.74 mV (0.62%)    pass
 views                               every port within 0.05 ns but the slow      fail

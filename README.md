@@ -62,7 +62,7 @@ layout of the release run rel-1.
 | IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (180.5 mW of standard cells): VDD 7.36 mV (0.68%), VSS 6.74 mV (0.62%), no hot spot, so no local strap was needed; sign-off's ir could not run on rel-1 (five cells with open supply pins) and passed on int-4 (VDD 3.80 mV, VSS 3.23 mV at test=virus's power) | rel-1, int-4 (whole5) | met by our run, open at sign-off |
 | virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 145.1 mW of standard cells, 1.48 times the workload's 97.8 mW | rel-1, `make capture-power` | met |
 | scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | rel-1 | met |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit and a coupling fault are each found in their SRAM alone (int-2) | rel-1, int-2 | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`) | rel-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | rel-1 | met |
 | coverage | 90% of lines and branches | passes, in CI | rel-1, ci-8 | met |
 | DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included; LVS 26 of 26; seal ring and fill in the GDS | rel-1 | met |

@@ -9,7 +9,8 @@ ended 4 h 8 min later. Our own checks of the final layout were also started
 as soon as the layout existed, with the same make targets in a second clean
 checkout of b98d54e (``make check-... FINAL_ODB=...`` on rel-1's database),
 so that their figures were in before the release run's own sequential pass
-through them; the figures below are from that second checkout.
+through them; the figures below are from that second checkout. The release
+run's own pass through the checks had not ended when this record was written.
 
 Flow
 ----
@@ -78,7 +79,8 @@ failed groups:
   excepted endpoints. ``make signoff`` did not pass ``--record``, so the
   figures were held to those of int-4 in ``runs/signoff.csv``. It does now,
   and ``runs/signoff.csv`` holds rel-1's figures from a second sign-off run
-  with ``--record`` on the same layout.
+  with ``--record`` on the same layout, which ended with the same verdict
+  (its record group not applicable, as it was the one recording).
 
 The open groups, each with its row in ``signoff/pending``:
 

@@ -631,7 +631,13 @@ clock              source              func, bist   shift         capture
 ``core_div2_clk`` and ``tx_clk`` are related to ``core_clk`` by phase, so paths
 between them are timed, without synchronizers. In ``test_mode`` every register
 runs on ``clk`` through the clock muxes, the divider is bypassed, and every
-reset comes straight from ``rst_n``.
+reset comes straight from ``rst_n``, except the divider's own: the divider
+register is held in reset by ``test_mode``, since nothing uses it there. With
+its reset from ``rst_n`` it counted as a register on the ``rst_n`` port path
+in shift, and its clock pin, the root of the ``core_div2_clk`` tree, lay
+2.369 ns from the mean arrival against the sign-off window of 1.2 ns (release
+run rel-1). Held in test mode, its ``div2_phase`` output is low there, so the
+transmitter starts no burst in the test modes.
 
 Clock trees
 ~~~~~~~~~~~

@@ -260,6 +260,11 @@ proc eco_buffer_misses {} {
 # reset pin gets delay cells of its own, on a branch that feeds only the failing pins
 # of one net, so no other pin's recovery changes. In func the reset is timed by
 # set_max_delay alone (7.4 ns), which the added delay stays well inside.
+# The chain inputs' scan data pins (SCD) get the same: in release run rel-1 repair_timing
+# left flags_odd[84]/SCD at -0.115 ns (shift, fast) behind four delay cells, with 24 ns
+# of shift setup to spare. The margin of 0.15 ns covers the gap between this view and
+# the extracted one after the round's routing: in rel-1 the removal read as met here
+# and -0.077 ns on the extracted layout, and the chain input -0.115 and -0.155 ns.
 proc eco_removal_delays { max_steps margin } {
   for {set step 1} {$step <= $max_steps} {incr step} {
     set by_net [dict create]
@@ -272,7 +277,7 @@ proc eco_removal_delays { max_steps margin } {
                       -endpoint_path_count 1 -slack_max $margin -scenes $scene] {
         set pin [$path pin]
         set name [get_full_name $pin]
-        if { ![string match */RESET_B $name] } {
+        if { ![string match */RESET_B $name] && ![string match */SCD $name] } {
           continue
         }
         set slack [$path slack]
@@ -284,7 +289,7 @@ proc eco_removal_delays { max_steps margin } {
       }
     }
     if { [dict size $by_net] == 0 } {
-      utl::info FLW 957 "Reset removal in the test modes met after [expr {$step - 1}] delay steps."
+      utl::info FLW 957 "Reset removal and chain-input hold in the test modes met after [expr {$step - 1}] delay steps."
       return
     }
     set pins 0
@@ -305,7 +310,7 @@ proc eco_removal_delays { max_steps margin } {
         [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]
       incr pins [dict size $loads]
     }
-    utl::info FLW 958 [format "Reset removal step %d: worst %.3f ns; a delay cell before %d reset pins on %d nets." \
+    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; a delay cell before %d reset or scan data pins on %d nets." \
       $step $worst $pins [dict size $by_net]]
   }
 }
@@ -485,7 +490,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # rst_n paths that the hold pass had just put in.
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
-  eco_removal_delays 4 0.05
+  eco_removal_delays 4 0.15
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {
     exit

@@ -220,6 +220,21 @@ foreach place [list [list $pad_driver $x $y] [list $nand [expr {$x + $step / 3}]
   utl::info FLW 999 [format "%s (%s) placed at (%.1f, %.1f) um beside the rx_ready pad." [$inst getName] \
     [[$inst getMaster] getName] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
 }
+# global_connect leaves cells marked dont_touch alone, so the new cells get their
+# supplies here, before the mark.
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+if { $vdd eq "NULL" || $vss eq "NULL" } {
+  utl::error FLW 1006 "No VDD or VSS net for the rx_ready output stage."
+}
+foreach inst [list $force_inverter $nand $pad_driver] {
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER { $iterm connect $vdd }
+      GROUND { $iterm connect $vss }
+    }
+  }
+}
 foreach inst [list $nand $pad_driver] {
   $inst setDoNotTouch 1
 }

@@ -2,7 +2,8 @@
 //
 // core_div2_clk is a divider register on core_clk behind a clock buffer, and
 // tx_clk is it forwarded through a second buffer. In test mode every clock is
-// replaced by clk and every reset comes straight from rst_n. The soft reset
+// replaced by clk, every reset comes straight from rst_n, and the divider is
+// held in reset. The soft reset
 // enters the core and receive domains at once, and the transmit domains only
 // once no burst is active, so a burst in progress always completes.
 module mwf_clock_reset (
@@ -39,10 +40,17 @@ module mwf_clock_reset (
     );
 
     // divider
+    // In test mode core_div2_clk is clk, so the divider has no use there and is
+    // held in reset. Its clock pin is the root of core_div2_clk's tree, about
+    // 2.4 ns ahead of the other core_clk registers; with its reset straight from
+    // rst_n in the test modes it would count as a register on the rst_n port
+    // path, outside the port arrival window in shift (sign-off clocks group,
+    // release run rel-1: 2.369 ns against 1.2 ns).
     reg divider;
+    wire divider_rst_n = core_hard_rst_n & ~test_mode;
 
-    always @(posedge clk or negedge core_hard_rst_n) begin
-        if (!core_hard_rst_n) begin
+    always @(posedge clk or negedge divider_rst_n) begin
+        if (!divider_rst_n) begin
             divider <= 1'b0;
         end else begin
             divider <= ~divider;

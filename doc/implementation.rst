@@ -161,7 +161,13 @@ folder gets a copy of the routed ``5_route.odb`` and ``5_route.sdc``. It
 extracts the routed wires and then, in this order:
 
 #. takes out the fillers and locks every placed cell,
-#. repairs setup and hold with the extracted parasitics,
+#. repairs setup and hold with the extracted parasitics; a net that a repair
+   changes gets a Steiner estimate, whose capacitance ``flow/eco_rc.tcl``
+   scales by the corner (1.12 slow, 0.88 fast, as sign-off extracts) and by
+   1.111, the ratio of extracted to estimated wire capacitance over the
+   signal nets of release run rel-1; setup is repaired to a margin of 0.1 ns
+   and then 0.05 ns, and reset pins and chain-input scan data pins in the test
+   modes get their own delay cells up to a margin of 0.15 ns,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move) and unlocks,
 #. destroys the wires of every net that touches a new, resized or moved cell,

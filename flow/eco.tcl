@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] eco_scenes.tcl]
 # platform's wire RC only serves the nets that the ECO changes.
 eco_load $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] eco_rc.tcl]
 set block [ord::get_db_block]
 eco_report before
 
@@ -485,11 +486,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Timing repair
   # Setup first, then hold in every mode at once, then setup again, each over every
   # scene: a hold buffer for a test mode is refused where it would cost setup in another.
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  # The margins leave room for the spread of the estimates against the extraction
+  # (flow/eco_rc.tcl): 0.06 ns of setup separated rel-1's last ECO view from its check.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   # The last pass may not remove buffers: on int-3b it took out five hold buffers on the
   # rst_n paths that the hold pass had just put in.
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
   eco_removal_delays 4 0.15
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {

@@ -677,7 +677,12 @@ divider early by the delay of its own tree, on estimated wires. Those read the
 long ``core_div2_clk`` wires to the east pads slower than extraction does, so
 the ECO puts one delay cell in front of the divider's clock pin, chosen on the
 extracted arrivals, to bring the ``core_div2_clk`` registers back to the
-``core_clk`` mean (int-4 had them 0.32 ns early). Arrivals are the late ones with
+``core_clk`` mean (int-4 had them 0.32 ns early). The falling-edge branch
+scales less between the corners than the rising one (release run rel-1: its
+leaves 0.144 ns ahead of the rising mean at slow and 0.150 ns behind it at
+fast), so the ECO also weighs one cell in front of the falling root
+(``core_clk_fall_root``) and puts in the one that gives the smallest skew at
+the worse of the slow and fast corners, or none. Arrivals are the late ones with
 the 5% derate. For example, a ``core_clk`` register at 3.2 ns, an SRAM
 input register at 3.4 ns after the falling edge and a ``tx_data`` register at
 3.0 ns after the rising edge give an insertion of 3.4 ns and a skew of 0.4 ns.

@@ -443,6 +443,143 @@ proc eco_balance_divider { scene } {
   sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
 }
 
+# Falling-edge tree against the rising one
+# The SRAM input registers run on the falling edge behind core_clk_fall_root, whose
+# branch scales less from the fast to the slow corner than the rising one: in release
+# run rel-1 the falling leaves' mean was 0.144 ns ahead of the rising mean at the slow
+# corner and 0.150 ns behind it at the fast one, and the skew over both was 0.628 ns
+# at slow (limit 0.6 ns) and 0.541 ns at fast. One cell in front of the falling root
+# moves the falling leaves later at both corners, by less at the fast one. Each
+# candidate is judged by the larger of the two corners' spreads of the late arrivals
+# over the rising leaves (SRAM clock pins included, the divider aside) and the falling
+# ones, with the falling leaves moved by the added delay at the root; none is put in
+# unless it makes that figure smaller.
+proc eco_balance_falling { scenes } {
+  set root [get_cells -quiet core_clk_fall_root]
+  if { [llength $root] != 1 } {
+    utl::warn FLW 1010 "No core_clk_fall_root; the falling tree is left as it is."
+    return
+  }
+  set root_input [get_pins core_clk_fall_root/A]
+  # The leaves are those of the first scene's mode (func): in the test modes every
+  # register runs on core_clk.
+  sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
+  set divider_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clock_reset/u_div2_buffer/u_buffer/A]] \
+    -filter "direction == output"]
+  set divider_clock [get_pins [get_full_name [get_cells -of_objects $divider_output]]/CLK]
+  # Flip-flop and SRAM clock pins, as scripts/clock_tree.tcl counts them: the scan
+  # lockup latches (GATE_N) are left out, and so are the rx_clk and spi_clk registers,
+  # which the ECO's func scenes also reach from core_clk through the test muxes.
+  set rising {}
+  set falling {}
+  foreach {edge pins} [list rising [concat [all_registers -rise_clock core_clk -clock_pins] [get_pins -quiet */A_CLK]] \
+                            falling [all_registers -fall_clock core_clk -clock_pins]] {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set clocks [get_name [get_property $pin clocks]]
+      if { $pin ne $divider_clock && [regexp {/(CLK|A_CLK)$} $name] &&
+           [lsearch -exact $clocks rx_clk] < 0 && [lsearch -exact $clocks spi_clk] < 0 } {
+        lappend $edge $pin
+      }
+    }
+  }
+  utl::info FLW 1017 "[llength $rising] rising and [llength $falling] falling core_clk leaves."
+  if { [llength $rising] == 0 || [llength $falling] == 0 } {
+    utl::error FLW 1011 "No rising or no falling core_clk leaves to balance."
+  }
+  set bounds [dict create]
+  set start [dict create]
+  foreach scene $scenes {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set names {}
+    foreach {set pins} [list rising $rising falling $falling] {
+      set low ""
+      set high ""
+      foreach pin $pins {
+        set arrival [eco_arrival $pin $scene]
+        if { $arrival eq "" } {
+          continue
+        }
+        if { $low eq "" || $arrival < $low } {
+          set low $arrival
+          set low_pin [get_full_name $pin]
+        }
+        if { $high eq "" || $arrival > $high } {
+          set high $arrival
+          set high_pin [get_full_name $pin]
+        }
+      }
+      if { $low eq "" } {
+        utl::error FLW 1012 "No clock arrival at the $set core_clk leaves in $scene."
+      }
+      dict set bounds $scene $set [list $low $high]
+      lappend names $low_pin $high_pin
+    }
+    dict set start $scene [eco_arrival $root_input $scene]
+    lassign [dict get $bounds $scene rising] rl rh
+    lassign [dict get $bounds $scene falling] fl fh
+    utl::info FLW 1013 [format "%s: rising leaves %.3f (%s) to %.3f ns (%s), falling leaves %.3f (%s) to %.3f ns (%s), skew %.3f ns." \
+      $scene $rl [lindex $names 0] $rh [lindex $names 1] $fl [lindex $names 2] $fh [lindex $names 3] \
+      [expr {max($rh, $fh) - min($rl, $fl)}]]
+  }
+
+  set location [[sta::sta_to_db_inst $root] getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $root_input \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name eco_falling_delay -net_name eco_falling_delay
+  set db_input [sta::sta_to_db_pin $root_input]
+  [$db_input getNet] setSigType CLOCK
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $root_input] -filter "direction == output"]]
+  set best none
+  set best_cost ""
+  foreach cell {none sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+    set cost 0.0
+    set shifts {}
+    if { $cell ne "none" } {
+      replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+    }
+    foreach scene $scenes {
+      set shift 0.0
+      if { $cell ne "none" } {
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set shift [expr {[eco_arrival $root_input $scene] - [dict get $start $scene]}]
+      }
+      lassign [dict get $bounds $scene rising] rl rh
+      lassign [dict get $bounds $scene falling] fl fh
+      set skew [expr {max($rh, $fh + $shift) - min($rl, $fl + $shift)}]
+      set cost [expr {max($cost, $skew)}]
+      lappend shifts [format "%s +%.3f skew %.3f" $scene $shift $skew]
+    }
+    utl::info FLW 1014 [format "Falling root behind %s: %s." $cell [join $shifts ", "]]
+    if { $best_cost eq "" || $cost < $best_cost - 0.005 } {
+      set best $cell
+      set best_cost $cost
+    }
+  }
+  if { $best eq "none" } {
+    # The cell comes out again: the root's input goes back on the net that fed the cell.
+    set db_delay [sta::sta_to_db_inst $delay]
+    set source_net [[$db_delay findITerm A] getNet]
+    set delay_net [$db_input getNet]
+    $db_input disconnect
+    foreach iterm [$db_delay getITerms] {
+      if { [$iterm getSigType] ni {POWER GROUND} } {
+        $iterm disconnect
+      }
+    }
+    $db_input connect $source_net
+    odb::dbInst_destroy $db_delay
+    odb::dbNet_destroy $delay_net
+    utl::info FLW 1015 [format "Falling tree left as it is: skew %.3f ns at the worse corner." $best_cost]
+  } else {
+    replace_cell $delay [lindex [get_lib_cells */$best] 0]
+    set_dont_touch $delay
+    utl::info FLW 1016 [format "%s (%s) in front of the falling root: skew %.3f ns at the worse corner." \
+      [get_full_name $delay] $best $best_cost]
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
+}
+
 remove_fillers
 source [file join [file dirname [info script]] dead_cells.tcl]
 set ::eco_clock_nets [remove_dead_clones]
@@ -475,6 +612,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
 
     eco_balance_divider func_slow
+    eco_balance_falling {func_slow func_fast}
   }
 
   # Electrical repair

@@ -801,6 +801,9 @@ if { [catch {check_placement -verbose -report_file $::env(REPORTS_DIR)/eco_place
   utl::warn FLW 955 "Placement check after the ECO failed: $message (see eco_placement.rpt)."
 }
 
+source [file join [file dirname [info script]] net_names.tcl]
+utl::info FLW 1019 "[rename_nets_named_as_instances $block] nets named as instances renamed."
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # The flow's own constraints go on to its final report unchanged.
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

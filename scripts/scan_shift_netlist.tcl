@@ -7,4 +7,6 @@ foreach name {ODB NETLIST} {
   }
 }
 read_db $::env(ODB)
+source [file join [file dirname [info script]] .. flow net_names.tcl]
+puts "[rename_nets_named_as_instances [ord::get_db_block]] nets named as instances renamed"
 write_verilog $::env(NETLIST)

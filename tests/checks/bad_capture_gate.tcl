@@ -4,6 +4,8 @@
 # that flop's chain.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. .. flow net_names.tcl]
+rename_nets_named_as_instances $block
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {

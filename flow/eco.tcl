@@ -266,7 +266,48 @@ proc eco_buffer_misses {} {
 # of shift setup to spare. The margin of 0.15 ns covers the gap between this view and
 # the extracted one after the round's routing: in rel-1 the removal read as met here
 # and -0.077 ns on the extracted layout, and the chain input -0.115 and -0.155 ns.
+# Worst setup or recovery slack at some pins over every scene, in ns (a path's slack
+# is in seconds)
+proc eco_max_slack { pins } {
+  set worst ""
+  foreach scene [eco_scenes] {
+    foreach path [sta::find_timing_paths -path_delay max -to $pins -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Takes an inserted buffer out again: its loads go back on the net that fed it.
+proc eco_remove_inserted { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  set source [[$inst findITerm A] getNet]
+  set branch [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$branch getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} } {
+      $iterm disconnect
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $branch
+}
+
 proc eco_removal_delays { max_steps margin } {
+  set blocked [dict create]
   for {set step 1} {$step <= $max_steps} {incr step} {
     set by_net [dict create]
     set worst {}
@@ -281,7 +322,10 @@ proc eco_removal_delays { max_steps margin } {
         if { ![string match */RESET_B $name] && ![string match */SCD $name] } {
           continue
         }
-        set slack [$path slack]
+        if { [dict exists $blocked $name] } {
+          continue
+        }
+        set slack [expr {[$path slack] * 1e9}]
         if { $worst eq {} || $slack < $worst } {
           set worst $slack
         }
@@ -290,10 +334,12 @@ proc eco_removal_delays { max_steps margin } {
       }
     }
     if { [dict size $by_net] == 0 } {
-      utl::info FLW 957 "Reset removal and chain-input hold in the test modes met after [expr {$step - 1}] delay steps."
+      utl::info FLW 957 "Reset removal and chain-input hold in the test modes met after [expr {$step - 1}] delay steps; [dict size $blocked] pins left where no delay cell fits their setup."
       return
     }
     set pins 0
+    set nets 0
+    set smaller 0
     dict for {net loads} $by_net {
       set xs {}
       set ys {}
@@ -307,12 +353,37 @@ proc eco_removal_delays { max_steps margin } {
       set load_pins [dict values $loads]
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
         -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
-      set_dont_touch [get_cells -of_objects [get_pins -of_objects \
+      set delay [get_cells -of_objects [get_pins -of_objects \
         [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]
+      # The delay may not cost setup or recovery in any scene: a chain input's scan data
+      # pin is also timed in func, against the link's input budget (in a first try of
+      # this step, four cells on one such branch left func setup at -1.09 ns). The
+      # largest cell that keeps 0.05 ns there stays; where none does, none goes in.
+      set kept ""
+      foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+        replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+        set slack [eco_max_slack $load_pins]
+        if { $slack eq "" || $slack >= 0.05 } {
+          set kept $cell
+          break
+        }
+      }
+      if { $kept eq "" } {
+        eco_remove_inserted $delay
+        foreach name [dict keys $loads] {
+          dict set blocked $name 1
+        }
+        continue
+      }
+      if { $kept ne "sg13g2_dlygate4sd3_1" } {
+        incr smaller
+      }
+      set_dont_touch $delay
       incr pins [dict size $loads]
+      incr nets
     }
-    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; a delay cell before %d reset or scan data pins on %d nets." \
-      $step $worst $pins [dict size $by_net]]
+    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; a delay cell before %d reset or scan data pins on %d nets (%d of them smaller than dlygate4sd3_1 for setup); %d pins where none fits." \
+      $step $worst $pins $nets $smaller [dict size $blocked]]
   }
 }
 

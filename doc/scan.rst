@@ -13,12 +13,14 @@ left off the chains. Its clock is taken about 2.7 ns ahead of the other
 ``core_clk`` registers so that the ``core_div2_clk`` registers meet the
 ``core_clk`` leaves, and on a chain it would be a port register in shift, far
 outside sign-off's window around the mean clock arrival (2.69 ns against 1.2 ns
-in run int-3b). Its ``SCE`` and ``SCD`` are tied low (``scan_divider_tie``), so
-it is cleared by ``rst_n`` and toggles on every ``clk`` edge in both test modes
-instead of being loaded. Taking it off the chains did not bring it into the
-window: in the release run rel-1 sign-off still counts it as a port register in
-shift (2.37 ns from the mean), through its ``rst_n`` reset, which the test
-modes take straight from the pad. That miss stands open.
+in run int-3b). Its ``SCE`` and ``SCD`` are tied low (``scan_divider_tie``).
+Taking it off the chains did not bring it into the window: in the release run
+rel-1 sign-off still counted it as a port register in shift (2.37 ns from the
+mean), through its ``rst_n`` reset, which the test modes take straight from
+the pad. Since then the RTL holds the divider in reset while ``test_mode`` is
+high (its reset is the core's hard reset and not ``test_mode``), so in both
+test modes it stays cleared, its output ``div2_phase`` is low, and no path
+from ``rst_n`` reaches it.
 
 Pins in test mode
 -----------------

@@ -702,7 +702,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # rst_n paths that the hold pass had just put in.
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-  eco_removal_delays 4 0.15
+  # Only in a pass's first round, whose routing takes up the thousands of nets that it
+  # changes: in a later round a new delay cell that the legalizer leaves where it was
+  # put can sit under the routed wires with no access to its pin, and the router then
+  # stops (DRT-0073 in int-6's first pass, on a dlygate4sd1_1 of the second round).
+  if { $round == 1 } {
+    eco_removal_delays 4 0.15
+  }
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {
     exit

@@ -7,6 +7,12 @@ if { [info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne "" } {
   set stage $::env(ECO_STAGE)
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+# A net that shares an instance's name reads in the SPEF as that instance's pin
+# (STA-1652 on rx_ready_nand and rx_ready_force_n in run int-6, whose two nets then kept
+# no parasitics in the ECO's view), so such nets take their new names before the
+# extraction, as flow/eco_scenes.tcl gives them on reading the database.
+source [file join [file dirname [info script]] net_names.tcl]
+utl::info FLW 1020 "[rename_nets_named_as_instances [ord::get_db_block]] nets named as instances renamed before extraction."
 
 # Cut resistances of the kit's LEF, as sign-off extracts with them. The platform's
 # setRC.tcl, which every flow stage sources, stores a tenth of them in the database.

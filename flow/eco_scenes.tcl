@@ -21,6 +21,9 @@ proc eco_load { odb spef_stem } {
     }
   }
   read_db $odb
+  # The same renaming as flow/eco_extract.tcl's, so that the SPEF's names match
+  source [file join $::eco_repo flow net_names.tcl]
+  rename_nets_named_as_instances [ord::get_db_block]
   foreach corner $::eco_corners {
     read_spef -name $corner ${spef_stem}_$corner.spef
   }

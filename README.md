@@ -30,15 +30,34 @@ has (structure), and figures that were not recorded (record). The figures
 below are rel-1's unless a row names another run, and `runs/signoff.csv` holds
 them (a second sign-off run with `--record` on the same layout).
 
-HEAD (the commit that holds this README) mends the flow faults found by rel-1
-and adds what the work beside it gave, none of it yet in a signed-off layout:
-the ECO connects the supplies of cells marked dont_touch and stops if a supply
-pin stays open, `make signoff` records its figures, and the pending list
-follows rel-1. Placement rebuilds the `rx_ready` output stage as a NAND and a
-pad-driving inverter (64146dc), and the ECO balances the clock divider on its
-extracted arrivals (946a407). Run int-5 (`runs/integrated_fifth.rst`) took
-both through routing and the ECO: `rx_ready` read +0.140 ns there on the
-ECO's own extraction, against -0.053 ns in rel-1.
+HEAD (the commit that holds this README) carries the fixes found by rel-1 and
+the runs since, none of them yet in a signed-off layout:
+
+- the ECO connects the supplies of cells marked dont_touch and stops if a
+  supply pin stays open, and `make signoff` records its figures;
+- placement rebuilds the `rx_ready` output stage as a NAND and a
+  pad-driving inverter (64146dc), whose cells now get their supplies before
+  they are marked dont_touch (b9064d7);
+- the RTL holds the clock divider in reset while `test_mode` is high
+  (b9064d7), so that sign-off no longer counts it as a port register on the
+  `rst_n` path in shift (rel-1: 2.369 ns from the mean against 1.2 ns);
+- the ECO estimates the nets that it changes with the corner's capacitance
+  factor and a calibration from rel-1's extraction (4439b97), balances the
+  divider (946a407) and the falling-edge tree (34d5c67) on its extracted
+  arrivals, and gives reset pins and chain-input scan data pins in the test
+  modes delay cells that keep setup in every scene (bd3218c, fec642e);
+- nets that share an instance's name are renamed before a netlist is
+  written (d7b068e), since Verilator stops on them.
+
+Run int-6 (`runs/integrated_sixth.rst`) took these through routing and the
+ECO on a clean clone. It has no GDS and no sign-off: its first ECO was
+stopped for a fault of the new test-mode step and its second crashed in the
+router on a cell of its second round (both mended, in bd3218c and fec642e),
+and the third, a single pass, was the last run of the session. In the
+second ECO's own view after its repairs, setup was met in every scene
+(+0.088 ns, `rx_ready` included), with no electrical miss; hold missed only
+at four chain-input scan data pins in shift (-0.111 ns fast), where no delay
+fits the setup that func times on the same pins.
 
 ## Targets and results
 
@@ -74,7 +93,10 @@ layout of the release run rel-1.
 ## RTL freeze and outline
 
 The RTL is frozen at commit 4fe9e03. Any later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit. The outline was
+from a report, a review or a failing test, named in its commit. One change
+since: b9064d7 holds the clock divider in reset in test mode, for sign-off's
+clocks group in rel-1 (the divider 2.369 ns from the shift port window's mean
+against 1.2 ns, through its `rst_n` reset). The outline was
 set from the final layout of the frozen RTL (int-2) and is fixed in
 `flow/config.mk`: a 2,933.28 µm square die with a 2,144.16 × 2,147.04 µm core
 at the 393.12 µm inset. The power grid's base pitch (10 µm TopMetal1 and
@@ -103,14 +125,20 @@ Open, with the figures above and the rows of `signoff/pending`:
 
 - setup on 4 lane load-data endpoints, the chain-input hold and the `rst_n`
   removal in the test modes, and 3 capacitance limits, all within 0.16 ns or
-  5 fF. The ECO's own view read them met: its last round routes again the
-  nets whose antenna diodes left them for the repair, after the repair;
+  5 fF. The ECO's own view read them met: its estimates of the nets that it
+  changes read about 11% less wire capacitance than the extraction after it
+  (calibrated at HEAD). On four chain inputs, the scan data pin that needs
+  delay for hold in shift is also timed in func against the link's input
+  budget, and in int-6 no delay cell fitted both;
 - `rx_ready`, 0.053 ns short in its fourth layout, with the pad itself taking
   3.58 ns of the 4.75 ns budget (the rebuilt output stage of HEAD is not yet
   signed off);
-- the clock divider's port window in shift, where it counts as a port
-  register through its `rst_n` reset;
-- the core clock skew at the slow corner, 0.628 ns against 0.6 ns;
+- the clock divider's port window in shift, where it counted as a port
+  register through its `rst_n` reset (the RTL holds it in reset in test mode
+  at HEAD, not yet through a sign-off);
+- the core clock skew at the slow corner, 0.628 ns against 0.6 ns (the
+  falling-tree balance of HEAD read 0.546 ns in int-6's ECO view, not yet
+  measured on a finished layout);
 - the five ECO cells with open supply pins, which kept sign-off's drop
   analysis from running (mended at HEAD);
 - `make check-views`: the slow Liberty model's `rx_ready` hold slack is
@@ -120,7 +148,10 @@ Open, with the figures above and the rows of `signoff/pending`:
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5; it was run again on rel-1 with the same result. That
 item stays open with a 'tool:' row, and our own `make check-signal-layers`
-stands in: it finds no signal wire or via above Metal5 in the final DEF.
+stands in: it finds no signal wire or via above Metal5 in the final DEF. The
+item was tried again with sign-off 1.6d on rel-1's layout after the tool's
+notice of changes (`signoff run --only routing`), and is still open for the
+same reason.
 
 ## Hand-off views
 

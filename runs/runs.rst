@@ -310,3 +310,13 @@ decap, plus the twelve SRAMs.
      - 0 router markers; 0 antenna nets; DRC and LVS clean; 10 open supply pins of 5 ECO cells
      - 1.55 cells + 0.85 SRAM (52.18%)
      - ``release_first.rst``
+   * - int-6
+     - clean clone; flow to route at b9064d7 (divider held in reset in test mode), ECO at fec642e, one pass (``make do-eco ECO_PASSES=1``) after two stopped ECOs
+     - ECO and its check on its own extraction (no GDS, no sign-off)
+     - −0.095 (ECO check, 1 endpoint); ``rx_ready`` +0.099
+     - not read
+     - func met; shift −0.242 fast at chain inputs (15 endpoints), test-mode removal −0.147 slow (SPI registers)
+     - 0
+     - 0 antenna nets; 3 slew and 6 capacitance misses (slow); DRC and LVS not run
+     - not read
+     - ``integrated_sixth.rst``

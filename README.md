@@ -50,14 +50,17 @@ the runs since, none of them yet in a signed-off layout:
   written (d7b068e), since Verilator stops on them.
 
 Run int-6 (`runs/integrated_sixth.rst`) took these through routing and the
-ECO on a clean clone. It has no GDS and no sign-off: its first ECO was
-stopped for a fault of the new test-mode step and its second crashed in the
-router on a cell of its second round (both mended, in bd3218c and fec642e),
-and the third, a single pass, was the last run of the session. In the
-second ECO's own view after its repairs, setup was met in every scene
-(+0.088 ns, `rx_ready` included), with no electrical miss; hold missed only
-at four chain-input scan data pins in shift (-0.111 ns fast), where no delay
-fits the setup that func times on the same pins.
+ECO on a clean clone. It has no sign-off: its first ECO was stopped for a
+fault of the new test-mode step and its second crashed in the router on a
+cell of its second round (both mended, in bd3218c and fec642e), and the
+third ran one pass (`make do-eco ECO_PASSES=1`), so that its check could be
+read within the session. On that pass's own extraction: setup -0.095 ns at
+one endpoint (rel-1's first pass: -0.274 ns at 8), `rx_ready` +0.099 ns
+(rel-1: -0.053 ns at sign-off), hold -0.242 ns fast at the chain inputs'
+scan data pins in shift, where no delay fits the setup that func times on
+the same pins, test-mode removal -0.147 ns slow at the SPI registers, and 3
+slew and 6 capacitance misses at the slow corner. int-6's figures are not
+in the table below, which stays rel-1's.
 
 ## Targets and results
 

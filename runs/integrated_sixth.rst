@@ -136,7 +136,32 @@ Read against its causes:
 - Electrical: SRAM input slew and register outputs over 300 fF, at nets that
   the round's rerouting lengthened after the repair.
 
-The ECO then ended with ``make do-finish``; the final report, the GDS, our
-own checks and a sign-off of this layout did not run before the session's
-landing. Not run on int-6: sign-off, DRC, LVS, our clock-tree, scan, BIST,
-IR and view checks.
+After the ECO, ``make do-finish`` wrote the final report and
+``6_final.odb`` with its SPEF (5.6 minutes), and ``make check-clock-tree``
+and ``make check-utilization`` ran on them:
+
+=========================  ===========================================  ======
+check                      int-6                                        state
+=========================  ===========================================  ======
+utilization                52.44% of the core                           pass
+insertion, slow            3.594 ns at a falling-edge SRAM input        fail
+                           register of bank 4, 6 leaves over 3.5 ns
+skew, slow                 0.562 ns (a lane register at 3.032 ns to     pass
+                           that register)
+insertion, fast            2.021 ns                                     pass
+skew, fast                 0.617 ns (a ``core_div2_clk`` register at    fail
+                           1.404 ns to the same SRAM register)
+=========================  ===========================================  ======
+
+The falling-root cell (``dlygate4sd1_1``, +0.255 ns slow and +0.109 ns fast
+in the ECO's view) brought the slow skew under the limit but, chosen on skew
+alone, put the latest falling leaves over the insertion limit at slow and the
+fast spread over 0.6 ns: the falling leaves alone spread over 0.538 ns slow
+and 0.370 ns fast, and the choice counted neither the insertion limit nor
+the ``core_div2_clk`` leaves. The rising leaves spread over 0.407 ns slow
+(rel-1: 0.439 ns) and the ``core_div2_clk`` leaves sit 0.084 ns before the
+rising mean at slow (rel-1: 0.29 ns), after the divider's delay cell.
+
+The GDS, the sign-off run and our scan, BIST, IR and view checks had not run
+on int-6 when this record was written. Not run: sign-off, DRC, LVS, scan
+shift and capture, BIST, virus power and IR, views.

@@ -139,9 +139,10 @@ Open, with the figures above and the rows of `signoff/pending`:
 - the clock divider's port window in shift, where it counted as a port
   register through its `rst_n` reset (the RTL holds it in reset in test mode
   at HEAD, not yet through a sign-off);
-- the core clock skew at the slow corner, 0.628 ns against 0.6 ns (the
-  falling-tree balance of HEAD read 0.546 ns in int-6's ECO view, not yet
-  measured on a finished layout);
+- the core clock skew at the slow corner, 0.628 ns against 0.6 ns. On
+  int-6's ECO result the falling-tree balance of HEAD gives 0.562 ns slow,
+  but 0.617 ns fast and an insertion of 3.594 ns at slow on falling-edge
+  SRAM input registers (limit 3.5 ns): it weighs skew alone;
 - the five ECO cells with open supply pins, which kept sign-off's drop
   analysis from running (mended at HEAD);
 - `make check-views`: the slow Liberty model's `rx_ready` hold slack is

@@ -82,8 +82,8 @@ Three ECOs ran on this routed database.
    a delay cell of the second round, which the legalizer left where it was
    put, under the first round's wires. fec642e puts those cells in a pass's
    first round only.
-3. At fec642e (from 07:34), ``make do-eco ECO_PASSES=1``, one pass, so that
-   its check could be read in this session.
+3. At fec642e (07:33 to 09:07), ``make do-eco ECO_PASSES=1``, one pass, so that
+   its check could be read before this record was written.
 
 The third ECO's first round repeated the second's exactly (the same divider
 and falling-root cells, the same 531 test-mode delay cells, 4,785 cells

@@ -54,7 +54,7 @@ ECO on a clean clone. It has no sign-off: its first ECO was stopped for a
 fault of the new test-mode step and its second crashed in the router on a
 cell of its second round (both mended, in bd3218c and fec642e), and the
 third ran one pass (`make do-eco ECO_PASSES=1`), so that its check could be
-read within the session. On that pass's own extraction: setup -0.095 ns at
+read before this README was written. On that pass's own extraction: setup -0.095 ns at
 one endpoint (rel-1's first pass: -0.274 ns at 8), `rx_ready` +0.099 ns
 (rel-1: -0.053 ns at sign-off), hold -0.242 ns fast at the chain inputs'
 scan data pins in shift, where no delay fits the setup that func times on

@@ -162,6 +162,31 @@ the ``core_div2_clk`` leaves. The rising leaves spread over 0.407 ns slow
 (rel-1: 0.439 ns) and the ``core_div2_clk`` leaves sit 0.084 ns before the
 rising mean at slow (rel-1: 0.29 ns), after the divider's delay cell.
 
-The GDS, the sign-off run and our scan, BIST, IR and view checks had not run
-on int-6 when this record was written. Not run: sign-off, DRC, LVS, scan
-shift and capture, BIST, virus power and IR, views.
+Our own checks also ran on ``6_final.odb``: the scan enable check (10,330
+SCE pins, the divider's tied low), the clock-pin slew check of every mode,
+and the scan shift through all 16 chains on the final netlist pass.
+
+After ``make do-gds``, a partial sign-off ran on int-6's layout
+(``signoff run signoff/mwf_chip.toml --only parasitics,slack,clocks,electrical,grid,ir``,
+with fec642e's pending list). Its figures, as far as it had come when this
+record was written:
+
+- slack: setup -0.095057 ns at ``recip_operand[25]`` in func, bist and
+  capture, one endpoint, the ECO check's figure to the picosecond; shift
+  hold -0.242 ns fast at ``rx_data[6]`` to ``flags_odd[72]/SCD`` (8
+  endpoints), -0.182 ns typical, -0.028 ns slow; removal -0.147 ns slow in
+  shift and capture from ``spi_cs_n`` to the SPI ``address`` registers (9
+  endpoints), -0.073 ns typical, -0.038 ns fast. The flow's check and
+  sign-off now agree on every figure read.
+- electrical: the check's 3 slew and 6 capacitance misses (worst
+  ``read_word[5]`` of bank 1, 388.9 fF against 300).
+- grid: every supply pin on its net, the ECO's 533 dont_touch cells
+  included; the group fails only on the stale pending row ``mwf_chip:grid``.
+- parasitics: fails on one net, ``net45165``, which has no wire: a
+  ``rebuffer45166`` (``buf_2``) whose only loads are four antenna diodes.
+  The repair moved the buffer's real loads while the diodes were detached,
+  and the diodes, put back on the buffer's net, left a net that no round
+  routed. The ECO does not yet remove a driver left with diodes alone.
+
+Not run on int-6: DRC, LVS, the rest of sign-off, scan capture, BIST, virus
+power and IR, views.

@@ -59,8 +59,14 @@ one endpoint (rel-1's first pass: -0.274 ns at 8), `rx_ready` +0.099 ns
 (rel-1: -0.053 ns at sign-off), hold -0.242 ns fast at the chain inputs'
 scan data pins in shift, where no delay fits the setup that func times on
 the same pins, test-mode removal -0.147 ns slow at the SPI registers, and 3
-slew and 6 capacitance misses at the slow corner. int-6's figures are not
-in the table below, which stays rel-1's.
+slew and 6 capacitance misses at the slow corner. A partial sign-off on
+int-6's layout (parasitics, slack, electrical, grid) read the same slack
+figures to the picosecond, so the flow's check and sign-off now agree; it
+found every supply pin on its net, and one net with no wire, a repair
+buffer whose only loads are antenna diodes. Our checks on int-6: utilization
+52.44%, scan enable, clock-pin slew and scan shift pass; skew 0.562 ns slow
+passes, but 0.617 ns fast and an insertion of 3.594 ns at slow do not. int-6's
+figures are not in the table below, which stays rel-1's.
 
 ## Targets and results
 
@@ -144,7 +150,9 @@ Open, with the figures above and the rows of `signoff/pending`:
   but 0.617 ns fast and an insertion of 3.594 ns at slow on falling-edge
   SRAM input registers (limit 3.5 ns): it weighs skew alone;
 - the five ECO cells with open supply pins, which kept sign-off's drop
-  analysis from running (mended at HEAD);
+  analysis from running (mended at HEAD: int-6's grid passes);
+- a repair buffer left driving antenna diodes alone, whose net no ECO round
+  routes (int-6's parasitics group: one net without parasitics);
 - `make check-views`: the slow Liberty model's `rx_ready` hold slack is
   0.070 ns off the full layout's (4.332 against 4.262 ns), beyond the check's
   0.05 ns; every other port and corner agrees.

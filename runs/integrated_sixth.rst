@@ -168,8 +168,9 @@ and the scan shift through all 16 chains on the final netlist pass.
 
 After ``make do-gds``, a partial sign-off ran on int-6's layout
 (``signoff run signoff/mwf_chip.toml --only parasitics,slack,clocks,electrical,grid,ir``,
-with fec642e's pending list). Its figures, as far as it had come when this
-record was written:
+with fec642e's pending list), 9.7 minutes. Its verdict, ``SIGNOFF FAIL ...
+failed: grid, ir, parasitics, clocks; open: slack, electrical``, comes from
+three stale pending rows and the one open net:
 
 - slack: setup -0.095057 ns at ``recip_operand[25]`` in func, bist and
   capture, one endpoint, the ECO check's figure to the picosecond; shift
@@ -182,6 +183,11 @@ record was written:
   ``read_word[5]`` of bank 1, 388.9 fF against 300).
 - grid: every supply pin on its net, the ECO's 533 dont_touch cells
   included; the group fails only on the stale pending row ``mwf_chip:grid``.
+- clocks: every item met, the port-register window in shift included, now
+  that the divider is held in reset in test mode (rel-1: 2.369 ns against
+  1.2 ns); the group fails only on the stale pending row ``mwf_chip:clocks``.
+- ir: met, 3.818 mV (0.35%) at ``test=virus``'s power; the group fails only
+  on the stale pending row ``mwf_chip:ir``.
 - parasitics: fails on one net, ``net45165``, which has no wire: a
   ``rebuffer45166`` (``buf_2``) whose only loads are four antenna diodes.
   The repair moved the buffer's real loads while the diodes were detached,

@@ -60,10 +60,11 @@ one endpoint (rel-1's first pass: -0.274 ns at 8), `rx_ready` +0.099 ns
 scan data pins in shift, where no delay fits the setup that func times on
 the same pins, test-mode removal -0.147 ns slow at the SPI registers, and 3
 slew and 6 capacitance misses at the slow corner. A partial sign-off on
-int-6's layout (parasitics, slack, electrical, grid) read the same slack
-figures to the picosecond, so the flow's check and sign-off now agree; it
-found every supply pin on its net, and one net with no wire, a repair
-buffer whose only loads are antenna diodes. Our checks on int-6: utilization
+int-6's layout (parasitics, slack, clocks, electrical, grid, ir) read the
+same slack figures to the picosecond, so the flow's check and sign-off now
+agree. It met the clock groups, the divider's shift window included, the
+grid and the drop (3.82 mV, 0.35% at the virus's power), and found one net
+with no wire, a repair buffer whose only loads are antenna diodes. Our checks on int-6: utilization
 52.44%, scan enable, clock-pin slew and scan shift pass; skew 0.562 ns slow
 passes, but 0.617 ns fast and an insertion of 3.594 ns at slow do not. int-6's
 figures are not in the table below, which stays rel-1's.
@@ -144,7 +145,7 @@ Open, with the figures above and the rows of `signoff/pending`:
   signed off);
 - the clock divider's port window in shift, where it counted as a port
   register through its `rst_n` reset (the RTL holds it in reset in test mode
-  at HEAD, not yet through a sign-off);
+  at HEAD, and int-6's partial sign-off meets every clock item);
 - the core clock skew at the slow corner, 0.628 ns against 0.6 ns. On
   int-6's ECO result the falling-tree balance of HEAD gives 0.562 ns slow,
   but 0.617 ns fast and an insertion of 3.594 ns at slow on falling-edge

@@ -50,7 +50,7 @@ the runs since, none of them yet in a signed-off layout:
   written (d7b068e), since Verilator stops on them.
 
 Run int-6 (`runs/integrated_sixth.rst`) took these through routing and the
-ECO on a clean clone. It has no sign-off: its first ECO was stopped for a
+ECO on a clean clone. It has no whole sign-off: its first ECO was stopped for a
 fault of the new test-mode step and its second crashed in the router on a
 cell of its second round (both mended, in bd3218c and fec642e), and the
 third ran one pass (`make do-eco ECO_PASSES=1`), so that its check could be
@@ -58,7 +58,7 @@ read before this README was written. On that pass's own extraction: setup -0.095
 one endpoint (rel-1's first pass: -0.274 ns at 8), `rx_ready` +0.099 ns
 (rel-1: -0.053 ns at sign-off), hold -0.242 ns fast at the chain inputs'
 scan data pins in shift, where no delay fits the setup that func times on
-the same pins, test-mode removal -0.147 ns slow at the SPI registers, and 3
+the same pins, test-mode removal -0.147 ns slow from `spi_cs_n` at the SPI registers, and 3
 slew and 6 capacitance misses at the slow corner. A partial sign-off on
 int-6's layout (parasitics, slack, clocks, electrical, grid, ir) read the
 same slack figures to the picosecond, so the flow's check and sign-off now

@@ -63,9 +63,12 @@ set_false_path -to $scan_pins(rx_clk,rx_clk)
 set_false_path -to $scan_pins(spi_clk,spi_clk)
 
 # Between asynchronous clocks a scan path keeps a bound, like the crossings, and
-# its hold is cut. From the receive side the bound is one rx_clk period, since
-# the chains' scan inputs on rx_data already give the host 9.6 ns of it.
-set_max_delay -ignore_clock_latency 14.7964 -to $scan_pins(rx_clk,core)
+# its hold is cut. SCD is never sampled here, so the bound only keeps the path
+# constrained and its value is free. From the receive side it is two rx_clk
+# periods. The chains' scan inputs on rx_data start 9.6 ns into it, and their
+# hold in shift needs about 1.4 ns of delay cells at the fast corner, 3 ns at the
+# slow one, which one period does not leave (-1.09 ns in a first try, int-6).
+set_max_delay -ignore_clock_latency 29.5928 -to $scan_pins(rx_clk,core)
 set_false_path -hold -to $scan_pins(rx_clk,core)
 
 # From the core clocks into the receive and SPI domains, one core period

@@ -289,21 +289,24 @@ paths into ``SCD``                             setup        hold
 within ``rx_clk``, within ``spi_clk``, within  cut          cut
 and between ``core_clk`` and
 ``core_div2_clk``, every path in ``capture``
-``rx_clk`` into the core clocks                14.7964 ns   cut
+``rx_clk`` into the core clocks                29.5928 ns   cut
 core clocks into ``rx_clk`` and ``spi_clk``    7.3982 ns    cut
 ``spi_clk`` into the core clocks               7.3982 ns    cut
 =============================================  ===========  ======
 
 Paths between the asynchronous clocks keep a bound, set like the crossings'
 by ``set_max_delay -ignore_clock_latency``, so that none of them is left
-unbounded. The bound is one core period, except from the receive side, where
-the chains' scan inputs already give the host 9.6 ns of the link period and
-the bound is one ``rx_clk`` period. On run sdc2_4 the tightest of these
-paths, from ``rx_data[13]`` into a bank port register, has 3.41 ns to
-spare. In ``shift`` every path into ``SCD`` is timed at the shift period.
-There the chain inputs miss hold by up to 1.82 ns (``rx_data[9]`` into a
-lane store register, slow corner, run sdc2_4), because the flow's variant cuts
-them and nothing repairs them.
+unbounded. Since ``SCD`` is not sampled in these modes, the value of the
+bound is free. It is one core period, except from the receive side, where it
+is two ``rx_clk`` periods. The chains' scan inputs start 9.6 ns into it, and
+in ``shift`` they need delay cells for hold (about 1.4 ns at the fast corner,
+3 ns at the slow one), which one ``rx_clk`` period would not leave room for.
+In int-6, under a bound of one period, four chain inputs kept a hold miss of
+0.24 ns at the fast corner because no delay cell fitted. In ``shift`` every path into
+``SCD`` is timed at the shift period. There the chain inputs miss hold by up
+to 1.82 ns before the ECO (``rx_data[9]`` into a lane store register, slow
+corner, run sdc2_4), because the flow's variant cuts them and nothing repairs
+them until the ECO's test-mode delay step.
 
 The flow reads the functional constraints too, through its variant with
 ``scan_en`` free, and repairs hold on the shift paths of each domain. The

@@ -116,6 +116,58 @@ proc eco_attach_diodes { pairs } {
   }
 }
 
+# Buffers that drive only antenna diodes
+# repair_timing counts a diode as a load, and in run int-6 it split a pad's input net
+# so that one new buf_2 drove the net's four diodes and nothing else. That net was never
+# routed, and sign-off's parasitics check failed on it. Such a buffer is taken out and
+# its diodes go back on the net that fed it.
+proc eco_remove_diode_only_buffers { block } {
+  set removed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        if { [eco_is_diode [$iterm getInst]] } {
+          lappend diodes $iterm
+        } else {
+          incr loads
+        }
+      }
+    }
+    if { $driver eq "" || $loads > 0 || [llength $diodes] == 0 } {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { ![regexp {^sg13g2_(buf|dlygate4sd[123])_} [[$inst getMaster] getName]] || $input eq "NULL" ||
+         [$input getNet] eq "NULL" || [$inst isDoNotTouch] } {
+      utl::warn FLW 1022 "[$net getName] drives only antenna diodes from [$inst getName], which is left in."
+      continue
+    }
+    set source [$input getNet]
+    foreach diode $diodes {
+      $diode disconnect
+      $diode connect $source
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] ni {POWER GROUND} } {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  utl::info FLW 1021 "$removed buffers that drove only antenna diodes removed."
+}
+
 # Clock drivers over the fanout limit
 # The tree builder left the rx_clk and spi_clk roots with 32 and 16 buffers, against
 # Liberty's 8, and repair_design never touches a clock net. The root buffer is copied,
@@ -306,17 +358,41 @@ proc eco_remove_inserted { cell } {
   odb::dbNet_destroy $branch
 }
 
+# Worst hold or removal slack at some pins over the test-mode scenes, in ns
+proc eco_test_min_slack { pins } {
+  set worst ""
+  foreach scene [eco_scenes] {
+    if { ![string match shift_* $scene] && ![string match capture_* $scene] } {
+      continue
+    }
+    foreach path [sta::find_timing_paths -path_delay min -to $pins -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A net's failing pins go behind delay cells in series, up to four, until they meet the
+# margin. Pins of the same net within 0.25 ns of the margin go with them: in int-6, with
+# one cell a step and the failing pins alone, each step left the pins that stayed on the
+# lightened net faster than before, and four steps took 531 cells to -0.072 ns.
 proc eco_removal_delays { max_steps margin } {
+  set near 0.25
   set blocked [dict create]
   for {set step 1} {$step <= $max_steps} {incr step} {
     set by_net [dict create]
+    set net_worst [dict create]
     set worst {}
     foreach scene [eco_scenes] {
       if { ![string match shift_* $scene] && ![string match capture_* $scene] } {
         continue
       }
       foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $margin -scenes $scene] {
+                      -endpoint_path_count 1 -slack_max [expr {$margin + $near}] -scenes $scene] {
         set pin [$path pin]
         set name [get_full_name $pin]
         if { ![string match */RESET_B $name] && ![string match */SCD $name] } {
@@ -326,11 +402,18 @@ proc eco_removal_delays { max_steps margin } {
           continue
         }
         set slack [expr {[$path slack] * 1e9}]
-        if { $worst eq {} || $slack < $worst } {
-          set worst $slack
-        }
         set net [get_full_name [get_nets -of_objects $pin]]
         dict set by_net $net $name $pin
+        if { ![dict exists $net_worst $net] || $slack < [dict get $net_worst $net] } {
+          dict set net_worst $net $slack
+        }
+      }
+    }
+    dict for {net slack} $net_worst {
+      if { $slack >= $margin } {
+        dict unset by_net $net
+      } elseif { $worst eq {} || $slack < $worst } {
+        set worst $slack
       }
     }
     if { [dict size $by_net] == 0 } {
@@ -338,8 +421,9 @@ proc eco_removal_delays { max_steps margin } {
       return
     }
     set pins 0
-    set nets 0
+    set cells 0
     set smaller 0
+    set short 0
     dict for {net loads} $by_net {
       set xs {}
       set ys {}
@@ -351,39 +435,54 @@ proc eco_removal_delays { max_steps margin } {
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
       set load_pins [dict values $loads]
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
-        -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
-      set delay [get_cells -of_objects [get_pins -of_objects \
-        [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]
-      # The delay may not cost setup or recovery in any scene: a chain input's scan data
-      # pin is also timed in func, against the link's input budget (in a first try of
-      # this step, four cells on one such branch left func setup at -1.09 ns). The
-      # largest cell that keeps 0.05 ns there stays; where none does, none goes in.
-      set kept ""
-      foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-        replace_cell $delay [lindex [get_lib_cells */$cell] 0]
-        set slack [eco_max_slack $load_pins]
-        if { $slack eq "" || $slack >= 0.05 } {
-          set kept $cell
+      set added {}
+      set hold ""
+      while { [llength $added] < 4 } {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
+          -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
+        set delay [get_cells -of_objects [get_pins -of_objects \
+          [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]]
+        # The delay may not cost setup or recovery in any scene: a chain input's scan
+        # data pin is also timed in func, against the crossing bound of scan_held.tcl.
+        # The largest cell that keeps 0.05 ns there stays; where none does, none goes in.
+        set kept ""
+        foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+          replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+          set slack [eco_max_slack $load_pins]
+          if { $slack eq "" || $slack >= 0.05 } {
+            set kept $cell
+            break
+          }
+        }
+        if { $kept eq "" } {
+          eco_remove_inserted $delay
+          break
+        }
+        lappend added $delay
+        set hold [eco_test_min_slack $load_pins]
+        if { $kept ne "sg13g2_dlygate4sd3_1" } {
+          incr smaller
+          break
+        }
+        if { $hold eq "" || $hold >= $margin } {
           break
         }
       }
-      if { $kept eq "" } {
-        eco_remove_inserted $delay
+      if { [llength $added] == 0 } {
         foreach name [dict keys $loads] {
           dict set blocked $name 1
         }
         continue
       }
-      if { $kept ne "sg13g2_dlygate4sd3_1" } {
-        incr smaller
+      if { $hold ne "" && $hold < $margin } {
+        incr short
       }
-      set_dont_touch $delay
+      set_dont_touch $added
       incr pins [dict size $loads]
-      incr nets
+      incr cells [llength $added]
     }
-    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; a delay cell before %d reset or scan data pins on %d nets (%d of them smaller than dlygate4sd3_1 for setup); %d pins where none fits." \
-      $step $worst $pins $nets $smaller [dict size $blocked]]
+    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; %d delay cells before %d reset or scan data pins on %d nets (%d cells smaller than dlygate4sd3_1 for setup, %d nets still short); %d pins where none fits." \
+      $step $worst $cells $pins [dict size $by_net] $smaller $short [dict size $blocked]]
   }
 }
 
@@ -427,7 +526,7 @@ proc eco_misses {} {
 # the divider's long tree to the east pads slower than extraction does: in run int-4 its
 # registers came 0.32 ns ahead of the core_clk registers at the slow corner and 0.23 ns
 # at the fast one. One delay cell in front of the divider's clock pin, chosen on the
-# extracted arrivals of the slow corner, brings them back to the core_clk mean.
+# extracted arrivals, brings them back to the core_clk mean.
 proc eco_arrival { pin scene } {
   sta::redirect_string_begin
   report_arrival -scene $scene -digits 5 $pin
@@ -461,9 +560,14 @@ proc eco_mean_arrival { pins scene } {
   return [expr {$sum / $count}]
 }
 
-# The commands without a scene argument take the current one, which is set here.
-proc eco_balance_divider { scene } {
-  sta::set_cmd_scene [sta::find_scene $scene]
+# The commands without a scene argument take the current one, which is set here. The
+# cell is chosen on the slow and the fast scene together: chosen on the slow one alone in
+# int-6, it left the core_div2_clk registers 0.16 ns ahead of the core_clk mean at the
+# fast corner, where they were then the earliest leaves of the skew figure. The arrivals
+# of the core_div2_clk registers are kept, moved by the added delay, for the falling
+# tree's balance below.
+proc eco_balance_divider { scenes } {
+  sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
   set divider_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clock_reset/u_div2_buffer/u_buffer/A]] \
     -filter "direction == output"]
   set divider [get_cells -of_objects $divider_output]
@@ -475,19 +579,35 @@ proc eco_balance_divider { scene } {
     }
   }
   set div2_pins [all_registers -clock core_div2_clk -clock_pins]
-  set core_mean [eco_mean_arrival $core_pins $scene]
-  set div2_mean [eco_mean_arrival $div2_pins $scene]
-  set short [expr {$core_mean - $div2_mean}]
-  utl::info FLW 1002 [format "core_div2_clk registers at %.3f ns, core_clk registers at %.3f ns in %s." \
-    $div2_mean $core_mean $scene]
-  if { $short < 0.1 } {
+  set shorts {}
+  set start [dict create]
+  foreach scene $scenes {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set core_mean [eco_mean_arrival $core_pins $scene]
+    set div2_arrivals {}
+    foreach pin $div2_pins {
+      set arrival [eco_arrival $pin $scene]
+      if { $arrival ne "" } {
+        lappend div2_arrivals $arrival
+      }
+    }
+    if { [llength $div2_arrivals] == 0 } {
+      utl::error FLW 1001 "No clock arrival at the core_div2_clk registers in $scene."
+    }
+    set div2_mean [expr {[tcl::mathop::+ {*}$div2_arrivals] / [llength $div2_arrivals]}]
+    dict set ::eco_div2_leaves $scene [list [tcl::mathfunc::min {*}$div2_arrivals] [tcl::mathfunc::max {*}$div2_arrivals]]
+    dict set shorts $scene [expr {$core_mean - $div2_mean}]
+    dict set start $scene [eco_arrival $divider_clock $scene]
+    utl::info FLW 1002 [format "core_div2_clk registers at %.3f ns, core_clk registers at %.3f ns in %s." \
+      $div2_mean $core_mean $scene]
+  }
+  if { [tcl::mathfunc::max {*}[dict values $shorts]] < 0.1 } {
     sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
     return
   }
 
   # The generated clock's latency is not timed again after a cell swap, so each
   # candidate is judged by the arrival at the divider's own clock pin.
-  set start [eco_arrival $divider_clock $scene]
   unset_dont_touch $divider
   set location [[sta::sta_to_db_inst $divider] getLocation]
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $divider_clock \
@@ -497,20 +617,150 @@ proc eco_balance_divider { scene } {
   $net setSigType CLOCK
   set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $divider_clock] -filter "direction == output"]]
   set best ""
-  set best_added ""
+  set best_error ""
   foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
     replace_cell $delay [lindex [get_lib_cells */$cell] 0]
-    set added [expr {[eco_arrival $divider_clock $scene] - $start}]
-    if { $best eq "" || abs($added - $short) < abs($best_added - $short) } {
+    set error 0.0
+    set added [dict create]
+    foreach scene $scenes {
+      sta::set_cmd_scene [sta::find_scene $scene]
+      dict set added $scene [expr {[eco_arrival $divider_clock $scene] - [dict get $start $scene]}]
+      set error [expr {max($error, abs([dict get $added $scene] - [dict get $shorts $scene]))}]
+    }
+    if { $best eq "" || $error < $best_error } {
       set best $cell
+      set best_error $error
       set best_added $added
     }
   }
+  set now [tcl::mathfunc::max {*}[lmap short [dict values $shorts] { expr {abs($short)} }]]
+  if { $best_error > $now - 0.02 } {
+    eco_remove_inserted $delay
+    set_dont_touch $divider
+    utl::info FLW 1025 [format "No cell in front of the divider's clock pin does better than %.3f ns." $now]
+    sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
+    return
+  }
   replace_cell $delay [lindex [get_lib_cells */$best] 0]
   set_dont_touch [list $divider $delay]
-  utl::info FLW 1003 [format "%s (%s) in front of the divider's clock pin: %.3f ns later, for %.3f ns." \
-    [get_full_name $delay] $best $best_added $short]
+  set text {}
+  foreach scene $scenes {
+    set shift [dict get $best_added $scene]
+    lassign [dict get $::eco_div2_leaves $scene] low high
+    dict set ::eco_div2_leaves $scene [list [expr {$low + $shift}] [expr {$high + $shift}]]
+    lappend text [format "%s %.3f ns later, for %.3f ns" $scene $shift [dict get $shorts $scene]]
+  }
+  utl::info FLW 1003 "[get_full_name $delay] ($best) in front of the divider's clock pin: [join $text {, }]."
   # eco_load leaves its last scene current, and the rest of the ECO runs that way
+  sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
+}
+
+# Early branches of the falling tree
+# Each falling-edge SRAM input register has an inverter of its own, and the tree builder
+# hung a few of these inverters straight on a buffer of its fifth level, one stage short
+# of the rest: in int-6 those 16 registers came 0.1 to 0.25 ns ahead of the falling
+# leaves' median at the slow corner and set the falling tree's spread (0.546 ns). Each
+# branch whose earliest register lies more than 0.08 ns ahead of the median gets a cell
+# in front of its inverters, the one that brings that register closest to 0.05 ns ahead
+# of the median without taking any of the branch past the falling tree's latest leaf in
+# any scene.
+proc eco_falling_branches { pins } {
+  set branches [dict create]
+  foreach pin $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set inverter [get_cells -of_objects $driver]
+    if { ![string match sg13g2_inv_* [get_property $inverter ref_name]] } {
+      continue
+    }
+    set input [get_pins -of_objects $inverter -filter "direction == input"]
+    set source [get_nets -quiet -of_objects $input]
+    if { [llength $source] != 1 } {
+      continue
+    }
+    dict lappend branches [get_full_name $source] [list $input $pin]
+  }
+  return $branches
+}
+
+proc eco_balance_falling_branches { scenes falling } {
+  set first [lindex $scenes 0]
+  set latest [dict create]
+  set arrivals [dict create]
+  foreach scene $scenes {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set all {}
+    foreach pin $falling {
+      set arrival [eco_arrival $pin $scene]
+      if { $arrival ne "" } {
+        dict set arrivals $scene [get_full_name $pin] $arrival
+        lappend all $arrival
+      }
+    }
+    dict set latest $scene [tcl::mathfunc::max {*}$all]
+    if { $scene eq $first } {
+      set sorted [lsort -real $all]
+      set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+  }
+  set moved 0
+  dict for {net members} [eco_falling_branches $falling] {
+    set inputs [lmap member $members { lindex $member 0 }]
+    set leaves [lmap member $members { lindex $member 1 }]
+    set bounds [dict create]
+    foreach scene $scenes {
+      set values [lmap leaf $leaves { dict get [dict get $arrivals $scene] [get_full_name $leaf] }]
+      dict set bounds $scene [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set early [lindex [dict get $bounds $first] 0]
+    if { $median - $early <= 0.08 } {
+      continue
+    }
+    set start [dict create]
+    foreach scene $scenes {
+      sta::set_cmd_scene [sta::find_scene $scene]
+      dict set start $scene [eco_arrival [lindex $inputs 0] $scene]
+    }
+    set location [eco_pin_location [sta::sta_to_db_pin [lindex $inputs 0]]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $inputs -location $location \
+      -buffer_name eco_falling_branch_[incr ::eco_buffer_count]
+    set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $inputs 0]] \
+      -filter "direction == output"]]
+    [[sta::sta_to_db_pin [lindex $inputs 0]] getNet] setSigType CLOCK
+    set best ""
+    set best_error ""
+    foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+      replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+      set fits 1
+      foreach scene $scenes {
+        sta::set_cmd_scene [sta::find_scene $scene]
+        set shift [expr {[eco_arrival [lindex $inputs 0] $scene] - [dict get $start $scene]}]
+        if { [lindex [dict get $bounds $scene] 1] + $shift > [dict get $latest $scene] } {
+          set fits 0
+        }
+        if { $scene eq $first } {
+          set error [expr {abs($early + $shift - ($median - 0.05))}]
+        }
+      }
+      if { $fits && ($best eq "" || $error < $best_error) } {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if { $best eq "" } {
+      eco_remove_inserted $delay
+      continue
+    }
+    replace_cell $delay [lindex [get_lib_cells */$best] 0]
+    set_dont_touch $delay
+    lappend ::eco_clock_nets [[sta::sta_to_db_pin [lindex $inputs 0]] getNet]
+    incr moved
+    utl::info FLW 1023 [format "%s (%s) in front of %d falling-edge inverters on %s, whose earliest register was %.3f ns ahead of the median." \
+      [get_full_name $delay] $best [llength $inputs] $net [expr {$median - $early}]]
+  }
+  utl::info FLW 1024 [format "%d early branches of the falling tree delayed; median %.3f ns in %s." $moved $median $first]
   sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
 }
 
@@ -522,9 +772,16 @@ proc eco_balance_divider { scene } {
 # at slow (limit 0.6 ns) and 0.541 ns at fast. One cell in front of the falling root
 # moves the falling leaves later at both corners, by less at the fast one. Each
 # candidate is judged by the larger of the two corners' spreads of the late arrivals
-# over the rising leaves (SRAM clock pins included, the divider aside) and the falling
-# ones, with the falling leaves moved by the added delay at the root; none is put in
-# unless it makes that figure smaller.
+# over the rising leaves (SRAM clock pins included, the divider aside), the
+# core_div2_clk registers and the falling ones, with the falling leaves moved by the
+# added delay at the root; none is put in unless it makes that figure smaller. A cell
+# that takes the falling leaves past 3.45 ns, and past the latest of the others, costs
+# the excess four times over: in int-6 a dlygate4sd1_1 chosen on skew alone left the
+# slow insertion at 3.594 ns, against the specification's 3.5 ns, and the core_div2_clk
+# registers, which it did not count, were the earliest leaves at the fast corner.
+# The root's input shares its net with the top of the rising tree, so a small cell in
+# front of it also makes the rising leaves earlier (by 0.08 ns at the slow corner in
+# int-6); each candidate therefore reads the rising leaves and the divider again.
 proc eco_balance_falling { scenes } {
   set root [get_cells -quiet core_clk_fall_root]
   if { [llength $root] != 1 } {
@@ -558,8 +815,11 @@ proc eco_balance_falling { scenes } {
   if { [llength $rising] == 0 || [llength $falling] == 0 } {
     utl::error FLW 1011 "No rising or no falling core_clk leaves to balance."
   }
+  eco_balance_falling_branches $scenes $falling
   set bounds [dict create]
   set start [dict create]
+  set references [dict create]
+  set reference_start [dict create]
   foreach scene $scenes {
     sta::set_cmd_scene [sta::find_scene $scene]
     set names {}
@@ -587,6 +847,8 @@ proc eco_balance_falling { scenes } {
       lappend names $low_pin $high_pin
     }
     dict set start $scene [eco_arrival $root_input $scene]
+    dict set references $scene [list [get_pins [lindex $names 0]] [get_pins [lindex $names 1]] $divider_clock]
+    dict set reference_start $scene [lmap pin [dict get $references $scene] { eco_arrival $pin $scene }]
     lassign [dict get $bounds $scene rising] rl rh
     lassign [dict get $bounds $scene falling] fl fh
     utl::info FLW 1013 [format "%s: rising leaves %.3f (%s) to %.3f ns (%s), falling leaves %.3f (%s) to %.3f ns (%s), skew %.3f ns." \
@@ -611,15 +873,28 @@ proc eco_balance_falling { scenes } {
     }
     foreach scene $scenes {
       set shift 0.0
+      set moved {0.0 0.0 0.0}
       if { $cell ne "none" } {
         sta::set_cmd_scene [sta::find_scene $scene]
         set shift [expr {[eco_arrival $root_input $scene] - [dict get $start $scene]}]
+        set moved [lmap pin [dict get $references $scene] before [dict get $reference_start $scene] {
+          expr {[eco_arrival $pin $scene] - $before}
+        }]
       }
+      lassign $moved rising_low_moved rising_high_moved divider_moved
       lassign [dict get $bounds $scene rising] rl rh
       lassign [dict get $bounds $scene falling] fl fh
+      set rl [expr {$rl + $rising_low_moved}]
+      set rh [expr {$rh + $rising_high_moved}]
+      if { [dict exists $::eco_div2_leaves $scene] } {
+        lassign [dict get $::eco_div2_leaves $scene] dl dh
+        set rl [expr {min($rl, $dl + $divider_moved)}]
+        set rh [expr {max($rh, $dh + $divider_moved)}]
+      }
       set skew [expr {max($rh, $fh + $shift) - min($rl, $fl + $shift)}]
-      set cost [expr {max($cost, $skew)}]
-      lappend shifts [format "%s +%.3f skew %.3f" $scene $shift $skew]
+      set excess [expr {max(0.0, $fh + $shift - max($rh, 3.45))}]
+      set cost [expr {max($cost, $skew + 4.0 * $excess)}]
+      lappend shifts [format "%s +%.3f skew %.3f latest %.3f" $scene $shift $skew [expr {max($rh, $fh + $shift)}]]
     }
     utl::info FLW 1014 [format "Falling root behind %s: %s." $cell [join $shifts ", "]]
     if { $best_cost eq "" || $cost < $best_cost - 0.005 } {
@@ -641,11 +916,11 @@ proc eco_balance_falling { scenes } {
     $db_input connect $source_net
     odb::dbInst_destroy $db_delay
     odb::dbNet_destroy $delay_net
-    utl::info FLW 1015 [format "Falling tree left as it is: skew %.3f ns at the worse corner." $best_cost]
+    utl::info FLW 1015 [format "Falling tree left as it is: %.3f ns of skew and excess insertion at the worse corner." $best_cost]
   } else {
     replace_cell $delay [lindex [get_lib_cells */$best] 0]
     set_dont_touch $delay
-    utl::info FLW 1016 [format "%s (%s) in front of the falling root: skew %.3f ns at the worse corner." \
+    utl::info FLW 1016 [format "%s (%s) in front of the falling root: %.3f ns of skew and excess insertion at the worse corner." \
       [get_full_name $delay] $best $best_cost]
   }
   sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
@@ -682,7 +957,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # bound by the output pad rather than by this net.
     set_dont_touch [get_nets u_core/u_link_rx/ready_reg]
 
-    eco_balance_divider func_slow
+    set ::eco_div2_leaves [dict create]
+    eco_balance_divider {func_slow func_fast}
     eco_balance_falling {func_slow func_fast}
   }
 
@@ -709,6 +985,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if { $round == 1 } {
     eco_removal_delays 4 0.15
   }
+  eco_remove_diode_only_buffers $block
   eco_report repaired_$round
   if { [env_var_equals ECO_DRY_RUN 1] } {
     exit

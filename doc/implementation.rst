@@ -161,13 +161,26 @@ folder gets a copy of the routed ``5_route.odb`` and ``5_route.sdc``. It
 extracts the routed wires and then, in this order:
 
 #. takes out the fillers and locks every placed cell,
+#. in its first round, splits clock drivers over the fanout limit of 8, puts a
+   delay cell in front of the divider's clock pin (the one that brings the
+   ``core_div2_clk`` registers nearest the ``core_clk`` mean at the slow and
+   the fast corner together), delays the branches of the falling tree whose
+   registers come more than 0.08 ns ahead of the falling leaves' median, and
+   puts in front of the falling root the cell, if any, that gives the least
+   skew over every leaf at both corners without taking the falling leaves past
+   3.45 ns,
+#. repairs slew, capacitance and fanout, and buffers what repair leaves over a
+   limit on the extracted wires,
 #. repairs setup and hold with the extracted parasitics; a net that a repair
    changes gets a Steiner estimate, whose capacitance ``flow/eco_rc.tcl``
    scales by the corner (1.12 slow, 0.88 fast, as sign-off extracts) and by
    1.111, the ratio of extracted to estimated wire capacitance over the
    signal nets of release run rel-1; setup is repaired to a margin of 0.1 ns
    and then 0.05 ns, and reset pins and chain-input scan data pins in the test
-   modes get their own delay cells up to a margin of 0.15 ns,
+   modes get their own delay cells up to a margin of 0.15 ns, up to four in
+   series on a branch, each the largest that keeps 0.05 ns of setup and
+   recovery in every mode,
+#. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move) and unlocks,
 #. destroys the wires of every net that touches a new, resized or moved cell,

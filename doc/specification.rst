@@ -681,8 +681,11 @@ extracted arrivals, to bring the ``core_div2_clk`` registers back to the
 scales less between the corners than the rising one (release run rel-1: its
 leaves 0.144 ns ahead of the rising mean at slow and 0.150 ns behind it at
 fast), so the ECO also weighs one cell in front of the falling root
-(``core_clk_fall_root``) and puts in the one that gives the smallest skew at
-the worse of the slow and fast corners, or none. Arrivals are the late ones with
+(``core_clk_fall_root``) and puts in the one that gives the smallest skew over
+all these leaves at the worse of the slow and fast corners, or none, without
+taking the falling leaves past 3.45 ns. Before that, the few falling branches
+whose inverters hang one stage higher in the tree than the rest get a cell of
+their own. Arrivals are the late ones with
 the 5% derate. For example, a ``core_clk`` register at 3.2 ns, an SRAM
 input register at 3.4 ns after the falling edge and a ``tx_data`` register at
 3.0 ns after the rising edge give an insertion of 3.4 ns and a skew of 0.4 ns.

@@ -962,6 +962,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     eco_balance_falling {func_slow func_fast}
   }
 
+  # Test-mode delay cells of earlier rounds and passes
+  # Their dont_touch mark is lifted during the repairs, which would otherwise stop the
+  # run: in int-7's second round repair_design went to split a scan data net that fed
+  # one of them and failed (RSZ-3006). With the mark lifted, the repairs may not
+  # remove buffers, so the cells stay.
+  set held_delays {}
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] && [string match *eco_removal_delay_* [$inst getName]] } {
+      $inst setDoNotTouch 0
+      lappend held_delays [$inst getName]
+    }
+  }
+  set removal_args {}
+  if { [llength $held_delays] > 0 } {
+    set removal_args -skip_buffer_removal
+  }
+
   # Electrical repair
   set diodes [eco_detach_diodes $block $max_fanout]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -973,11 +990,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # scene: a hold buffer for a test mode is refused where it would cost setup in another.
   # The margins leave room for the spread of the estimates against the extraction
   # (flow/eco_rc.tcl): 0.06 ns of setup separated rel-1's last ECO view from its check.
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 {*}$removal_args -verbose
   # The last pass may not remove buffers: on int-3b it took out five hold buffers on the
   # rst_n paths that the hold pass had just put in.
   repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  foreach name $held_delays {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst setDoNotTouch 1
+    }
+  }
   # Only in a pass's first round, whose routing takes up the thousands of nets that it
   # changes: in a later round a new delay cell that the legalizer leaves where it was
   # put can sit under the routed wires with no access to its pin, and the router then

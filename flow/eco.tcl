@@ -33,8 +33,12 @@ proc design_is_routed { args } {
 # Liberty's fanout limit, which binds clock nets too
 set max_fanout 8
 
-# ECO_ROUNDS caps the rounds of repair and routing.
-set max_rounds 2
+# ECO_ROUNDS caps the rounds of repair and routing. One round a pass is the default:
+# twice a second round's new delay cell had no access point for its pin and the
+# router stopped (DRT-0073, a dlygate4sd1_1 in int-6 and a hold dlygate4sd3_1 in
+# int-7), while every first round has routed. What a round leaves goes to the next
+# pass, which starts from a fresh extraction.
+set max_rounds 1
 if { [env_var_exists_and_non_empty ECO_ROUNDS] } {
   set max_rounds $::env(ECO_ROUNDS)
 }

@@ -161,7 +161,7 @@ folder gets a copy of the routed ``5_route.odb`` and ``5_route.sdc``. It
 extracts the routed wires and then, in this order:
 
 #. takes out the fillers and locks every placed cell,
-#. in its first round, splits clock drivers over the fanout limit of 8, puts a
+#. in a pass's first round, splits clock drivers over the fanout limit of 8, puts a
    delay cell in front of the divider's clock pin (the one that brings the
    ``core_div2_clk`` registers nearest the ``core_clk`` mean at the slow and
    the fast corner together), delays the branches of the falling tree whose
@@ -186,6 +186,14 @@ extracts the routed wires and then, in this order:
 #. destroys the wires of every net that touches a new, resized or moved cell,
    routes those nets globally and then in detail,
 #. places the fillers again and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``.
+
+These steps make one round. Nets that the router moved without a change of
+their own keep their old parasitics inside a round, so the ECO runs in passes
+(``ECO_PASSES``, two in ``make signoff``), each from a fresh extraction of the
+previous pass's result, and a pass runs only if the check after the last one
+found a miss. A pass has one round by default (``ECO_ROUNDS``): in int-6 and
+int-7 a second round's new delay cell had no access point for its pin and the
+router stopped (DRT-0073).
 
 The final report and the GDS of the ECO variant then come from the stock ORFS
 steps (``do-6_report``, ``do-gds``).

@@ -320,3 +320,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; 3 slew and 6 capacitance misses (slow); DRC and LVS not run
      - not read
      - ``integrated_sixth.rst``
+   * - int-7
+     - int-6's routed database (b9064d7); ECO at 4c130fd, one pass of one round, after two tries stopped in a second round (RSZ-3006, DRT-0073)
+     - final layout, GDS, whole sign-off (SIGNOFF OPEN: slack, electrical, routing) and own checks; no views
+     - −0.023 (sign-off, 1 endpoint); ``rx_ready`` +0.101
+     - −0.023 (func, slow, sign-off)
+     - func met, chain inputs met; shift and capture removal −0.145 slow (9, ``spi_cs_n``), −0.060 fast (12, ``rst_n``), hold −0.033 fast (4, ``rx_data[12]``)
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; 16 slew and 4 capacitance misses (slow)
+     - 1.56 cells + 0.85 SRAM (52.35%)
+     - ``integrated_seventh.rst``

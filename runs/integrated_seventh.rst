@@ -206,5 +206,5 @@ Not run
 -------
 
 The hand-off views and ``make check-views`` were not built for int-7, and
-``make signoff`` as such did not run: the ECO ran one pass, not two, so as to
-reach the sign-off within the session.
+``make signoff`` as such did not run: the ECO ran one pass, not two, to leave
+time for the sign-off run.

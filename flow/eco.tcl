@@ -307,6 +307,55 @@ proc eco_buffer_misses {} {
   utl::info FLW 944 "[dict size $macro_inputs] SRAM inputs and [dict size $drivers] drivers buffered for slew and capacitance."
 }
 
+# Extracted parasitics back on the nets that kept their pins
+# A repair that tries a change on a net and takes it back leaves the net with a Steiner
+# estimate. On long nets, which the router lays mostly on Metal4 and Metal5, that reads
+# about twice the extracted capacitance: in int-7 the spi_cs_n pad's net read 0.159 pF
+# against 0.068 pF, so the ECO's view had nine SPI registers' removal met by 0.27 ns
+# where the extraction after it gave -0.145 ns, and no delay cell went in. After the
+# repairs each net whose pins, cells and places are still those of the extraction reads
+# its parasitics again, and only the others keep estimates.
+proc eco_net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc eco_restore_extracted { block spef_stem } {
+  set now [eco_net_signatures $block]
+  set changed {}
+  dict for {name signature} $now {
+    if { ![dict exists $::eco_extracted_nets $name] || [dict get $::eco_extracted_nets $name] ne $signature } {
+      lappend changed $name
+    }
+  }
+  foreach corner $::eco_corners {
+    read_spef -name $corner ${spef_stem}_$corner.spef
+  }
+  foreach name $changed {
+    set net [sta::find_net $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 1027 "Changed net $name not found in the timing view."
+    }
+    est::estimate_parasitic_net $net
+  }
+  utl::info FLW 1026 "Extracted parasitics read again; [llength $changed] of [dict size $now] nets changed and estimated."
+}
+
 # Removal at reset pins in the test modes
 # In shift and capture every reset comes straight from rst_n, which the tester moves
 # from 0 to 16 ns after the rising clock edge. The reset synchronizers' stages and a few
@@ -930,6 +979,7 @@ proc eco_balance_falling { scenes } {
   sta::set_cmd_scene [sta::find_scene [lindex [eco_scenes] end]]
 }
 
+set ::eco_extracted_nets [eco_net_signatures $block]
 remove_fillers
 source [file join [file dirname [info script]] dead_cells.tcl]
 set ::eco_clock_nets [remove_dead_clones]
@@ -1005,6 +1055,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       $inst setDoNotTouch 1
     }
   }
+  eco_restore_extracted $block $::env(RESULTS_DIR)/5_route
+
   # Only in a pass's first round, whose routing takes up the thousands of nets that it
   # changes: in a later round a new delay cell that the legalizer leaves where it was
   # put can sit under the routed wires with no access to its pin, and the router then

@@ -176,10 +176,17 @@ extracts the routed wires and then, in this order:
    scales by the corner (1.12 slow, 0.88 fast, as sign-off extracts) and by
    1.111, the ratio of extracted to estimated wire capacitance over the
    signal nets of release run rel-1; setup is repaired to a margin of 0.1 ns
-   and then 0.05 ns, and reset pins and chain-input scan data pins in the test
-   modes get their own delay cells up to a margin of 0.15 ns, up to four in
-   series on a branch, each the largest that keeps 0.05 ns of setup and
-   recovery in every mode,
+   and then 0.05 ns,
+#. reads the extraction again on every net whose pins, cells and places are
+   unchanged and estimates only the others, because a repair that tries a
+   change and takes it back leaves a net with an estimate, and on a long net
+   routed on Metal4 and Metal5 that reads about twice the extracted
+   capacitance (int-7: 0.159 pF against 0.068 pF on the ``spi_cs_n`` pad's
+   net, which hid a removal miss of 0.145 ns),
+#. gives reset pins and chain-input scan data pins that miss hold or removal
+   in the test modes their own delay cells up to a margin of 0.15 ns, up to
+   four in series on a branch, each the largest that keeps 0.05 ns of setup
+   and recovery in every mode,
 #. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move) and unlocks,

@@ -196,7 +196,7 @@ extracts the routed wires and then, in this order:
 
 These steps make one round. Nets that the router moved without a change of
 their own keep their old parasitics inside a round, so the ECO runs in passes
-(``ECO_PASSES``, two in ``make signoff``), each from a fresh extraction of the
+(``ECO_PASSES``, up to three in ``make signoff``), each from a fresh extraction of the
 previous pass's result, and a pass runs only if the check after the last one
 found a miss. A pass has one round by default (``ECO_ROUNDS``): in int-6 and
 int-7 a second round's new delay cell had no access point for its pin and the

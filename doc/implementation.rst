@@ -179,10 +179,10 @@ extracts the routed wires and then, in this order:
    and then 0.05 ns,
 #. reads the extraction again on every net whose pins, cells and places are
    unchanged and estimates only the others, because a repair that tries a
-   change and takes it back leaves a net with an estimate, and on a long net
-   routed on Metal4 and Metal5 that reads about twice the extracted
-   capacitance (int-7: 0.159 pF against 0.068 pF on the ``spi_cs_n`` pad's
-   net, which hid a removal miss of 0.145 ns),
+   change and takes it back leaves a net with an estimate, and on a pad's net
+   through the empty band between the pad ring and the core that reads about
+   twice the extracted capacitance (int-7: 0.159 pF against 0.068 pF on the
+   ``spi_cs_n`` pad's net, which hid a removal miss of 0.145 ns),
 #. gives reset pins and chain-input scan data pins that miss hold or removal
    in the test modes their own delay cells up to a margin of 0.15 ns, up to
    four in series on a branch, each the largest that keeps 0.05 ns of setup

@@ -309,12 +309,13 @@ proc eco_buffer_misses {} {
 
 # Extracted parasitics back on the nets that kept their pins
 # A repair that tries a change on a net and takes it back leaves the net with a Steiner
-# estimate. On long nets, which the router lays mostly on Metal4 and Metal5, that reads
-# about twice the extracted capacitance: in int-7 the spi_cs_n pad's net read 0.159 pF
-# against 0.068 pF, so the ECO's view had nine SPI registers' removal met by 0.27 ns
-# where the extraction after it gave -0.145 ns, and no delay cell went in. After the
-# repairs each net whose pins, cells and places are still those of the extraction reads
-# its parasitics again, and only the others keep estimates.
+# estimate, whose capacitance per micron is an average for wires among others. The pad
+# nets run through the empty band between the pad ring and the core, and there it reads
+# about twice the extraction: in int-7 the spi_cs_n pad's net (630 um on Metal3) read
+# 0.159 pF against 0.068 pF, so the ECO's view had nine SPI registers' removal met by
+# 0.27 ns where the extraction after it gave -0.145 ns, and no delay cell went in. After
+# the repairs each net whose pins, cells and places are still those of the extraction
+# reads its parasitics again, and only the others keep estimates.
 proc eco_net_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {

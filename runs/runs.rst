@@ -330,3 +330,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; DRC clean, LVS 26 of 26; 16 slew and 4 capacitance misses (slow)
      - 1.56 cells + 0.85 SRAM (52.35%)
      - ``integrated_seventh.rst``
+   * - int-8
+     - int-7's ECO result; a second ECO pass by hand at 1a1c9c6 (ECO scripts of 736485f), six threads
+     - final layout, GDS, whole sign-off (SIGNOFF OPEN: slack, electrical, routing) and own checks; no views
+     - +0.018 (sign-off); ``rx_ready`` +0.098
+     - 0
+     - func met, chain inputs met; shift and capture removal −0.017 slow (1, ``spi_cs_n``), −0.044 fast (6, ``rst_n``)
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; no slew miss, 1 capacitance miss (310 fF against 300)
+     - 1.56 cells + 0.85 SRAM (52.39%)
+     - ``integrated_eighth.rst``

@@ -274,10 +274,13 @@ R8        ``spi_miso`` meets its budget at global route (spi_clk setup slack
           45.4 ns, int-1)
 R9        every SRAM input is launched on the falling edge; at global route
           of run int-1 the worst hold at the SRAM pins is +3.39 ns on A_DIN
-          and +3.67 ns on A_ADDR at the slow corner, with no hold cells
-R10       the electrical check ran on run int-1 with the output pads'
-          outside pins listed under ``[[timing.macro_pin]]``; its worst items
-          are core pins, listed in ``signoff/pending``
+          and +3.67 ns on A_ADDR at the slow corner, with no hold cells; no
+          SRAM pin is among the hold or removal misses of the whole sign-off
+          run of int-8 (every mode, slow and fast)
+R10       the electrical check of the whole sign-off run of int-8, with the
+          output pads' outside pins listed under ``[[timing.macro_pin]]``,
+          finds no pad pin over a limit; its one miss is a core pin, listed
+          in ``signoff/pending``
 S1        ``test=dropout`` passes; the case generator asserts that the local
           entries kept forgetting
 S2        ``test=loud`` passes, with the recovery taken in 32 bins

@@ -340,3 +340,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; DRC clean, LVS 26 of 26; no slew miss, 1 capacitance miss (310 fF against 300)
      - 1.56 cells + 0.85 SRAM (52.39%)
      - ``integrated_eighth.rst``
+   * - int-9
+     - clean clone, ``make signoff NUM_CORES=8``; flow of 1a1c9c6 through routing (the same routed database as int-6), ECO of f6c1022 in three passes; sign-off run repeated with the pending rows of 808930b
+     - final layout, GDS, views, whole sign-off (SIGNOFF OPEN: electrical, routing) and own checks
+     - +0.085 (sign-off); ``rx_ready`` +0.099
+     - 0
+     - met in every mode: +0.0015 fast (shift and capture), +0.044 fast (func)
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; no slew miss, 1 capacitance miss (309.5 fF against 300)
+     - 1.56 cells + 0.85 SRAM (52.44%)
+     - ``integrated_ninth.rst``

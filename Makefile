@@ -35,15 +35,20 @@ SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 c
                  check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture \
                  bist-final scan-capture-final check-views
 
-# The sign-off run writes its figures to runs/signoff.csv.
+# The sign-off run writes its figures to runs/signoff.csv. It runs in the background beside
+# the own checks, which read the same final database and write nothing it reads; its output
+# goes to build/signoff_run.log and is printed when both are done. Its exit status counts.
 SIGNOFF_CORES ?= 8
 signoff: views
 	status=0; \
-	signoff run signoff/mwf_chip.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mwf_chip.toml --record -j $(SIGNOFF_CORES) > build/signoff_run.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 	    FINAL_SPEF=$(ECO_RESULTS)/6_final.spef GATE_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	done; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff_run.log; \
 	exit $$status
 
 # flow: ORFS from synthesis through placement

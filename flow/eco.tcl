@@ -33,6 +33,13 @@ proc design_is_routed { args } {
 # Liberty's fanout limit, which binds clock nets too
 set max_fanout 8
 
+# Diode nets above 80% of the library's default capacitance or slew limit at the slow
+# corner keep their diodes for the repair (eco_near_limit): the same 20% margin as the
+# repair's own
+set eco_cap_limit 0.3e-12
+set eco_slew_limit 2.5074
+set eco_near_fraction 0.8
+
 # ECO_ROUNDS caps the rounds of repair and routing. One round a pass is the default:
 # twice a second round's new delay cell had no access point for its pin and the
 # router stopped (DRT-0073, a dlygate4sd1_1 in int-6 and a hold dlygate4sd3_1 in
@@ -67,8 +74,37 @@ proc eco_snapshot { block } {
 # nets stay: a pin that leaves and rejoins a net inside the incremental global route
 # costs the net its wires, and in int-4b 764 of the 765 nets with diodes lost theirs in a
 # round that changed nothing else and so routed nothing.
+# A net near its capacitance or slew limit keeps its diodes too. A pin that leaves a net
+# also drops the net's extraction for an estimate, so the repair did not see such a net
+# as it is: in int-9 u_core/place38786 (sg13g2_buf_1, five gates and nine diodes over
+# 750 um) read 0.303 to 0.314 pF extracted against the 0.3 pF limit in each of the three
+# passes and was never repaired. With its diodes the repair sees it extracted and over
+# the fanout limit, and buffers it. On int-9's result 192 such nets kept their diodes
+# and the repair put 344 buffers on 272 nets, which cost 0.9 ns of setup in the ECO's
+# view before the timing repair won it back (+0.084 ns).
+proc eco_near_limit { net } {
+  set scene [sta::find_scene func_slow]
+  set timing_net [sta::find_net [$net getName]]
+  if { $timing_net eq "NULL" } {
+    return 0
+  }
+  if { [$timing_net capacitance $scene max] > $::eco_near_fraction * $::eco_cap_limit } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin ne "NULL" && [get_property $pin slew_max] > $::eco_near_fraction * $::eco_slew_limit } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_detach_diodes { block limit } {
   set pairs {}
+  set kept [dict create]
   foreach inst [$block getInsts] {
     if { ![eco_is_diode $inst] } {
       continue
@@ -85,6 +121,13 @@ proc eco_detach_diodes { block limit } {
         }
       }
       if { $loads <= $limit } {
+        continue
+      }
+      set name [$net getName]
+      if { ![dict exists $kept $name] } {
+        dict set kept $name [eco_near_limit $net]
+      }
+      if { [dict get $kept $name] } {
         continue
       }
       lassign [$inst getLocation] x y
@@ -107,6 +150,11 @@ proc eco_detach_diodes { block limit } {
       }
     }
   }
+  set near 0
+  dict for {name flag} $kept {
+    incr near $flag
+  }
+  utl::info FLW 1028 "[llength $pairs] diodes leave their nets for the repair; the diodes of $near nets near their limits stay."
   return $pairs
 }
 

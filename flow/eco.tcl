@@ -1120,10 +1120,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # A cell that repair made larger may now overlap a locked neighbour, so it is freed
-  # for the legalizer.
+  # for the legalizer. Cells that the routed database holds as FIRM are freed too: in a
+  # pass on int-9's result repair_timing made two FIRM buf_2 cells of the lane store
+  # into buf_4, the legalizer left them over a register and a diode, and the
+  # extraction stopped on a short between their pins (ODB-0390).
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+    if { [$inst getPlacementStatus] in {LOCKED FIRM} && [dict exists $before $name] &&
          [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
       $inst setPlacementStatus PLACED
     }

@@ -33,10 +33,38 @@ proc design_is_routed { args } {
 # Liberty's fanout limit, which binds clock nets too
 set max_fanout 8
 
-# Diode nets above 80% of the library's default capacitance or slew limit at the slow
-# corner keep their diodes for the repair (eco_near_limit): the same 20% margin as the
-# repair's own
-set eco_cap_limit 0.3e-12
+# Diode nets above 80% of their driver's capacitance limit or of the slew limit at the
+# slow corner keep their diodes for the repair (eco_near_limit): the same 20% margin as
+# the repair's own. The limits are read from the slow standard-cell Liberty, whose
+# max_capacitance grows with the drive (0.3 pF for buf_1, 2.4 pF for buf_8), since no
+# timing command returns a pin's limit.
+proc eco_liberty_limits { files } {
+  set limits [dict create]
+  foreach file $files {
+    if { ![string match *sg13g2_stdcell_* [file tail $file]] } {
+      continue
+    }
+    set stream [open $file]
+    set cell ""
+    set pin ""
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {default_max_capacitance\s*:\s*([0-9.]+)} $line -> value] } {
+        dict set limits default $value
+      } elseif { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+      } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+      } elseif { [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value] } {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $stream
+  }
+  if { ![dict exists $limits default] } {
+    utl::error FLW 1029 "No default capacitance limit in the slow standard-cell Liberty."
+  }
+  return $limits
+}
+
+set eco_cap_limits [eco_liberty_limits [eco_libraries slow]]
 set eco_slew_limit 2.5074
 set eco_near_fraction 0.8
 
@@ -79,24 +107,29 @@ proc eco_snapshot { block } {
 # as it is: in int-9 u_core/place38786 (sg13g2_buf_1, five gates and nine diodes over
 # 750 um) read 0.303 to 0.314 pF extracted against the 0.3 pF limit in each of the three
 # passes and was never repaired. With its diodes the repair sees it extracted and over
-# the fanout limit, and buffers it. On int-9's result 192 such nets kept their diodes
-# and the repair put 344 buffers on 272 nets, which cost 0.9 ns of setup in the ECO's
-# view before the timing repair won it back (+0.084 ns).
+# the fanout limit, and buffers it.
 proc eco_near_limit { net } {
   set scene [sta::find_scene func_slow]
   set timing_net [sta::find_net [$net getName]]
   if { $timing_net eq "NULL" } {
     return 0
   }
-  if { [$timing_net capacitance $scene max] > $::eco_near_fraction * $::eco_cap_limit } {
-    return 1
-  }
+  set load [$timing_net capacitance $scene max]
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if { $pin ne "NULL" && [get_property $pin slew_max] > $::eco_near_fraction * $::eco_slew_limit } {
-        return 1
-      }
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    set limit [dict get $::eco_cap_limits default]
+    if { [dict exists $::eco_cap_limits $key] } {
+      set limit [dict get $::eco_cap_limits $key]
+    }
+    if { $load > $::eco_near_fraction * $limit * 1e-12 } {
+      return 1
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin ne "NULL" && [get_property $pin slew_max] > $::eco_near_fraction * $::eco_slew_limit } {
+      return 1
     }
   }
   return 0

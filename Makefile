@@ -113,10 +113,11 @@ gds: finish
 # their own keep their old parasitics, and in int-4 the last reroute of the first pass
 # left setup at -0.43 ns, hold at -0.12 ns and 12 electrical misses that the pass's own
 # view did not show. Each later pass starts from the previous pass's database and its
-# fresh extraction, and none runs once the check after a pass finds nothing. In int-8 a
-# second pass left one SRAM read register 3% over its capacitance limit on a net that
-# the second pass itself had changed, so there is room for a third.
-ECO_PASSES ?= 3
+# fresh extraction, and none runs once the check after a pass finds nothing. In int-9 and
+# int-10 the third pass left one capacitance pin 3% and 2% over its limit, and one more
+# pass on int-10's result left nothing for the check or for sign-off's slack and
+# electrical groups (pass-10a), so there is room for a fourth.
+ECO_PASSES ?= 4
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)
 .PHONY: do-eco do-finish do-gds
 do-eco:

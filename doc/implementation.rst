@@ -170,7 +170,13 @@ extracts the routed wires and then, in this order:
    skew over every leaf at both corners without taking the falling leaves past
    3.45 ns,
 #. repairs slew, capacitance and fanout, and buffers what repair leaves over a
-   limit on the extracted wires,
+   limit on the extracted wires; for this step the antenna diodes leave every
+   net that they take over the fanout limit of 8, because the repair counts
+   them as loads and sign-off does not, except on a net above 80% of its
+   driver's capacitance limit (from the slow Liberty) or of the slew limit,
+   since a net that loses a pin also loses its extraction, and in int-9 the
+   repair never saw such a net over its limit (``u_core/place38786``, 309.5 fF
+   against 300 after three passes),
 #. repairs setup and hold with the extracted parasitics; a net that a repair
    changes gets a Steiner estimate, whose capacitance ``flow/eco_rc.tcl``
    scales by the corner (1.12 slow, 0.88 fast, as sign-off extracts) and by
@@ -189,14 +195,15 @@ extracts the routed wires and then, in this order:
    and recovery in every mode,
 #. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
-#. legalizes (only new and resized cells move) and unlocks,
+#. legalizes (only new and resized cells move, the routed database's FIRM cells
+   among them) and unlocks,
 #. destroys the wires of every net that touches a new, resized or moved cell,
    routes those nets globally and then in detail,
 #. places the fillers again and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``.
 
 These steps make one round. Nets that the router moved without a change of
 their own keep their old parasitics inside a round, so the ECO runs in passes
-(``ECO_PASSES``, up to three in ``make signoff``), each from a fresh extraction of the
+(``ECO_PASSES``, up to four in ``make signoff``), each from a fresh extraction of the
 previous pass's result, and a pass runs only if the check after the last one
 found a miss. A pass has one round by default (``ECO_ROUNDS``): in int-6 and
 int-7 a second round's new delay cell had no access point for its pin and the

@@ -350,3 +350,63 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; DRC clean, LVS 26 of 26; no slew miss, 1 capacitance miss (309.5 fF against 300)
      - 1.56 cells + 0.85 SRAM (52.44%)
      - ``integrated_ninth.rst``
+   * - pass-9a
+     - int-9's result; one ECO pass at c94c291 (diode nets above 240 fF keep their diodes), six threads
+     - ECO pass and its check
+     - −0.107 (ECO check, 1 endpoint)
+     - −0.107
+     - met: +0.003 fast
+     - 0
+     - 0 antenna nets; no slew or capacitance miss
+     - not read
+     - ``integrated_tenth.rst``
+   * - pass-9b
+     - pass-9a's result; one ECO pass at c94c291, six threads
+     - ECO pass; extraction stopped (ODB-0390 after DPL-0033, two resized FIRM cells over their neighbours)
+     - not read
+     - not read
+     - not read
+     - 0
+     - placement illegal
+     - not read
+     - ``integrated_tenth.rst``
+   * - pass-9b'
+     - pass-9a's result; one ECO pass at 0b5da28 (resized FIRM cells legalized), six threads
+     - ECO pass and its check
+     - −0.150 (ECO check, 1 endpoint)
+     - −0.150
+     - met: +0.003 fast
+     - 0
+     - 0 antenna nets; no slew or capacitance miss
+     - not read
+     - ``integrated_tenth.rst``
+   * - pass-9c
+     - int-9's result; one ECO pass at 3327b14 (each diode net held to its driver's limit), six threads
+     - ECO pass and its check
+     - −0.0005 (ECO check, 1 endpoint)
+     - −0.0005
+     - met: +0.010 fast
+     - 0
+     - 0 antenna nets; no slew or capacitance miss
+     - not read
+     - ``integrated_tenth.rst``
+   * - int-10
+     - clean clone, ``make signoff NUM_CORES=8`` at 24b3736; ECO passes with c94c291, 0b5da28 and 3327b14; pending rows of ac58956
+     - final layout, GDS, views, whole sign-off (SIGNOFF OPEN: electrical, routing) and own checks
+     - +0.020 (sign-off); ``rx_ready`` +0.100
+     - 0
+     - met in every mode: +0.027 fast (shift and capture), +0.044 fast (func)
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; no slew miss, 1 capacitance miss (65.4 fF against 64, an SRAM output)
+     - 1.57 cells + 0.85 SRAM (52.51%)
+     - ``integrated_tenth.rst``
+   * - pass-10a
+     - int-10's result; one ECO pass at 3327b14, four threads; final report and sign-off's parasitics, slack and electrical groups
+     - ECO pass, final database, partial sign-off
+     - +0.030 (sign-off)
+     - 0
+     - met: +0.027 fast
+     - 0
+     - 0 antenna nets (ECO check); no slew or capacitance miss; no GDS, DRC or LVS
+     - not read
+     - ``integrated_tenth.rst``

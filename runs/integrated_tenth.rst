@@ -26,7 +26,7 @@ The net has more than eight loads once the diodes are counted, so the ECO
 takes its diodes off for ``repair_design``, which would otherwise buffer it
 for a fanout that sign-off does not count. A pin that leaves a net also
 drops the net's extracted parasitics, so the repair read the net's Steiner
-estimate, under the 240 fF at which its 20% margin acts. The diodes went
+estimate and left the net alone (its 20% margin acts at 240 fF). The diodes went
 back, the extraction replaced the estimate after the repairs, and the report
 showed the pin as extracted again. Because its diodes left and came back,
 the net was also routed again in every pass, which moved its load by a few
@@ -60,18 +60,18 @@ as the routed one.
 probe     from                 ECO         setup, slow                hold, fast   slew, cap    nets kept, buffers
 ========  ===================  ==========  =========================  ===========  ===========  =======================
 pass-9a   int-9's result       c94c291     -0.107 ns, ``op_b[12]``    +0.003 ns    met, met     192, 344 on 272 nets
-pass-9b   pass-9a's result     c94c291     not reached: the extraction stopped (ODB-0390)
+pass-9b   pass-9a's result     c94c291     not reached                n/a          n/a          26, 33 on 112 nets
 pass-9b'  pass-9a's result     0b5da28     -0.150 ns, ``op_b[41]``    +0.003 ns    met, met     26, 33 on 112 nets
 pass-9c   int-9's result       3327b14     -0.0005 ns, 1 endpoint     +0.010 ns    met, met     5, 10 on 86 nets
 ========  ===================  ==========  =========================  ===========  ===========  =======================
 
 pass-9a and pass-9b' each ended with one setup miss on a path from the lane
 store's select registers to the multiply-accumulate operands through new
-``buf_2`` fanout buffers that drove 325 and 371 fF. Their loads were
-estimated low in the pass. That is how the driver's own limit in 3327b14 was
-found.
+``buf_2`` fanout buffers that drove 325 and 371 fF, loads that the pass had
+estimated low. The repair had put them on nets that kept their diodes only
+because of the fixed 240 fF threshold, which led to 3327b14.
 
-pass-9b stopped in its extraction::
+pass-9b never reached its check, because its extraction stopped::
 
     [ERROR DPL-0033] detailed placement checks failed.
     [ERROR ODB-0390] order_wires failed: net net45352, shorts to another term at wire point (1127040 958440)

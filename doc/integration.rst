@@ -8,11 +8,9 @@ kit (``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut16mA`` for outputs). The
 protocols on the pins are in the interface specification (*Cambric-MWF
 interface*).
 
-Every measured figure names the run that produced it. The port slacks, the
-power and our own drop analysis are from the release run rel-1 (*Release run
-rel-1*), built by ``make signoff`` from a clean checkout; sign-off's own drop
-check could not run on that layout (five cells with open supply pins, see
-*Release run rel-1*), so its figures are from run int-4.
+Every measured figure names the run that produced it. The pin models, the
+port slacks, the power and both drop analyses are from run int-10 (*Run
+int-10*), built by ``make signoff`` from a clean clone on the 2,933.28 µm die.
 Figures that rest on an SRAM abstract or on an SRAM view outside its corner
 are marked as estimates.
 
@@ -199,21 +197,21 @@ sign-off holds it to those instead (*Timing constraints*, Pads). ``rst_n`` has
 no clocked budget. Its paths are bounded to one core period and their hold is
 not checked, since its release is synchronized inside.
 
-What the chip needs and gives at its pins, from the Liberty views of int-2.
+What the chip needs and gives at its pins, from the Liberty views of int-10.
 These are the models' values, without the 5% derates and without clock
 uncertainty. A setup time counts before the clock's rising edge at the pin and a
 hold time after it. A negative hold time means that the data may change that
 much before the edge.
 
 =======================================  ========  ========  ========
-at the pins, int-2 views                 slow      typ       fast
+at the pins, int-10 views                slow      typ       fast
 =======================================  ========  ========  ========
-``rx_sof``, ``rx_data`` setup            3.18 ns   2.08 ns   1.46 ns
-``rx_sof``, ``rx_data`` hold             −0.47 ns  −0.19 ns  −0.06 ns
-``spi_cs_n``, ``spi_mosi`` setup         2.28 ns   1.46 ns   1.02 ns
-``spi_cs_n``, ``spi_mosi`` hold          −0.38 ns  −0.35 ns  −0.33 ns
-``rx_clk`` to ``rx_ready``, 5 pF         4.73 ns   2.84 ns   1.95 ns
-``spi_sclk`` to ``spi_miso``, 5 pF       5.84 ns   3.52 ns   2.36 ns
+``rx_sof``, ``rx_data`` setup            4.30 ns   2.71 ns   1.85 ns
+``rx_sof``, ``rx_data`` hold             −2.06 ns  −1.22 ns  −0.76 ns
+``spi_cs_n``, ``spi_mosi`` setup         4.10 ns   2.61 ns   1.80 ns
+``spi_cs_n``, ``spi_mosi`` hold          −1.88 ns  −1.25 ns  −0.90 ns
+``rx_clk`` to ``rx_ready``, 5 pF         4.43 ns   2.67 ns   1.85 ns
+``spi_sclk`` to ``spi_miso``, 5 pF       5.60 ns   3.39 ns   2.29 ns
 output edge (20 to 80%), 5 pF            2.08 ns   1.37 ns   0.98 ns
 =======================================  ========  ========  ========
 
@@ -224,33 +222,31 @@ cuts a level that the host samples (see *Timing constraints*, Crossings).
 The link out is source-synchronous, and the Liberty views cannot express it
 (see below), so its margins are given from the full layout only. In the same
 way as sign-off (5% derates, the specified uncertainty, the extracted
-parasitics of each corner), the final layout of rel-1 leaves these slacks at
+parasitics of each corner), the final layout of int-10 leaves these slacks at
 the pins (``make views``, port_slack files):
 
 =======================================  ===============  ===============  ===============
-rel-1, setup / hold slack                slow             typ              fast
+int-10, setup / hold slack               slow             typ              fast
 =======================================  ===============  ===============  ===============
-``rx_sof``, ``rx_data``                  0.16 / 1.81 ns   1.86 / 1.05 ns   2.75 / 0.63 ns
-``rx_ready``                             −0.05 / 4.05 ns  1.86 / 2.24 ns   2.76 / 1.43 ns
-``tx_sof``, ``tx_data`` against          2.05 / 1.23 ns   3.04 / 0.63 ns   3.60 / 0.32 ns
+``rx_sof``, ``rx_data``                  0.15 / 1.82 ns   1.85 / 1.05 ns   2.77 / 0.63 ns
+``rx_ready``                             0.10 / 3.96 ns   1.95 / 2.18 ns   2.81 / 1.39 ns
+``tx_sof``, ``tx_data`` against          1.96 / 1.20 ns   2.98 / 0.61 ns   3.56 / 0.31 ns
 ``tx_clk``
-``spi_cs_n``, ``spi_mosi``               47.93 / 1.88 ns  49.40 / 1.21 ns  50.18 / 0.83 ns
-``spi_miso``                             46.03 / 4.79 ns  48.39 / 2.70 ns  49.56 / 1.75 ns
+``spi_cs_n``, ``spi_mosi``               47.62 / 1.65 ns  49.20 / 1.08 ns  50.07 / 0.77 ns
+``spi_miso``                             46.12 / 4.73 ns  48.44 / 2.66 ns  49.60 / 1.72 ns
 =======================================  ===============  ===============  ===============
 
-``rx_ready`` setup at the slow corner misses on rel-1 and stands open in the
-sign-off: the 16 mA pad into 5 pF takes 3.58 ns of the 4.75 ns left to the
-chip. The output stage that placement builds from commit 64146dc on (a NAND
-and a pad-driving inverter in place of the synthesized NOR and its buffer)
-read +0.14 ns in run int-5, on the ECO's extraction and not yet at sign-off.
-Sign-off times the slow and fast corners only. The typical column is our own.
-On int-4 the same table read −0.07 ns for ``rx_ready`` and 0.04 ns of input
-setup at the slow corner.
+``rx_ready`` has the least margin. The 16 mA pad into 5 pF takes most of the
+4.75 ns that the link leaves to the chip, and the output stage that placement
+builds (a NAND and a pad-driving inverter next to the pad, in place of the
+synthesized NOR and its buffer) leaves 0.10 ns at the slow corner, the figure
+that sign-off also reads. Sign-off times the slow and fast corners only. The
+typical column is our own.
 
 Power and IR drop
 -----------------
 
-Power is at the slow corner (1.08 V, 125 °C) on the final layout of rel-1
+Power is at the slow corner (1.08 V, 125 °C) on the final layout of int-10
 with its extracted parasitics, from a zero-delay simulation of the final
 netlist, as described in *Power virus: scan capture power and drop*.
 
@@ -258,31 +254,31 @@ netlist, as described in *Power virus: scan capture power and drop*.
 window                       standard cells  SRAMs     pads      run
                              (clock tree)
 ===========================  ==============  ========  ========  ==========
-workload (``test=workload``  97.8 mW         0.26 mW   14.9 mW   rel-1
-bench, 2 µs)                 (55.2 mW)
-power virus (scan capture    145.1 mW        18.50 mW  35.4 mW   rel-1
-cycle ``capture_4``)         (55.3 mW)
+workload (``test=workload``  96.8 mW         0.26 mW   14.9 mW   int-10
+bench, 2 µs)                 (54.8 mW)
+power virus (scan capture    143.7 mW        16.9 mW   35.4 mW   int-10
+cycle ``capture_4``)         (54.8 mW)
 ===========================  ==============  ========  ========  ==========
 
 All of these are estimates. The simulation has no delays, so glitches are not
 counted, and the SRAMs' share comes from the kit's single-value SRAM power
 tables. The virus draws 1.48 times the workload's standard-cell power. Sign-off's
 own power check runs the bench's ``test=virus``, which draws about what the
-workload does: 120.4 mW in all on rel-1.
+workload does: 120.2 mW in all on int-10.
 
-Static drop at 1.25 times the virus's power (180.5 mW of standard cells, with
+Static drop at 1.25 times the virus's power (179.6 mW of standard cells, with
 the SRAMs and pads scaled alike), fed from the twelve core supply pads:
 
 =========  ==================  ===========  ====================================  ================
 rail       worst drop          limit        where                                 run
 =========  ==================  ===========  ====================================  ================
-VDD        7.36 mV (0.68%)     21.6 mV      the middle of the core, farthest      rel-1
+VDD        7.11 mV (0.66%)     21.6 mV      the middle of the core, farthest      int-10
            (estimate)          (2%)         from the north and south supply pads
-VSS        6.74 mV (0.62%)     21.6 mV                                            rel-1
+VSS        6.41 mV (0.59%)     21.6 mV                                            int-10
            (estimate)
-VDD        0.35% (3.80 mV)     1.6%         at sign-off's ``test=virus`` power    int-4, whole5
-           (estimate)                       (120.0 mW in all)
-VSS        0.30% (3.23 mV)     1.6%                                               int-4, whole5
+VDD        0.35% (3.82 mV)     1.6%         at sign-off's ``test=virus`` power    int-10
+           (estimate)                       (120.2 mW in all)
+VSS        0.29% (3.14 mV)     1.6%                                               int-10
            (estimate)
 =========  ==================  ===========  ====================================  ================
 
@@ -305,15 +301,15 @@ variant into ``build/views``, and ``make check-views`` reads each one back. The
 views are not kept in the repository.
 
 ===============================  ===================================================  ===========
-file                             contents                                             int-2 size
+file                             contents                                             int-10 size
 ===============================  ===================================================  ===========
-``mwf_chip.gds``                 final GDS with seal ring and fill                    297 MB
+``mwf_chip.gds``                 final GDS with seal ring and fill                    284 MB
 ``mwf_chip.lef``                 abstract: the die, 49 pins (45 signal pads and the   8.9 kB
                                  four supplies) on the bond pads, and every layer
                                  blocked over all but the outer 70 µm of the die
-``mwf_chip.v``                   netlist with the pads, SRAMs and antenna diodes,     28.7 MB
+``mwf_chip.v``                   netlist with the pads, SRAMs and antenna diodes,     28.9 MB
                                  without fill, pad fillers, corners and bond pads
-``mwf_chip_max.spef``,           parasitics of the max, typical and min RC corners    121 MB
+``mwf_chip_max.spef``,           parasitics of the max, typical and min RC corners    126 MB
 ``mwf_chip_typ.spef``,                                                                each
 ``mwf_chip_min.spef``
 ``mwf_chip_slow.lib``,           Liberty model of the chip at its pins, one corner    20 kB each
@@ -349,8 +345,8 @@ models have these limits:
   chip. Their margins are in the table above, and the SDC holds the forwarded
   clock.
 - Each output has the clock-to-output delay of its latest path, so a hold
-  check on the model reads up to 0.04 ns better than the layout (``spi_miso``
-  at the slow corner, int-2).
+  check on the model reads up to 0.04 ns better than the layout (0.032 ns at
+  ``spi_miso`` at the slow corner, int-10).
 - The paths into the scan data pins are left out, since ``scan_en`` is low in
   operation, and so are the test modes.
 - The four supplies appear as plain input pins.
@@ -359,11 +355,11 @@ models have these limits:
 model into OpenROAD, places the model on a board of its own, constrains its
 pins with the chip's clocks, uncertainty and port budgets, and compares the
 slack at each group of pins with that of the full layout without derates. On
-int-2 every group agreed within 0.001 ns, except the output hold figures named
+int-10 every group agreed within 0.001 ns, except the output hold figures named
 above. It then reads the netlist with each mode's SDC and each SPEF into
-OpenSTA, which must annotate every wired net and warn about no name. Those
-runs repeated sign-off's worst figures of int-2: −0.515 ns of setup in
-``func`` at the slow corner (``g_entry[13].value[22]`` in the lane store),
-−0.042 ns of hold at the fast corner (``rx_data[12]``) and −2.04 ns of hold in
-``shift``. Last, it reads the GDS in KLayout and finds one top cell of the
+OpenSTA, which must annotate every wired net and warn about no name. On
+int-10 the ``func`` runs read a worst setup slack of +0.020 ns at the slow
+corner (``op_a[32]`` of a multiply-accumulate lane), the figure that sign-off
+read, and a worst hold slack of +0.044 ns at the fast corner, where sign-off's
+worst hold over every mode was +0.027 ns. Last, it reads the GDS in KLayout and finds one top cell of the
 LEF's size, the seal ring, and fill on every filled layer.

@@ -65,6 +65,32 @@ proc eco_liberty_limits { files } {
 }
 
 set eco_cap_limits [eco_liberty_limits [eco_libraries slow]]
+
+# SRAM output limits, from each bus's max_capacitance in the slow SRAM Liberty
+proc eco_sram_output_limits { files } {
+  set limits [dict create]
+  foreach file $files {
+    if { ![string match RM_IHPSG13_* [file tail $file]] } {
+      continue
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell] } {
+      utl::error FLW 1030 "No cell in [file tail $file]."
+    }
+    foreach {match bus value} [regexp -all -inline \
+                                 {bus\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+      dict set limits $cell/$bus $value
+    }
+  }
+  if { [dict size $limits] == 0 } {
+    utl::error FLW 1031 "No SRAM output capacitance limit in the slow Liberty files."
+  }
+  return $limits
+}
+
+set eco_sram_limits [eco_sram_output_limits [eco_libraries slow]]
 set eco_slew_limit 2.5074
 set eco_near_fraction 0.8
 
@@ -346,9 +372,48 @@ proc eco_split_clock_driver { block driver limit } {
 # and a pad's core-side output over their limits. A strong buffer goes right after each
 # driver still over its slew or capacitance limit, and an SRAM input that sees too slow
 # an edge gets a buffer beside it. Clock nets are left to the tree.
+# An SRAM output above 80% of its limit is buffered as well. Such a net is routed again
+# whenever a pass disturbs its neighbourhood, and its load moves with the new wires: in
+# int-10 bank 1's A_DOUT[41] went from 60.4 to 65.4 fF against 64 fF in a pass that
+# left its pins alone, after bank 4's A_DOUT[33] had done the same a pass earlier.
+proc eco_sram_outputs_near_limit { block } {
+  set scene [sta::find_scene func_slow]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set bus [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
+      set key [$master getName]/$bus
+      if { ![dict exists $::eco_sram_limits $key] } {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [sta::find_net [[$iterm getNet] getName]]
+      if { $pin eq "NULL" || $net eq "NULL" } {
+        continue
+      }
+      if { [$net capacitance $scene max] > $::eco_near_fraction * [dict get $::eco_sram_limits $key] * 1e-12 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 proc eco_buffer_misses {} {
   set drivers [dict create]
   set macro_inputs [dict create]
+  foreach pin [eco_sram_outputs_near_limit [ord::get_db_block]] {
+    set net [get_nets -of_objects $pin]
+    dict set drivers [get_full_name $net] [list $net $pin]
+  }
+  set near [dict size $drivers]
   foreach corner $::eco_corners {
     foreach kind {max_slew max_capacitance} {
       foreach item [eco_electrical func_$corner $kind] {
@@ -385,7 +450,7 @@ proc eco_buffer_misses {} {
       utl::warn FLW 943 "No buffer after [get_full_name $driver]: $message"
     }
   }
-  utl::info FLW 944 "[dict size $macro_inputs] SRAM inputs and [dict size $drivers] drivers buffered for slew and capacitance."
+  utl::info FLW 944 "[dict size $macro_inputs] SRAM inputs and [dict size $drivers] drivers buffered for slew and capacitance, $near of them SRAM outputs near their limit."
 }
 
 # Extracted parasitics back on the nets that kept their pins

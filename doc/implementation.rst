@@ -176,7 +176,10 @@ extracts the routed wires and then, in this order:
    driver's capacitance limit (from the slow Liberty) or of the slew limit,
    since a net that loses a pin also loses its extraction, and in int-9 the
    repair never saw such a net over its limit (``u_core/place38786``, 309.5 fF
-   against 300 after three passes),
+   against 300 after three passes), and it buffers every SRAM output above 80%
+   of its 64 fF limit as well, since the router takes such a net up again
+   whenever a pass works near it (int-10: bank 1's ``A_DOUT[41]`` went from
+   60.4 to 65.4 fF in a pass that did not change its pins),
 #. repairs setup and hold with the extracted parasitics; a net that a repair
    changes gets a Steiner estimate, whose capacitance ``flow/eco_rc.tcl``
    scales by the corner (1.12 slow, 0.88 fast, as sign-off extracts) and by

@@ -518,6 +518,12 @@ proc eco_restore_extracted { block spef_stem } {
 # of shift setup to spare. The margin of 0.15 ns covers the gap between this view and
 # the extracted one after the round's routing: in rel-1 the removal read as met here
 # and -0.077 ns on the extracted layout, and the chain input -0.115 and -0.155 ns.
+# A data pin that still misses hold in a test mode here gets the same. repair_timing
+# reads such a miss through its own estimates, not the extraction: in int-11's third
+# and fourth passes it tried a change on the rx_sof pad's nets, took it back, read the
+# pad net's estimate (0.049 against 0.025 pF extracted) and counted
+# u_link_rx/taken_toggle met at +0.057 ns, which the extraction puts at -0.004 ns in
+# shift and capture at the fast corner.
 # Worst setup or recovery slack at some pins over every scene, in ns (a path's slack
 # is in seconds)
 proc eco_max_slack { pins } {
@@ -595,13 +601,13 @@ proc eco_removal_delays { max_steps margin } {
                       -endpoint_path_count 1 -slack_max [expr {$margin + $near}] -scenes $scene] {
         set pin [$path pin]
         set name [get_full_name $pin]
-        if { ![string match */RESET_B $name] && ![string match */SCD $name] } {
+        set slack [expr {[$path slack] * 1e9}]
+        if { ![string match */RESET_B $name] && ![string match */SCD $name] && $slack >= 0 } {
           continue
         }
         if { [dict exists $blocked $name] } {
           continue
         }
-        set slack [expr {[$path slack] * 1e9}]
         set net [get_full_name [get_nets -of_objects $pin]]
         dict set by_net $net $name $pin
         if { ![dict exists $net_worst $net] || $slack < [dict get $net_worst $net] } {
@@ -617,7 +623,7 @@ proc eco_removal_delays { max_steps margin } {
       }
     }
     if { [dict size $by_net] == 0 } {
-      utl::info FLW 957 "Reset removal and chain-input hold in the test modes met after [expr {$step - 1}] delay steps; [dict size $blocked] pins left where no delay cell fits their setup."
+      utl::info FLW 957 "Reset removal, chain-input hold and data hold in the test modes met after [expr {$step - 1}] delay steps; [dict size $blocked] pins left where no delay cell fits their setup."
       return
     }
     set pins 0
@@ -681,7 +687,7 @@ proc eco_removal_delays { max_steps margin } {
       incr pins [dict size $loads]
       incr cells [llength $added]
     }
-    utl::info FLW 958 [format "Reset removal and chain-input hold step %d: worst %.3f ns; %d delay cells before %d reset or scan data pins on %d nets (%d cells smaller than dlygate4sd3_1 for setup, %d nets still short); %d pins where none fits." \
+    utl::info FLW 958 [format "Reset removal, chain-input hold and data hold step %d: worst %.3f ns; %d delay cells before %d reset, scan data or data pins on %d nets (%d cells smaller than dlygate4sd3_1 for setup, %d nets still short); %d pins where none fits." \
       $step $worst $cells $pins [dict size $by_net] $smaller $short [dict size $blocked]]
   }
 }

@@ -195,7 +195,10 @@ extracts the routed wires and then, in this order:
 #. gives reset pins and chain-input scan data pins that miss hold or removal
    in the test modes their own delay cells up to a margin of 0.15 ns, up to
    four in series on a branch, each the largest that keeps 0.05 ns of setup
-   and recovery in every mode,
+   and recovery in every mode, and does the same for any other data pin that
+   still misses hold in a test mode, because ``repair_timing`` can read such a
+   miss through an estimate of a pad's net and count it met (int-11:
+   ``u_link_rx/taken_toggle`` at +0.057 ns in its view, −0.004 ns extracted),
 #. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move, the routed database's FIRM cells

@@ -410,3 +410,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets (ECO check); no slew or capacitance miss; no GDS, DRC or LVS
      - not read
      - ``integrated_tenth.rst``
+   * - pass-10b
+     - int-10's result; one ECO pass at 2012da6 (SRAM outputs above 80% of their limit buffered), six threads
+     - ECO pass and its check
+     - +0.031 (ECO check)
+     - 0
+     - met: +0.027 fast
+     - 0
+     - 0 antenna nets; no slew or capacitance miss; 13 SRAM outputs buffered; no GDS, DRC or LVS
+     - not read
+     - ``integrated_eleventh.rst``

@@ -420,3 +420,23 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; no slew or capacitance miss; 13 SRAM outputs buffered; no GDS, DRC or LVS
      - not read
      - ``integrated_eleventh.rst``
+   * - int-11
+     - clean clone, ``make signoff NUM_CORES=8`` from e874c9a; the ECO of 2012da6 in before the ECO (a clean checkout of d69912f); pending rows of a9a872d
+     - final layout, GDS, views, whole sign-off (SIGNOFF OPEN: slack, routing) and own checks
+     - +0.098 (sign-off, ``rx_ready``); +0.136 on ``core_clk``
+     - 0
+     - -0.004 fast in shift and capture at one endpoint (``taken_toggle``)
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss
+     - 1.56 cells + 0.85 SRAM (52.44%)
+     - ``integrated_eleventh.rst``
+   * - pass-11a
+     - int-11's result; one ECO pass at 1e0e956 (test-mode hold delay cells on data pins), four threads; final report and sign-off's parasitics, slack and electrical groups
+     - ECO pass, final database, partial sign-off
+     - +0.101 (sign-off)
+     - 0
+     - met: +0.008 fast
+     - 0
+     - 0 antenna nets (ECO check); no slew or capacitance miss; no GDS, DRC or LVS
+     - not read
+     - ``integrated_eleventh.rst``

@@ -440,3 +440,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets (ECO check); no slew or capacitance miss; no GDS, DRC or LVS
      - not read
      - ``integrated_eleventh.rst``
+   * - int-12
+     - clean clone, ``make signoff NUM_CORES=8`` from 168e04f (the ECO with test-mode delay cells on data pins); pending rows of d221455 (a clean checkout of d221455)
+     - final layout, GDS, views, whole sign-off (SIGNOFF OPEN: routing, the 'tool:' row alone) and own checks
+     - +0.101 (sign-off, ``rx_ready``); +0.106 on ``core_clk``
+     - 0
+     - met: +0.008 fast in shift and capture
+     - 0
+     - 0 antenna nets; DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; three ECO passes
+     - 1.56 cells + 0.85 SRAM (52.44%)
+     - ``integrated_twelfth.rst``

@@ -9,8 +9,8 @@ protocols on the pins are in the interface specification (*Cambric-MWF
 interface*).
 
 Every measured figure names the run that produced it. The pin models, the
-port slacks, the power and both drop analyses are from run int-11 (*Run
-int-11*), built by ``make signoff`` from a clean clone on the 2,933.28 µm die.
+port slacks, the power and both drop analyses are from run int-12 (*Run
+int-12*), built by ``make signoff`` from a clean clone on the 2,933.28 µm die.
 Figures that rest on an SRAM abstract or on an SRAM view outside its corner
 are marked as estimates.
 
@@ -197,21 +197,21 @@ sign-off holds it to those instead (*Timing constraints*, Pads). ``rst_n`` has
 no clocked budget. Its paths are bounded to one core period and their hold is
 not checked, since its release is synchronized inside.
 
-What the chip needs and gives at its pins, from the Liberty views of int-11.
+What the chip needs and gives at its pins, from the Liberty views of int-12.
 These are the models' values, without the 5% derates and without clock
 uncertainty. A setup time counts before the clock's rising edge at the pin and a
 hold time after it. A negative hold time means that the data may change that
 much before the edge.
 
 =======================================  ========  ========  ========
-at the pins, int-11 views                slow      typ       fast
+at the pins, int-12 views                slow      typ       fast
 =======================================  ========  ========  ========
-``rx_sof``, ``rx_data`` setup            4.25 ns   2.68 ns   1.83 ns
-``rx_sof``, ``rx_data`` hold             −2.05 ns  −1.20 ns  −0.73 ns
-``spi_cs_n``, ``spi_mosi`` setup         4.14 ns   2.64 ns   1.82 ns
-``spi_cs_n``, ``spi_mosi`` hold          −1.75 ns  −1.18 ns  −0.85 ns
+``rx_sof``, ``rx_data`` setup            4.25 ns   2.68 ns   1.84 ns
+``rx_sof``, ``rx_data`` hold             −2.06 ns  −1.22 ns  −0.74 ns
+``spi_cs_n``, ``spi_mosi`` setup         4.13 ns   2.63 ns   1.82 ns
+``spi_cs_n``, ``spi_mosi`` hold          −1.75 ns  −1.17 ns  −0.85 ns
 ``rx_clk`` to ``rx_ready``, 5 pF         4.43 ns   2.67 ns   1.85 ns
-``spi_sclk`` to ``spi_miso``, 5 pF       5.60 ns   3.39 ns   2.29 ns
+``spi_sclk`` to ``spi_miso``, 5 pF       5.61 ns   3.39 ns   2.29 ns
 output edge (20 to 80%), 5 pF            2.08 ns   1.37 ns   0.98 ns
 =======================================  ========  ========  ========
 
@@ -222,31 +222,31 @@ cuts a level that the host samples (see *Timing constraints*, Crossings).
 The link out is source-synchronous, and the Liberty views cannot express it
 (see below), so its margins are given from the full layout only. In the same
 way as sign-off (5% derates, the specified uncertainty, the extracted
-parasitics of each corner), the final layout of int-11 leaves these slacks at
+parasitics of each corner), the final layout of int-12 leaves these slacks at
 the pins (``make views``, port_slack files):
 
 =======================================  ===============  ===============  ===============
-int-11, setup / hold slack               slow             typ              fast
+int-12, setup / hold slack               slow             typ              fast
 =======================================  ===============  ===============  ===============
-``rx_sof``, ``rx_data``                  0.20 / 1.80 ns   1.88 / 1.02 ns   2.79 / 0.60 ns
+``rx_sof``, ``rx_data``                  0.20 / 1.82 ns   1.88 / 1.05 ns   2.78 / 0.61 ns
 ``rx_ready``                             0.10 / 3.96 ns   1.95 / 2.18 ns   2.81 / 1.39 ns
-``tx_sof``, ``tx_data`` against          1.97 / 1.19 ns   2.99 / 0.60 ns   3.57 / 0.30 ns
+``tx_sof``, ``tx_data`` against          1.96 / 1.20 ns   2.99 / 0.61 ns   3.56 / 0.31 ns
 ``tx_clk``
-``spi_cs_n``, ``spi_mosi``               47.57 / 1.52 ns  49.18 / 1.01 ns  50.06 / 0.72 ns
-``spi_miso``                             46.12 / 4.72 ns  48.45 / 2.66 ns  49.60 / 1.71 ns
+``spi_cs_n``, ``spi_mosi``               47.58 / 1.52 ns  49.18 / 1.01 ns  50.06 / 0.72 ns
+``spi_miso``                             46.11 / 4.73 ns  48.44 / 2.66 ns  49.59 / 1.72 ns
 =======================================  ===============  ===============  ===============
 
 ``rx_ready`` has the least margin. The 16 mA pad into 5 pF takes most of the
 4.75 ns that the link leaves to the chip, and the output stage that placement
 builds (a NAND and a pad-driving inverter next to the pad, in place of the
-synthesized NOR and its buffer) leaves 0.10 ns at the slow corner (0.098 ns), the figure
+synthesized NOR and its buffer) leaves 0.10 ns at the slow corner (0.101 ns), the figure
 that sign-off also reads. Sign-off times the slow and fast corners only. The
 typical column is our own.
 
 Power and IR drop
 -----------------
 
-Power is at the slow corner (1.08 V, 125 °C) on the final layout of int-11
+Power is at the slow corner (1.08 V, 125 °C) on the final layout of int-12
 with its extracted parasitics, from a zero-delay simulation of the final
 netlist, as described in *Power virus: scan capture power and drop*.
 
@@ -254,9 +254,9 @@ netlist, as described in *Power virus: scan capture power and drop*.
 window                       standard cells  SRAMs     pads      run
                              (clock tree)
 ===========================  ==============  ========  ========  ==========
-workload (``test=workload``  96.8 mW         0.26 mW   14.9 mW   int-11
+workload (``test=workload``  96.8 mW         0.26 mW   14.9 mW   int-12
 bench, 2 µs)                 (54.8 mW)
-power virus (scan capture    143.8 mW        16.8 mW   35.4 mW   int-11
+power virus (scan capture    143.7 mW        16.9 mW   35.4 mW   int-12
 cycle ``capture_4``)         (54.8 mW)
 ===========================  ==============  ========  ========  ==========
 
@@ -264,7 +264,7 @@ All of these are estimates. The simulation has no delays, so glitches are not
 counted, and the SRAMs' share comes from the kit's single-value SRAM power
 tables. The virus draws 1.48 times the workload's standard-cell power. Sign-off's
 own power check runs the bench's ``test=virus``, which draws about what the
-workload does: 120.1 mW in all on int-11.
+workload does: 120.1 mW in all on int-12.
 
 Static drop at 1.25 times the virus's power (179.6 mW of standard cells, with
 the SRAMs and pads scaled alike), fed from the twelve core supply pads:
@@ -272,13 +272,13 @@ the SRAMs and pads scaled alike), fed from the twelve core supply pads:
 =========  ==================  ===========  ====================================  ================
 rail       worst drop          limit        where                                 run
 =========  ==================  ===========  ====================================  ================
-VDD        7.15 mV (0.66%)     21.6 mV      the middle of the core, farthest      int-11
+VDD        7.17 mV (0.66%)     21.6 mV      the middle of the core, farthest      int-12
            (estimate)          (2%)         from the north and south supply pads
-VSS        6.42 mV (0.59%)     21.6 mV                                            int-11
+VSS        6.42 mV (0.59%)     21.6 mV                                            int-12
            (estimate)
-VDD        0.35% (3.82 mV)     1.6%         at sign-off's ``test=virus`` power    int-11
+VDD        0.35% (3.82 mV)     1.6%         at sign-off's ``test=virus`` power    int-12
            (estimate)                       (120.1 mW in all)
-VSS        0.29% (3.14 mV)     1.6%                                               int-11
+VSS        0.29% (3.14 mV)     1.6%                                               int-12
            (estimate)
 =========  ==================  ===========  ====================================  ================
 
@@ -301,7 +301,7 @@ variant into ``build/views``, and ``make check-views`` reads each one back. The
 views are not kept in the repository.
 
 ===============================  ===================================================  ===========
-file                             contents                                             int-11 size
+file                             contents                                             int-12 size
 ===============================  ===================================================  ===========
 ``mwf_chip.gds``                 final GDS with seal ring and fill                    284 MB
 ``mwf_chip.lef``                 abstract: the die, 49 pins (45 signal pads and the   8.9 kB
@@ -346,7 +346,7 @@ models have these limits:
   clock.
 - Each output has the clock-to-output delay of its latest path, so a hold
   check on the model reads up to 0.04 ns better than the layout (0.032 ns at
-  ``spi_miso`` at the slow corner, int-11).
+  ``spi_miso`` at the slow corner, int-12).
 - The paths into the scan data pins are left out, since ``scan_en`` is low in
   operation, and so are the test modes.
 - The four supplies appear as plain input pins.
@@ -355,12 +355,12 @@ models have these limits:
 model into OpenROAD, places the model on a board of its own, constrains its
 pins with the chip's clocks, uncertainty and port budgets, and compares the
 slack at each group of pins with that of the full layout without derates. On
-int-11 every group agreed within 0.001 ns, except the output hold figures named
+int-12 every group agreed within 0.001 ns, except the output hold figures named
 above. It then reads the netlist with each mode's SDC and each SPEF into
 OpenSTA, which must annotate every wired net and warn about no name. On
-int-11 the ``func`` runs read a worst setup slack of +0.098 ns at the slow
+int-12 the ``func`` runs read a worst setup slack of +0.101 ns at the slow
 corner (``rx_ready``), the figure that sign-off read, and a worst hold slack
-of +0.041 ns at the fast corner. The fast corner is read in ``func`` only, so
-these runs do not see the test-mode hold miss of int-11 (−0.004 ns in shift
-and capture), which sign-off reports. Last, it reads the GDS in KLayout and finds one top cell of the
+of +0.059 ns at the fast corner. The fast corner is read in ``func`` only, so
+these runs do not read the test-mode hold figures, which sign-off reports
+(+0.008 ns in shift and capture on int-12). Last, it reads the GDS in KLayout and finds one top cell of the
 LEF's size, the seal ring, and fill on every filled layer.

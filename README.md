@@ -15,66 +15,57 @@ a 135.168 MHz core clock, on a 2,933.28 µm square die.
 
 Release 1.0 is commit b98d54e, and its release run rel-1
 (`runs/release_first.rst`, `make signoff` on a clean clone) ends in SIGNOFF
-FAIL. **The chip is not signed off.** The latest layout is run int-11
-(`runs/integrated_eleventh.rst`), whose figures fill the table below: `make
-signoff NUM_CORES=8` on a clean clone, which ran to its own end. The clone
-started at e874c9a, and the ECO of 2012da6 (SRAM outputs near their limit
-get a buffer) arrived during global routing, before the ECO began. No stage
-before the ECO reads that file, so int-11 is what a clean checkout of d69912f
-builds. Its sign-off run read the pending rows of a9a872d. The picture above
-is int-11's final layout.
+FAIL. **The chip is not signed off.** The latest layout is run int-12
+(`runs/integrated_twelfth.rst`), whose figures fill the table below: `make
+signoff NUM_CORES=8` on a clean clone of 168e04f, which ran to its own end
+with no make error in its log. Its sign-off run read the pending rows of
+d221455, which take out the slack row after the ECO's last check found
+nothing left, so int-12 is what a clean checkout of d221455 builds. The
+picture above is int-12's final layout.
 
-int-11's sign-off run ends in SIGNOFF OPEN: everything that fails stands on
-the pending list, which still leaves the chip not signed off. 27 groups
-pass, electrical among them for the first time on a clean-checkout run, with
-DRC (density included), LVS, antennas, parasitics, the grid, the drop,
-clocks, crossings, equivalence, the gate-level bench, coverage and mutants.
-Two groups are open, each on a row of `signoff/pending`:
+int-12's sign-off run ends in SIGNOFF OPEN, which leaves the chip not signed
+off. 28 groups pass: setup, hold and removal in every mode at both corners
+(slack), electrical, DRC (density included), LVS, antennas, parasitics, the
+grid, the drop, clocks, crossings, equivalence, the gate-level bench,
+coverage and mutants among them. One group is open, on the one row of
+`signoff/pending`: the routing check's top-layer item, a 'tool:' row (below).
 
-- slack: one hold endpoint at the fast corner in shift and capture,
-  `u_link_rx/taken_toggle`, at -0.004 ns; setup is met in every mode;
-- routing: the top-layer item, a 'tool:' row (below).
-
-Our own checks pass on int-11, and `make signoff` ran them to its own end,
-with no make error in its log; the clock-path slew script finds no clock-path limit in
-the SDC to hold to. The hold miss is fixed in the ECO of 6213dc2, which came
-after int-11's ECO: one more ECO pass with it on int-11's result (pass-11a)
-leaves nothing for the ECO's check or for sign-off's slack and electrical
-groups, apart from the slack row that it makes stale. That layout is
-not what `make signoff` builds from a clean checkout, and it had no GDS, DRC
-or LVS run. HEAD adds that ECO change, documents and records to a9a872d.
+Our own checks all pass on int-12 in the same `make signoff`; the clock-path
+slew script finds no clock-path limit in the SDC to hold to, and clock-pin
+slew at the typical corner is held by sign-off's clocks group, which passes.
+HEAD adds documents and records to d221455.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV, sign-off's maximum
 RC and the specified uncertainty unless a row says otherwise, on the final
-layout of run int-11 (`make signoff` on a clean clone, the flow and ECO of
-d69912f, pending rows of a9a872d) unless a row names another run.
+layout of run int-12 (`make signoff` on a clean clone of 168e04f, pending
+rows of d221455) unless a row names another run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.136 ns in func, bist and capture (int-10 +0.020 ns, rel-1 −0.113 ns) | int-11 | met |
+| core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.106 ns in func, bist and capture (int-11 +0.136 ns, rel-1 −0.113 ns) | int-12 | met |
 | placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.028 ns with the slow corner's capacitance on a clean clone | ci-8 | met |
-| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.098 ns (int-10 +0.100, rel-1 −0.053, int-2 −0.209) | int-11 | met |
-| hold and removal, fast and slow | ≥ 0 | −0.004 ns at the fast corner in shift and capture at one endpoint, `u_link_rx/taken_toggle` from the `rx_sof` pad; met in func and bist (int-10 +0.027 ns); +0.008 ns after one more ECO pass with 6213dc2 (pass-11a, sign-off's slack group) | int-11 | open |
-| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-11, bench test=workload | met |
-| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | int-11, bench test=workload | met |
-| core clock tree insertion | ≤ 3.5 ns from the pad | 3.442 ns slow, 1.945 ns fast (int-6 3.594 ns slow) | int-11, `make check-clock-tree` | met |
-| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.453 ns slow, 0.486 ns fast (rel-1 0.628 and 0.541 ns) | int-11, `make check-clock-tree` | met |
-| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met, the divider's shift window included | int-11 | met |
-| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,212 at synthesis, of which 80,946 logic (sign-off's count, buffers and ties aside) | int-11 | met |
-| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.44% of the core on the final layout | int-11, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (179.6 mW of standard cells): VDD 7.15 mV (0.66%), VSS 6.42 mV (0.59%), no hot spot, so no local strap was needed; sign-off's ir at test=virus's power: VDD 3.82 mV, VSS 3.14 mV | int-11 | met |
-| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 143.8 mW of standard cells, 1.48 times the workload's 96.8 mW | int-11, `make capture-power` | met |
-| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | int-11 | met |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-11, rel-1 | met |
-| mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-11 | met |
-| coverage | 90% of lines and branches | passes, in CI | int-11, ci-8 | met |
-| DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included; LVS 26 of 26; seal ring and fill in the GDS | int-11 | met |
-| antenna | none over the ratio | none | int-11 | met |
-| slew, capacitance, fanout | Liberty limits | met: no slew, capacitance or fanout miss, clocks included (int-10: bank 1's SRAM output `A_DOUT[41]` at 65.4 fF against 64) | int-11 | met |
-| power grid and parasitics | every supply pin on its net, every net extracted | met | int-11 | met |
-| hand-off views | each view read back within 0.05 ns | every view read back; the slow model's `spi_miso` hold 5.005 ns against 4.973 ns on the layout, the widest gap (rel-1: 0.070 ns apart) | int-11, `make check-views` | met |
+| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.101 ns (int-11 +0.098, rel-1 −0.053, int-2 −0.209) | int-12 | met |
+| hold and removal, fast and slow | ≥ 0 | +0.008 ns at the fast corner in shift and capture (`u_link_rx/in_frame`), +0.059 ns in func and bist; removal met in every mode (int-11 −0.004 ns at `u_link_rx/taken_toggle`) | int-12 | met |
+| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-12, bench test=workload | met |
+| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | int-12, bench test=workload | met |
+| core clock tree insertion | ≤ 3.5 ns from the pad | 3.431 ns slow, 1.952 ns fast (int-6 3.594 ns slow) | int-12, `make check-clock-tree` | met |
+| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.443 ns slow, 0.487 ns fast (rel-1 0.628 and 0.541 ns) | int-12, `make check-clock-tree` | met |
+| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met, the divider's shift window included | int-12 | met |
+| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,212 at synthesis, of which 80,946 logic (sign-off's count, buffers and ties aside) | int-12 | met |
+| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.44% of the core on the final layout | int-12, `make check-utilization` | met |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (179.6 mW of standard cells): VDD 7.17 mV (0.66%), VSS 6.42 mV (0.59%), no hot spot, so no local strap was needed; sign-off's ir at test=virus's power: VDD 3.82 mV, VSS 3.14 mV | int-12 | met |
+| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 143.7 mW of standard cells, 1.48 times the workload's 96.8 mW | int-12, `make capture-power` | met |
+| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | int-12 | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-12, rel-1 | met |
+| mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-12 | met |
+| coverage | 90% of lines and branches | passes, in CI | int-12, ci-8 | met |
+| DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included; LVS 26 of 26; seal ring and fill in the GDS | int-12 | met |
+| antenna | none over the ratio | none | int-12 | met |
+| slew, capacitance, fanout | Liberty limits | met: no slew, capacitance or fanout miss, clocks included (int-10: bank 1's SRAM output `A_DOUT[41]` at 65.4 fF against 64) | int-12 | met |
+| power grid and parasitics | every supply pin on its net, every net extracted | met | int-12 | met |
+| hand-off views | each view read back within 0.05 ns | every view read back; the slow model's `spi_miso` hold 5.005 ns against 4.973 ns on the layout, the widest gap (rel-1: 0.070 ns apart) | int-12, `make check-views` | met |
 
 ## RTL freeze and outline
 
@@ -101,39 +92,44 @@ flow from RTL to a routed, filled GDS with seal ring on the fixed outline that
 passes DRC (density included), LVS and the antenna rules. The flow times with
 the capacitance that sign-off reads at each corner, and its ECO reads
 sign-off's extraction and every mode's constraints
-(`runs/timing_correlation.rst`). On int-11, built by `make signoff` from a
-clean clone, setup and removal are met in every mode at both corners and hold
-everywhere but one endpoint, every slew, capacitance and fanout limit is met,
-the core clock tree meets its insertion and skew limits, `rx_ready` meets its
-budget, every clock item of sign-off is met, and the power virus and our own
-IR drop at 1.25 times its power meet their targets with the base grid alone.
-The hand-off views build with `make views` and every one reads back within
-its tolerance, and the integration notes are in `doc/integration.rst`.
+(`runs/timing_correlation.rst`). On int-12, built by `make signoff` from a
+clean clone, setup, hold and removal are met in every mode at both corners,
+every slew, capacitance and fanout limit is met, the core clock tree meets its
+insertion and skew limits, `rx_ready` meets its budget, every clock item of
+sign-off is met, and the power virus and our own IR drop at 1.25 times its
+power meet their targets with the base grid alone. The hand-off views build
+with `make views` and every one reads back within its tolerance, and the
+integration notes are in `doc/integration.rst`.
 
-Open, with the figures above and the rows of `signoff/pending`:
+Open, with the figures above and the row of `signoff/pending`:
 
-- hold at one endpoint at the fast corner in shift and capture,
-  `u_link_rx/taken_toggle`, at −0.004 ns. Its data comes from the `rx_sof`
-  pad, and `repair_timing` read it met (+0.057 ns) through a Steiner
-  estimate of the pad's net, which reads twice the extracted capacitance.
-  From 6213dc2 the ECO's test-mode delay step, which works on the extracted
-  view after the repairs, also takes such a data pin. One pass with it on
-  int-11's result clears the endpoint at sign-off (pass-11a, +0.008 ns), but
-  no `make signoff` has run with it yet;
-- the routing check's top-layer item, a 'tool:' row (below).
+- the routing check's top-layer item, a 'tool:' row (below). It is the only
+  item that keeps int-12's sign-off run from SIGNOFF PASS, and the chip is
+  not signed off while it stands.
 
-The capacitance misses of int-8 to int-10 are gone on int-11. The ECO now
-keeps the diodes of nets near their limits for the repair (3327b14) and
-buffers every SRAM output above 80% of its 64 fF limit (2012da6). One SRAM
-output still went over in a pass (bank 1's `A_DOUT[9]`, coupling to a rerouted
-neighbour) and was repaired by the next.
+The hold miss of int-11 (`u_link_rx/taken_toggle`, −0.004 ns) is gone on
+int-12: from 6213dc2 the ECO's test-mode delay step, which works on the
+extracted view after the repairs, also takes a data pin that still misses
+hold, and int-12's third pass gave that pin a delay cell. The capacitance
+misses of int-8 to int-10 are gone as well: the ECO keeps the diodes of nets
+near their limits for the repair (3327b14) and buffers every SRAM output above
+80% of its 64 fF limit (2012da6).
+
+Weaknesses that stay, each written down in `runs/integrated_twelfth.rst`:
+the test-mode step takes a data pin only below zero slack, so a pin that the
+hold repair leaves a few picoseconds above zero can fall below it after the
+pass's routing (int-12's second pass, `taken_toggle`), and the next pass must
+take it; and the SRAM output rule does not bound a jump caused by coupling
+to a rerouted neighbour (int-11's second pass, bank 1's `A_DOUT[9]`). In both
+runs a later pass cleared the miss, within the four passes that `make
+signoff` allows.
 
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5. It stays open with a 'tool:' row, and our own
-`make check-signal-layers` stands in: on int-11 it finds every one of the
+`make check-signal-layers` stands in: on int-12 it finds every one of the
 103,376 routed signal nets on Metal5 or below in the final DEF. The item was
 tried again with sign-off 1.6d on rel-1's layout, and again in the whole runs
-of int-7 to int-11, with the same result.
+of int-7 to int-12, with the same result.
 
 ## Hand-off views
 

@@ -3,9 +3,9 @@
 // core_div2_clk is a divider register on core_clk behind a clock buffer, and
 // tx_clk is it forwarded through a second buffer. In test mode every clock is
 // replaced by clk, every reset comes straight from rst_n, and the divider is
-// held in reset. The soft reset
-// enters the core and receive domains at once, and the transmit domains only
-// once no burst is active, so a burst in progress always completes.
+// held in reset. The soft reset is synchronized to clk and then enters the core
+// and receive domains, and the transmit domains only once no burst is active,
+// so a burst in progress always completes.
 module mwf_clock_reset (
     input  wire clk,
     input  wire rst_n,
@@ -25,7 +25,8 @@ module mwf_clock_reset (
     output wire rx_rst_n,
     output wire spi_rst_n,
     output wire tx_rst_n,
-    output wire div2_rst_n
+    output wire div2_rst_n,
+    output wire soft_reset_core
 );
 
     assign core_clk = clk;
@@ -95,8 +96,21 @@ module mwf_clock_reset (
         .clk_out (tx_clk)
     );
 
+    // soft reset, synchronized to clk
+    mwf_sync #(
+        .WIDTH (1)
+    ) u_soft_reset_sync (
+        .clk      (clk),
+        .rst_n    (core_hard_rst_n),
+        .data_in  (soft_reset),
+        .data_out (soft_reset_core)
+    );
+
     // soft reset into the core and receive domains
-    wire soft_rst_n = rst_n & ~soft_reset;
+    // The clear starts at a clk edge, so the transmitter, which stays out of
+    // reset during a burst, can stop taking the core's outputs at that same
+    // edge instead of sampling them halfway through the clear.
+    wire soft_rst_n = rst_n & ~soft_reset_core;
 
     mwf_reset_sync u_core_reset (
         .clk         (clk),
@@ -117,17 +131,6 @@ module mwf_clock_reset (
     assign spi_rst_n = rst_n;
 
     // soft reset into the transmit domains
-    wire soft_reset_core;
-
-    mwf_sync #(
-        .WIDTH (1)
-    ) u_soft_reset_sync (
-        .clk      (clk),
-        .rst_n    (core_hard_rst_n),
-        .data_in  (soft_reset),
-        .data_out (soft_reset_core)
-    );
-
     // Once taken, the hold stays until the soft reset is released, so a burst
     // that would start in the same cycle is cut before its first word.
     reg transmit_hold;

@@ -36,6 +36,7 @@ module mwf_core #(
     wire tx_rst_n;
     wire div2_rst_n;
     wire soft_reset;
+    wire soft_reset_core;
     wire burst_active;
 
     mwf_clock_reset u_clock_reset (
@@ -57,7 +58,8 @@ module mwf_core #(
         .rx_rst_n        (rx_rst_n),
         .spi_rst_n       (spi_rst_n),
         .tx_rst_n        (tx_rst_n),
-        .div2_rst_n      (div2_rst_n)
+        .div2_rst_n      (div2_rst_n),
+        .soft_reset_core (soft_reset_core)
     );
 
     // control and status
@@ -399,6 +401,7 @@ module mwf_core #(
         .frame_complete   (frame_complete),
         .complete_parity  (complete_parity),
         .result_clear     (result_clear),
+        .core_reset       (soft_reset_core),
         .result_pending   (result_pending),
         .result_half_busy (result_half_busy),
         .burst_active     (burst_active),

@@ -81,6 +81,8 @@ module mwf_link_rx (
     reg        overrun_toggle;
     wire       fifo_full;
 
+    reg        closing_last;
+
     wire pending = grant_seen ^ taken_toggle;
     wire grace_open = (grace_count != 3'd0);
     wire sof_accept = rx_sof & pending & (ready_reg | grace_open) & ~in_frame;
@@ -89,16 +91,22 @@ module mwf_link_rx (
 
     // rx_ready falls on the edge that takes rx_sof, so the decision uses the
     // pad input directly rather than the input register.
+    // A grant toggled in the core cycle in which the stop is requested crosses
+    // on its own synchronizer bit and can be seen one edge after the stop. The
+    // receiver therefore discards grants at the closing edge and at the edge
+    // after it. A new grant comes only after the stop has ended.
     always @(posedge rx_clk or negedge rx_rst_n) begin
         if (!rx_rst_n) begin
             ready_reg <= 1'b0;
             taken_toggle <= 1'b0;
             grace_count <= 3'd0;
             closed_reg <= 1'b0;
+            closing_last <= 1'b0;
         end else begin
             ready_reg <= pending & ~sof_accept & ~stop_seen;
             closed_reg <= stop_seen & (closed_reg | closing);
-            if (closing) begin
+            closing_last <= closing;
+            if (closing || closing_last) begin
                 taken_toggle <= grant_seen;
             end else if (sof_accept) begin
                 taken_toggle <= ~taken_toggle;

@@ -19,6 +19,7 @@ module mwf_link_tx (
     input  wire        frame_complete,
     input  wire        complete_parity,
     input  wire        result_clear,
+    input  wire        core_reset,
     output wire        result_pending,
     output wire [1:0]  result_half_busy,
     output wire        burst_active,
@@ -37,6 +38,14 @@ module mwf_link_tx (
     output wire [15:0] tx_data
 );
 
+    // core outputs
+    // While the soft reset clears the core, its outputs are not taken, since a
+    // burst still reads the result SRAM and the clear reaches the mixer's
+    // registers at different times.
+    wire write_offered = write_valid & ~core_reset;
+    wire complete_offered = frame_complete & ~core_reset;
+    wire clear_offered = result_clear & ~core_reset;
+
     // burst sequence
     reg       active;
     reg [9:0] count;
@@ -46,7 +55,7 @@ module mwf_link_tx (
     reg [1:0] half_busy;
 
     wire read_slot = active & (count[1:0] == 2'd0) & ~count[9];
-    wire write_taken = write_valid & ~read_slot;
+    wire write_taken = write_offered & ~read_slot;
     // A burst starts only while div2_phase is high, so link_word always
     // changes at an edge where core_div2_clk falls and is a full core cycle
     // old at the next rising edge. Without this the output registers could
@@ -61,7 +70,7 @@ module mwf_link_tx (
             count <= 10'd0;
             burst_parity <= 1'b0;
             next_parity <= 1'b0;
-        end else if (result_clear) begin
+        end else if (clear_offered) begin
             active <= 1'b0;
             count <= 10'd0;
             burst_parity <= 1'b0;
@@ -84,16 +93,16 @@ module mwf_link_tx (
         if (!tx_rst_n) begin
             complete <= 2'b00;
             half_busy <= 2'b00;
-        end else if (result_clear) begin
+        end else if (clear_offered) begin
             complete <= 2'b00;
             half_busy <= 2'b00;
         end else begin
-            if (frame_complete && !complete_parity) begin
+            if (complete_offered && !complete_parity) begin
                 complete[0] <= 1'b1;
             end else if (start && !next_parity) begin
                 complete[0] <= 1'b0;
             end
-            if (frame_complete && complete_parity) begin
+            if (complete_offered && complete_parity) begin
                 complete[1] <= 1'b1;
             end else if (start && next_parity) begin
                 complete[1] <= 1'b0;
@@ -132,6 +141,8 @@ module mwf_link_tx (
             port_request <= 1'b1;
             port_write <= 1'b0;
             port_address <= {burst_parity, count[8:2]};
+        end else if (core_reset) begin
+            port_request <= 1'b0;
         end else begin
             port_request <= write_valid;
             port_write <= 1'b1;
@@ -201,7 +212,7 @@ module mwf_link_tx (
         if (!tx_rst_n) begin
             link_word <= 16'd0;
             link_sof <= 1'b0;
-        end else if (result_clear || !active) begin
+        end else if (clear_offered || !active) begin
             link_word <= 16'd0;
             link_sof <= 1'b0;
         end else if (count[1:0] == 2'd3) begin

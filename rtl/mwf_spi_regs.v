@@ -200,8 +200,8 @@ module mwf_spi_regs #(
         end
     end
 
-    // The soft reset leaves straight from its register and is used only as an
-    // asynchronous assert at the reset synchronizers of mwf_clock_reset.
+    // The soft reset leaves straight from its register and enters the core
+    // through the two-flop synchronizer of mwf_clock_reset.
     assign soft_reset = soft_reset_bit;
 
     // core domain

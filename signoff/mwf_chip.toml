@@ -120,12 +120,12 @@ reason = "reset pin, asserted asynchronously and released through a two-flop syn
 scheme = "synchroniser"
 from = ["u_core/u_spi/soft_reset_bit*"]
 to = ["u_core/u_clock_reset/u_soft_reset_sync/*"]
-reason = "soft reset level into core_clk for the transmit hold"
+reason = "soft reset level into core_clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core/u_spi/soft_reset_bit*"]
-reason = "soft reset level, which asserts the core and receive reset synchronizers and is released through them"
+from = ["u_core/u_clock_reset/u_soft_reset_sync/sync_stage2*"]
+reason = "synchronized soft reset level, which asserts the receive reset synchronizer and is released through it on rx_clk"
 
 # rx_clk and core_clk
 [[crossing]]

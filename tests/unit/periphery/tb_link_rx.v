@@ -282,6 +282,16 @@ module tb_link_rx;
     integer count;
     integer before;
 
+    // a late grant bit: the first synchronizer stage keeps the old toggle
+    reg     held_toggle;
+    reg     hold_grant_bit = 1'b0;
+
+    always @(posedge rx_clk) begin
+        if (hold_grant_bit) begin
+            #0.01 dut.u_control_sync.sync_stage1[1] = held_toggle;
+        end
+    end
+
     initial begin
         #40;
         if (rx_ready !== 1'b0 || link_closed !== 1'b0 || overrun !== 1'b0 ||
@@ -452,6 +462,63 @@ module tb_link_rx;
             errors = errors + 1;
         end
         admitted_frame(11, 1'b0);
+
+        // grant in the core cycle of the stop, its toggle seen one rx_clk edge after the stop
+        @(posedge clk);
+        #0.2 overrun_clear = 1'b1;
+        @(posedge clk);
+        #0.2 overrun_clear = 1'b0;
+        held_toggle = dut.grant_toggle;
+        hold_grant_bit = 1'b1;
+        @(posedge clk);
+        #0.2 grant = 1'b1;
+        link_stop = 1'b1;
+        @(posedge clk);
+        #0.2 grant = 1'b0;
+        if (dut.grant_toggle === held_toggle || dut.stop_request !== 1'b1) begin
+            $display("FAIL grant and stop not issued at one edge");
+            errors = errors + 1;
+        end
+        wait (dut.u_control_sync.sync_stage1[0] === 1'b1);
+        #1;
+        hold_grant_bit = 1'b0;
+        @(posedge rx_clk);
+        #0.5;
+        if (dut.stop_seen !== 1'b1 || dut.grant_seen !== held_toggle) begin
+            $display("FAIL stop not seen ahead of the grant");
+            errors = errors + 1;
+        end
+        @(posedge rx_clk);
+        #0.5;
+        if (dut.grant_seen === held_toggle) begin
+            $display("FAIL grant not seen one edge after the stop");
+            errors = errors + 1;
+        end
+        count = 0;
+        while (link_closed !== 1'b1 && count < 100) begin
+            core_cycles(1);
+            count = count + 1;
+        end
+        // the stop lasts while BIST runs, which ends with a writer clear
+        core_cycles(100);
+        @(posedge clk);
+        #0.2 writer_clear = 1'b1;
+        @(posedge clk);
+        #0.2 writer_clear = 1'b0;
+        link_stop = 1'b0;
+        core_cycles(1);
+        core_grant;
+        host_wait_ready;
+        reader_frame = 12;
+        reader_armed = 1'b1;
+        before = started;
+        host_frame(12, 1032);
+        core_cycles(40);
+        if (started != before + 1 || overrun !== 1'b0 || bins_written !== 8'd128 ||
+            started_parity !== 1'b0) begin
+            $display("FAIL frame after a grant at the stop: %0d starts, overrun %b", started - before, overrun);
+            errors = errors + 1;
+        end
 
         $display("link in: %0d frames started, %0d lane reads checked", started, read_checks);
         if (errors == 0) begin

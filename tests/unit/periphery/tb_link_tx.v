@@ -22,6 +22,7 @@ module tb_link_tx;
     wire        spi_rst_n;
     wire        tx_rst_n;
     wire        div2_rst_n;
+    wire        soft_reset_core;
     reg         write_valid = 1'b0;
     reg  [7:0]  write_address = 8'd0;
     reg  [31:0] write_data = 32'd0;
@@ -46,7 +47,7 @@ module tb_link_tx;
         .core_clk (core_clk), .rx_clk (rx_clk), .spi_clk (spi_clk), .div2_clk (div2_clk),
         .tx_clk (tx_clk), .core_rst_n (core_rst_n), .core_hard_rst_n (core_hard_rst_n),
         .rx_rst_n (rx_rst_n), .spi_rst_n (spi_rst_n), .tx_rst_n (tx_rst_n),
-        .div2_rst_n (div2_rst_n), .div2_phase (div2_phase)
+        .div2_rst_n (div2_rst_n), .div2_phase (div2_phase), .soft_reset_core (soft_reset_core)
     );
 
     mwf_link_tx dut (
@@ -55,7 +56,7 @@ module tb_link_tx;
         .write_valid (write_valid), .write_address (write_address), .write_data (write_data),
         .write_ready (write_ready), .frame_complete (frame_complete),
         .complete_parity (complete_parity), .result_clear (result_clear),
-        .result_pending (result_pending), .result_half_busy (result_half_busy),
+        .core_reset (soft_reset_core), .result_pending (result_pending), .result_half_busy (result_half_busy),
         .burst_active (burst_active),
         .bist_enable (1'b0), .bist_request (1'b0), .bist_write (1'b0), .bist_address (8'd0),
         .bist_value (1'b0), .bist_expect (1'b0), .bist_check (1'b0), .bist_fail (bist_fail),

@@ -60,6 +60,9 @@ if [ "$failed" -eq 0 ]; then
     run_bench tb_link_rx rtl/mwf_link_rx.v rtl/lib/mwf_sram.v rtl/lib/mwf_sync.v $macros
     run_bench tb_link_tx rtl/mwf_link_tx.v rtl/mwf_clock_reset.v rtl/lib/mwf_sram.v rtl/lib/mwf_sync.v \
         rtl/lib/mwf_reset_sync.v rtl/lib/mwf_clock_mux.v rtl/lib/mwf_clock_buffer.v $macros $library
+    run_bench tb_result_path rtl/mwf_mixer.v rtl/mwf_link_tx.v rtl/mwf_clock_reset.v rtl/lib/mwf_sram.v \
+        rtl/lib/mwf_sync.v rtl/lib/mwf_reset_sync.v rtl/lib/mwf_clock_mux.v rtl/lib/mwf_clock_buffer.v \
+        $macros $library
 fi
 
 echo "$passed passed, $failed failed"

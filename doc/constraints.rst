@@ -244,9 +244,9 @@ write toggle, into core_clk     7.3982 ns   the toggle enters a two-flop synchro
 held SPI values, to core_clk    7.3982 ns   written values stay for 25 ``spi_sclk`` edges and
                                             are taken only after the synchronized toggle has
                                             changed
-soft reset, to core and rx      7.3982 ns   the level asserts the core and receive reset
-                                            synchronizers directly and reaches the transmit
-                                            hold through a synchronizer
+soft reset, into core_clk       7.3982 ns   the level enters a two-flop synchronizer
+synchronized soft reset, to     7.3982 ns   the level asserts the receive reset synchronizer,
+rx_clk                                      which releases it on ``rx_clk``
 status, into spi_clk            7.3982 ns   status levels enter two-flop synchronizers
 BIST result, to spi_clk         7.3982 ns   held while BIST_DONE is set, and read only once the
                                             synchronized done bit shows it

@@ -7,7 +7,8 @@ fails, the fix that the plan now carries, and the test or run that covers it.
 Findings R1 to R10 come from the first review, S1 to S4 from a second review
 of the plan, and T1 to T9 from a third review of the changes that followed it
 (three bins in flight, the shared rotating working store, the one-step-ahead
-fetch and the forced link close). The last column says where the check stands; a check that has not
+fetch and the forced link close). C1 and C2 are crossing faults found in the
+RTL after the first layouts. The last column says where the check stands; a check that has not
 run yet says so.
 
 First review
@@ -254,6 +255,44 @@ BIST and status control.
      - None: the two requests cross separate synchronizers, so the ports
        cannot place them in one core cycle.
 
+Crossing faults
+---------------
+
+Two later faults lie where one clock or reset domain hands state to another,
+so a zero-delay simulation of the chip cannot show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - serious
+     - A grant given in the core cycle of a BIST request crosses on its own
+       synchronizer bit and can reach ``rx_clk`` one edge after the stop. The
+       receiver has already closed and discarded the old toggle, so the grant
+       stays pending through BIST, the next grant cancels it, and ``rx_ready``
+       never rises again.
+     - The receiver discards grants at its closing edge and at the edge after
+       it. No grant comes during a stop, so nothing later is lost.
+     - The receiver unit bench: the grant bit held back one ``rx_clk`` edge
+       behind the stop, then a frame after the stop.
+   * - C2
+     - moderate
+     - A soft reset cleared the core asynchronously, at a moment set by
+       ``spi_sclk``, while the transmitter still sent a burst and took the
+       mixer's write registers. A write with address bit 7 already cleared
+       lands in the half that the burst reads.
+     - The soft reset passes a two-flop synchronizer on ``clk`` before it
+       clears the core, and the transmitter ignores the core's writes,
+       completions and clears from that edge on.
+     - The result path unit bench: soft resets at 16 points in a burst, with
+       the mixer's outputs cleared in two steps around one ``clk`` edge.
+
 Where the checks stand
 ----------------------
 
@@ -299,4 +338,7 @@ T7        ``test=workload`` passes
 T8        ``test=workload`` gives latency_us 82.7
 T9        not testable from the ports: the clear and the overrun cross
           separate synchronizers (``doc/testbench.rst``)
+C1        the receiver unit bench passes the late grant (``make test-units``)
+C2        the result path unit bench passes all 16 soft resets, 8 of them
+          with a write at the edge inside the clear (``make test-units``)
 ========  ===================================================================

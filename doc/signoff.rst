@@ -242,7 +242,7 @@ the bench's ``test=virus`` takes a standard-cell power (the total less the SRAMs
 pattern changes, so no frame stimulus comes near the capture cycle.
 
 Results on the final layout
---------------------------
+---------------------------
 
 Run int-1 (``runs/integrated_first.rst``) is the first final layout. Its checks
 ran one group at a time, and later in one whole run (whole1). Run int-2

@@ -562,7 +562,11 @@ from the toggle that the last accepted ``rx_sof`` left) and no stop is requested
 It falls on the ``rx_clk`` edge that takes ``rx_sof``, and on a stop request. The
 receive side keeps accepting ``rx_sof`` for four ``rx_clk`` cycles after it
 lowers ``rx_ready`` on a stop (the host's reaction window), then reports the link
-closed to the core. If that report does not reach the core within 256 core
+closed to the core. On closing it discards a grant that is still pending, since
+the sequencer forgets its own grant when BIST ends. It discards at the closing
+edge and at the edge after it, because a grant toggled in the core cycle in
+which the stop is requested crosses on its own synchronizer bit and can arrive
+one ``rx_clk`` edge after the stop. If the closed report does not reach the core within 256 core
 cycles (``rx_clk`` stopped), the core forces ``rx_ready`` low through a gate at
 the pad and treats the link as closed. The force is released only once the
 receive side has reported closed, so the host never sees a stale high level when
@@ -716,11 +720,16 @@ two-flop synchronizer in each running domain (``core_clk``, ``rx_clk``,
 ``spi_sclk`` does not run between transactions; ``spi_cs_n`` must be high when
 ``rst_n`` is released.
 
-The soft reset is a level from the SPI control register. It asserts the core
-and receive domains' resets through their synchronizers, and the transmit
-domain's once a burst in progress has ended. It leaves the SPI registers, the
-core half of the SPI handshake, the written and shadow parameter sets and the
-clock divider alone.
+The soft reset is a level from the SPI control register. It enters a two-flop
+synchronizer on ``clk``, whose output asserts the core and receive domains'
+reset synchronizers, and the transmit domain's once a burst in progress has
+ended. Because the core's clear then starts at a ``clk`` edge, the transmitter,
+which still runs the burst, ignores the mixer's writes and completions and the
+result clear from that same edge on. Otherwise it could take a write whose
+address and data are half cleared, since the clear reaches the mixer's
+registers at different times, and put it into the half that the burst reads.
+The soft reset leaves the SPI registers, the core half of the SPI handshake,
+the written and shadow parameter sets and the clock divider alone.
 
 =============  =============================================================  =========
 reset          what it must clear                                             minimum

@@ -10,26 +10,26 @@ lane in step c is in cycle c.
 Hierarchy
 ---------
 
-==========================  ===========================  =========================
-instance                    module                       holds
-==========================  ===========================  =========================
-u_core                      mwf_core #(LANES)            everything below the pads
-u_core.u_clock_reset        mwf_clock_reset              divider, muxes, resets
+==========================  =============================  =========================
+instance                    module                         holds
+==========================  =============================  =========================
+u_core                      mwf_core #(LANES)              everything below the pads
+u_core.u_clock_reset        mwf_clock_reset                divider, muxes, resets
 u_core.u_spi                mwf_spi_regs
-u_core.u_link_rx            mwf_link_rx                  u_frame_ram (mwf_sram)
+u_core.u_link_rx            mwf_link_rx                    u_frame_ram (mwf_sram)
 u_core.u_sequencer          mwf_sequencer
-u_core.g_lane[l].u_lane     mwf_cmac_lane #(LANE, LANES)  u_program_young,
-                                                          u_program_middle,
-                                                          u_program_old
-                                                          (mwf_lane_word),
-                                                          u_program_start
-                                                          (mwf_lane_program)
+u_core.g_lane[l].u_lane     mwf_cmac_lane #(LANE, LANES)    u_program_young,
+                                                            u_program_middle,
+                                                            u_program_old
+                                                            (mwf_lane_word),
+                                                            u_program_start
+                                                            (mwf_lane_program)
 u_core.u_reciprocal         mwf_reciprocal
-u_core.g_bank[b].u_bank     mwf_bank_port #(BANK)        u_ram (mwf_sram)
+u_core.g_bank[b].u_bank     mwf_bank_port #(BANK)          u_ram (mwf_sram)
 u_core.u_mixer              mwf_mixer
-u_core.u_link_tx            mwf_link_tx                  u_result_ram (mwf_sram)
+u_core.u_link_tx            mwf_link_tx                    u_result_ram (mwf_sram)
 u_core.u_mbist              mwf_mbist
-==========================  ===========================  =========================
+==========================  =============================  =========================
 
 Library wrappers (``rtl/lib``)
 ------------------------------
@@ -290,7 +290,8 @@ Link transmitter
 mwf_link_tx. Core side: clk, tx_rst_n (transmit domain reset), div2_clk,
 div2_rst_n, div2_phase (a burst starts only while it is high, so every link
 word is launched at a falling edge of ``core_div2_clk``), the mixer's write port, frame_complete, complete_parity,
-result_pending, result_half_busy[1:0], burst_active (to the clock and reset
+result_clear, core_reset (the synchronized soft reset, while which the core's
+outputs are ignored), result_pending, result_half_busy[1:0], burst_active (to the clock and reset
 unit, which holds off the soft reset), the mbist bus for u_result_ram with
 bist_fail. Pad side: tx_sof, tx_data[15:0] (from ``core_div2_clk`` registers).
 The forwarded ``tx_clk`` comes from mwf_clock_reset.
@@ -302,8 +303,8 @@ mwf_spi_regs #(LANES). SPI side: spi_clk (after the test mux), spi_rst_n,
 spi_cs_n, spi_mosi, spi_miso. Core side: clk, core_rst_n (not the soft reset:
 the core half of the handshake, the written set and the shadow sets are reset by
 ``rst_n`` only), frame_started, frame_parity, params_even[335:0],
-params_odd[335:0], soft_reset (level, from the SPI register, to
-mwf_clock_reset), bist_request (pulse), overrun_clear (pulse), and the status
+params_odd[335:0], soft_reset (level, from the SPI register, to the
+synchronizer in mwf_clock_reset), bist_request (pulse), overrun_clear (pulse), and the status
 inputs busy, overrun, state_init, state_bist, bist_done_flag, bist_result[11:0].
 
 Memory BIST
@@ -323,4 +324,6 @@ spi_clk, div2_clk (``core_div2_clk``, ``clk`` in test mode), div2_phase (the
 divider register, high in the core cycle at whose end ``core_div2_clk`` falls),
 tx_clk (forwarded, to the pad), core_rst_n (``rst_n`` or soft reset, synchronized), core_hard_rst_n
 (``rst_n`` only, synchronized), rx_rst_n, spi_rst_n (raw ``rst_n``), tx_rst_n
-and div2_rst_n (soft reset only once burst_active is low).
+and div2_rst_n (soft reset only once burst_active is low), soft_reset_core (the
+soft reset after its ``clk`` synchronizer, which asserts core_rst_n and
+rx_rst_n, to the transmitter's core_reset).

@@ -216,8 +216,9 @@ BIST and status control.
      - moderate
      - A host that samples ``rx_ready`` high and then stops ``rx_clk`` can start
        a frame after the chip has closed the link by timeout.
-     - None in the design. The interface forbids stopping ``rx_clk`` between the
-       high sample and ``rx_sof``, and calls such a frame undefined.
+     - None in the design. The interface lets ``rx_clk`` stop at any time
+       between frames and forbids starting a frame from a sample of
+       ``rx_ready`` taken before ``rx_clk`` stopped.
      - None; a protocol rule of the host.
    * - T5
      - moderate

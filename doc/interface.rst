@@ -20,7 +20,7 @@ port                    dir  edge    function
 ``spi_cs_n``            in   south   SPI select, active low
 ``spi_mosi``            in   south   SPI data in
 ``spi_miso``            out  south   SPI data out
-``rx_clk``              in   west    host link clock, 67.584 MHz, from the host
+``rx_clk``              in   west    host link clock from the host
 ``rx_sof``              in   west    first word of an input frame
 ``rx_data[15:0]``       in   west    input frame words; scan chain inputs
 ``rx_ready``            out  west    the chip can take a whole frame
@@ -39,8 +39,9 @@ Host link in
 ``rx_data`` and ``rx_sof`` are sampled on the rising edge of ``rx_clk``. The
 host launches them so that they are valid from 9.6 ns after one rising edge of
 ``rx_clk`` at the pad until that next edge, and holds them at least until the
-edge has passed (input delay 0 to 9.6 ns). ``rx_clk`` must run while a frame is
-sent.
+edge has passed (input delay 0 to 9.6 ns). ``rx_clk`` runs at most at
+67.584 MHz + 200 ppm. It may be slower, which lengthens a frame's transfer.
+``rx_clk`` must run while a frame is sent.
 
 A frame is 1,032 consecutive words with ``rx_sof`` high on the first and low on
 the others:
@@ -65,10 +66,10 @@ high ``rx_ready`` admits exactly one frame: the chip lowers ``rx_ready`` on
 the edge that takes ``rx_sof``, and raises it again when it can take the next
 whole frame.
 
-Words that arrive outside an admitted frame, or a ``rx_sof`` while
-``rx_ready`` is low and no grace window is open, are dropped and set
-STATUS.OVERRUN. A ``rx_sof`` inside a frame ends the old frame there and is
-treated as a new, unadmitted start.
+Between frames ``rx_data`` is ignored. A ``rx_sof`` that is not admitted is
+dropped with the words after it and sets STATUS.OVERRUN. That is a ``rx_sof``
+while ``rx_ready`` is low and no grace window is open, and every ``rx_sof``
+inside a frame, which also ends that frame there.
 
 Link out
 --------
@@ -80,8 +81,10 @@ the pad until the next rising edge (output delay 9.6 ns, minimum 0). A result
 frame is 256 consecutive words with ``tx_sof`` high on the first: for bins 0 to
 127, the real and then the imaginary part of y. Between frames ``tx_data`` is 0
 and ``tx_sof`` low. The host must take every word; there is no flow control on
-this link. ``tx_clk`` runs whenever ``clk`` runs. In ``test_mode`` it carries ``clk``
-itself, since the divider is bypassed there.
+this link. ``tx_clk`` runs whenever ``clk`` runs, except in a reset. The
+divider is held in the core's hard reset, so ``tx_clk`` is low while ``rst_n``
+is low and for up to four ``clk`` cycles after its release. In ``test_mode`` it
+carries ``clk`` itself, since the divider is bypassed there.
 
 Result frames come out in the order their input frames were taken. A result
 frame starts after the last bin of its input frame is computed.
@@ -110,7 +113,9 @@ edges     meaning
           bits 15 to 0 on ``spi_miso``, launched on edges 9 to 24
 ========  ====================================================================
 
-A write takes effect at edge 25. ``spi_cs_n`` must go high after edge 25 and
+A write takes effect at edge 25. In the core, CTRL.SOFT_RESET acts within 4
+core cycles of edge 25, and BIST_START and OVERRUN_CLEAR within 6 (for BIST,
+``rx_ready`` then falls within 5 ``rx_clk`` cycles). ``spi_cs_n`` must go high after edge 25 and
 stay high for at least 100 ns before the next transaction. A transaction cut short
 by ``spi_cs_n`` rising has no effect. ``spi_miso`` is 0 outside read data.
 
@@ -124,7 +129,8 @@ address  name            type  reset    contents
                                + LANES  lane count
 0x01     CTRL            RW    0x0000   bit 0 SOFT_RESET (level); bit 1 BIST_START
                                         (write 1 to request, reads 0); bit 2
-                                        OVERRUN_CLEAR (write 1 to clear, reads 0)
+                                        OVERRUN_CLEAR (write 1 to clear, reads 0);
+                                        bits 15:3 read 0
 0x02     STATUS          RO             bit 0 BUSY, bit 1 OVERRUN, bit 2 INIT,
                                         bit 3 BIST_RUN, bit 4 BIST_DONE,
                                         bit 5 BIST_FAIL
@@ -138,11 +144,15 @@ address  name            type  reset    contents
 Reads of other addresses return 0, and writes to them are ignored. Registers
 read back as written (LAMBDA, MU and ETA unclamped).
 
-STATUS.BUSY is set while a frame is received, a bin is in process or a result
-frame is pending or being sent. INIT is set while the initialization pass runs
-(after reset, soft reset and BIST). BIST_RUN is set from the BIST request until
-BIST ends. BIST_DONE is set when BIST ends and cleared when the next BIST
-request is taken or by a soft reset. BIST_FAIL is the OR of BIST_RESULT. OVERRUN is sticky. The status bits
+STATUS.BUSY is set while an admitted frame is received, a bin is in process or
+a result frame is pending or being sent. The words of a dropped frame do not
+set it. INIT is set while the core is in reset and while the initialization
+pass runs (after reset, soft reset and BIST). BIST_RUN is set from the BIST
+request until BIST ends. BIST_DONE is set when BIST ends and cleared when the
+next BIST request is taken or by a soft reset. BIST_FAIL is the OR of
+BIST_RESULT. OVERRUN is sticky until OVERRUN_CLEAR or a soft reset clears it.
+While SOFT_RESET is set, STATUS reads INIT alone (0x0004), even while the
+burst that the soft reset lets finish is still being sent. The status bits
 are synchronized into the SPI clock, so a read sees them as they were up to two
 edges before the read's edge 9.
 
@@ -170,9 +180,11 @@ Memory BIST
 Writing CTRL.BIST_START = 1 requests BIST. ``rx_ready`` falls on an ``rx_clk``
 edge, and the chip still takes a frame whose ``rx_sof`` comes within four
 ``rx_clk`` cycles after the edge at which ``rx_ready`` falls. That frame, and a
-frame already started, are received, computed and sent in full. Then BIST runs
-(about 19 µs), the matrices are reset by the initialization pass, and
-``rx_ready`` rises again. The next frame has parity 0. BIST_DONE and
+frame already started, are received, computed and sent in full. Then BIST runs,
+the matrices are reset by the initialization pass, and ``rx_ready`` rises
+again. With ``rx_clk`` running, that is at most 2,950 core cycles after the
+request's edge 25 or the last word of the last result frame, whichever is
+later. The next frame has parity 0. BIST_DONE and
 BIST_RESULT give the outcome. If ``rx_clk`` is stopped when BIST is requested,
 ``rx_ready`` is forced low after at most 256 core cycles and stays low until
 ``rx_clk`` has run again for the link to close.
@@ -192,22 +204,26 @@ BIST request while a frame arrives    the frame is received, computed and sent, 
 BIST request during a result burst    the burst completes, then BIST runs
 BIST request while ``rx_ready`` is    ``rx_ready`` falls; a frame started within the
 high and the link idle                four-cycle window is taken in full
-BIST request while a BIST runs        ignored
+BIST request while BIST_RUN is set    ignored
 BIST request during the pass after    held, and BIST runs as soon as the pass ends;
 a reset or a BIST                     ``rx_ready`` stays low in between
-BIST request written together with,   ignored; the soft reset clears BIST_DONE
-or while, SOFT_RESET is set           as it always does
+BIST request written with             ignored; the soft reset clears BIST_DONE
+SOFT_RESET = 1, or while SOFT_RESET   as it always does
+stays set
+a write that clears SOFT_RESET and    BIST is requested and runs after the
+sets BIST_START (CTRL = 0x0002 while  initialization pass
+SOFT_RESET is 1)
 OVERRUN_CLEAR in the cycle of a new   the new overrun wins and OVERRUN stays set
 overrun                               
 ``rx_sof`` inside a frame             the frame ends there and the new start is
-                                      dropped with OVERRUN; the bins not yet
-                                      received are computed from whatever the
-                                      frame SRAM still holds, and the result
-                                      frame is sent as usual
-``rx_clk`` stopped within three       not allowed: the host may start a frame only
-cycles after the host saw             with ``rx_clk`` running from its high sample
-``rx_ready`` high                     to ``rx_sof``, and a frame that breaks this
-                                      while the chip closes the link is undefined
+                                      dropped with OVERRUN. The result frame is
+                                      sent as usual. A bin whose eight words, or
+                                      whose flag word, were not all received has
+                                      an undefined result
+``rx_clk`` stopped                    allowed at any time between frames. A host
+                                      must not start a frame from a sample of
+                                      ``rx_ready`` taken before ``rx_clk``
+                                      stopped
 soft reset during a result burst      the burst completes, then the transmitter
                                       enters reset
 soft reset while a frame arrives      the frame is dropped; no result is sent for it

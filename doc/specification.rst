@@ -553,8 +553,9 @@ Link receiver
 registers beside their pads. The receive FIFO is eight words of 17 bits with
 Gray-coded pointers crossing through two-flop synchronizers. The frame writer
 counts words from ``rx_sof``: words 0 to 7 are flags, then each bin's eight
-words make two frame SRAM words. Words outside a granted frame are dropped and
-set the overrun status.
+words make two frame SRAM words. Between frames ``rx_data`` is ignored. A
+``rx_sof`` that is not admitted is dropped with the words after it and sets the
+overrun status.
 
 ``rx_ready`` is a register clocked by ``rx_clk``. It is high while a frame grant
 is pending (a grant toggle from the core, synchronized into ``rx_clk``, differs

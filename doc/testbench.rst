@@ -248,15 +248,18 @@ BIST                                   ``rx_ready`` took to come back after a re
                                        ``rx_ready`` must stay low until the second
                                        BIST and its pass are over, and BIST_DONE
                                        must be set at the end
-BIST request written with SOFT_RESET   rxstop, last step, after a BIST that set
-                                       BIST_DONE. CTRL must read 0x0001, STATUS must
-                                       keep BIST_DONE and show no BIST_RUN during the
-                                       soft reset and after it, and ``rx_ready`` must
-                                       rise within 456 cycles of the release
+BIST request written with              rxstop, last step, after a BIST that set
+SOFT_RESET = 1, or while SOFT_RESET    BIST_DONE, with CTRL written as 0x0003. CTRL
+stays set                              must read 0x0001, STATUS must show neither
+                                       BIST_RUN nor BIST_DONE during the soft reset
+                                       and after it, and ``rx_ready`` must rise
+                                       within 456 cycles of the release
+a write that clears SOFT_RESET and     not checked
+sets BIST_START
 OVERRUN_CLEAR in the cycle of a new    not checked, see below
 overrun
 ``rx_sof`` inside a frame              rxstop, cut frames as described above
-BIST request while a BIST runs         rxstop, about 1,300 cycles into BIST. STATUS
+BIST request while BIST_RUN is set     rxstop, about 1,300 cycles into BIST. STATUS
                                        must show BIST_RUN only, and ``rx_ready`` must
                                        be back within 3,216 cycles of the first
                                        request, which leaves no room for a second
@@ -269,6 +272,9 @@ soft reset while BIST runs             rxstop, about 1,300 cycles into BIST. STA
 soft reset during a burst or a frame   soft stream and reset run
 ``rx_sof`` on the edge where           rxstop
 ``rx_ready`` falls
+``rx_clk`` stopped                     rxstop, stopped between frames with
+                                       ``rx_ready`` high, then a BIST request, and
+                                       restarted at three points
 ``rst_n`` during anything              reset run
 =====================================  ==============================================
 

@@ -61,7 +61,7 @@ rows of d221455) unless a row names another run.
 | memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-12, rel-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-12 | met |
 | coverage | 90% of lines and branches | passes, in CI | int-12, ci-8 | met |
-| DRC, LVS, seal ring and fill | clean | no marker in the kit's decks, density included; LVS 26 of 26; seal ring and fill in the GDS | int-12 | met |
+| DRC, LVS, seal ring and fill | clean | the kit's main and density rules find no marker; the kit's extra rules were not run (`[decks] extra_rules = false`, as sign-off's release does above 10,000 cells); LVS 26 of 26; seal ring and fill in the GDS | int-12 | met |
 | antenna | none over the ratio | none | int-12 | met |
 | slew, capacitance, fanout | Liberty limits | met: no slew, capacitance or fanout miss, clocks included (int-10: bank 1's SRAM output `A_DOUT[41]` at 65.4 fF against 64) | int-12 | met |
 | power grid and parasitics | every supply pin on its net, every net extracted | met | int-12 | met |

@@ -344,11 +344,13 @@ remainder bit of the reciprocal), test mode (the ``rx_clk`` test mux), the frame
 cut right after BIST (the frame SRAM's BIST request), and the speech frame of
 the dropout stream (the ceiling flags). The sign-off's mutants check on this
 bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic
-(run bench-gain, the same five survivors as before the gain stream). For four of
-the five survivors the change cannot be seen at the pads with inputs that the
-specification allows, and for the fifth (the scan term) the question is open.
-The reasons are our reading of the RTL, since the sign-off's proof did not
-decide these mutants in its time.
+(run bench-13, on the RTL with the two crossing mends, whose new lines shift the
+draw). For four of the five survivors the change cannot be seen at the pads
+with inputs that the specification allows, and for the fifth (the scan term)
+the question is open. The reasons are our reading of the RTL, since the
+sign-off's proof did not decide these mutants in its time. The unreset
+``start_speech`` of the sequencer, a survivor of earlier draws, is set aside
+by the sign-off in this one; the reason below still holds.
 
 =============================  ==================================================
 mutant                         reason
@@ -369,6 +371,12 @@ word taken as live             the aligned terms then lose bits below the
 middle context's last-term     It differs only while the middle context is
 flag used while it issues no   empty, when no other context issues a product in
 product                        its slot, so no sum is ended by it.
+ceiling flag of the first      The flag only turns the 1/λ operand of the scan
+scan term of the old context   into 1. The derived 1/λ always has exponent 129,
+read for step 89 instead of    since λ is clamped to 0xC000 or more, and 1 has
+93                             the same exponent, so the scanned exponent does
+                               not change. The first scan term never picks a
+                               word by the flag.
 start_speech of the sequencer  The register is loaded in every cycle, and the
 not reset                      lane reads it only with a period start, which
                                cannot come in the first cycle after reset.

@@ -1187,7 +1187,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Electrical repair
+  # All arrivals are dropped before the repair. The timer keeps the source paths of
+  # core_div2_clk apart from the arrivals, and after a cell went into the divider's
+  # clock path above, repair_design's first search read a stale one and crashed
+  # (signal 11 in Genclks::copyGenClkSrcPaths, OpenROAD 26Q2, twice on one database).
   set diodes [eco_detach_diodes $block $max_fanout]
+  sta::arrivals_invalid
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   eco_attach_diodes $diodes
   eco_buffer_misses

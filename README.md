@@ -70,10 +70,14 @@ rows of d221455) unless a row names another run.
 ## RTL freeze and outline
 
 The RTL is frozen at commit 4fe9e03. Any later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit. One change
+from a report, a review or a failing test, named in its commit. Two changes
 since: b9064d7 holds the clock divider in reset in test mode, for sign-off's
 clocks group in rel-1 (the divider 2.369 ns from the shift port window's mean
-against 1.2 ns, through its `rst_n` reset). The outline was
+against 1.2 ns, through its `rst_n` reset), and 703f5af mends the two
+crossing faults C1 and C2 of `doc/design_review.rst` (a grant seen one
+`rx_clk` edge after the stop, and a soft reset that cleared the core while
+the transmitter took the mixer's writes), each with a unit bench that fails
+on the RTL before it. The outline was
 set from the final layout of the frozen RTL (int-2) and is fixed in
 `flow/config.mk`: a 2,933.28 µm square die with a 2,144.16 × 2,147.04 µm core
 at the 393.12 µm inset. The power grid's base pitch (10 µm TopMetal1 and

@@ -450,3 +450,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets; DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; three ECO passes
      - 1.56 cells + 0.85 SRAM (52.44%)
      - ``integrated_twelfth.rst``
+   * - int-13
+     - clean clone, ``make signoff NUM_CORES=12`` from 703f5af (the RTL with the crossing mends); ECO from af47087
+     - two ECO passes; stopped in the third as not converging; machine shut down during the GDS and views, no database kept
+     - +0.096 (ECO check, func, at ``u_link_rx/word_count[6]``)
+     - not read
+     - −0.382 slow, −0.278 fast in shift and capture (ECO check, ``word_count[6]`` from ``rx_sof``)
+     - 0
+     - 0 antenna nets (ECO check); one capacitance pin (bank 5 ``read_word[38]``, 301.3 fF against 300); no GDS, DRC, LVS or sign-off
+     - not read
+     - ``integrated_thirteenth.rst``

@@ -15,7 +15,16 @@ a 135.168 MHz core clock, on a 2,933.28 µm square die.
 
 Release 1.0 is commit b98d54e, and its release run rel-1
 (`runs/release_first.rst`, `make signoff` on a clean clone) ends in SIGNOFF
-FAIL. **The chip is not signed off.** The latest layout is run int-12
+FAIL. **The chip is not signed off.**
+
+**The layout figures below are of the RTL before 703f5af.** That commit
+mends two crossing faults in the RTL (C1 and C2 of `doc/design_review.rst`),
+so int-12's layout is no longer the design's. The first layout of the current
+RTL, run int-13 (`make signoff NUM_CORES=12` on a clean clone), ended in its
+third ECO pass with a test-mode hold miss that the ECO could not take, and the
+machine was shut down before its GDS, so it left no database and no sign-off
+figure (`runs/integrated_thirteenth.rst`). Until a run of the current RTL
+replaces them, every layout figure of this README is int-12's. The latest completed layout is run int-12
 (`runs/integrated_twelfth.rst`), whose figures fill the table below: `make
 signoff NUM_CORES=8` on a clean clone of 168e04f, which ran to its own end
 with no make error in its log. Its sign-off run read the pending rows of
@@ -33,7 +42,9 @@ coverage and mutants among them. One group is open, on the one row of
 Our own checks all pass on int-12 in the same `make signoff`; the clock-path
 slew script finds no clock-path limit in the SDC to hold to, and clock-pin
 slew at the typical corner is held by sign-off's clocks group, which passes.
-HEAD adds documents and records to d221455.
+HEAD adds to d221455 the RTL mends of 703f5af with their unit benches, the
+ECO's reset of the timer's arrivals before its electrical repair (af47087),
+documents and records.
 
 ## Targets and results
 
@@ -45,7 +56,7 @@ rows of d221455) unless a row names another run.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.106 ns in func, bist and capture (int-11 +0.136 ns, rel-1 −0.113 ns) | int-12 | met |
-| placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.028 ns with the slow corner's capacitance on a clean clone | ci-8 | met |
+| placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.178 ns with the slow corner's capacitance on a clean clone of the current RTL (ci-8 on the RTL before 703f5af: −0.028 ns) | ci-13 | met |
 | host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.101 ns (int-11 +0.098, rel-1 −0.053, int-2 −0.209) | int-12 | met |
 | hold and removal, fast and slow | ≥ 0 | +0.008 ns at the fast corner in shift and capture (`u_link_rx/in_frame`), +0.059 ns in func and bist; removal met in every mode (int-11 −0.004 ns at `u_link_rx/taken_toggle`) | int-12 | met |
 | lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-12, bench test=workload | met |
@@ -60,7 +71,7 @@ rows of d221455) unless a row names another run.
 | scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | int-12 | met |
 | memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-12, rel-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-12 | met |
-| coverage | 90% of lines and branches | passes, in CI | int-12, ci-8 | met |
+| coverage | 90% of lines and branches | passes, in CI | int-12, ci-13 | met |
 | DRC, LVS, seal ring and fill | clean | the kit's main and density rules find no marker; the kit's extra rules were not run (`[decks] extra_rules = false`, as sign-off's release does above 10,000 cells); LVS 26 of 26; seal ring and fill in the GDS | int-12 | met |
 | antenna | none over the ratio | none | int-12 | met |
 | slew, capacitance, fanout | Liberty limits | met: no slew, capacitance or fanout miss, clocks included (int-10: bank 1's SRAM output `A_DOUT[41]` at 65.4 fF against 64) | int-12 | met |
@@ -161,7 +172,8 @@ Icarus Verilog and Python 3 with pytest. `.ci/run` installs pytest.
                        # design, bench, coverage and mutants, the flow through
                        # placement, the placed checks, signoff --early, the scan
                        # shift, scan enable and four-state reset checks and the
-                       # checks' own tests (30 minutes on a clean clone, run ci-8)
+                       # checks' own tests (30 minutes on a clean clone, run ci-8;
+                       # 42 minutes in ci-13, beside a layout run)
     bash tb/run.sh     # the top-level testbench alone, about 20 s
     make cases         # schedule, microcode and testbench cases from the model
     make place         # the flow through detailed placement

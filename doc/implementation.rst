@@ -199,6 +199,16 @@ extracts the routed wires and then, in this order:
    still misses hold in a test mode, because ``repair_timing`` can read such a
    miss through an estimate of a pad's net and count it met (int-11:
    ``u_link_rx/taken_toggle`` at +0.057 ns in its view, −0.004 ns extracted),
+#. for a data pin that still misses test-mode hold by less than 0.1 ns of
+   margin, walks its worst test-mode hold path back from the pin and puts a
+   delay cell in front of the first cell input on it whose paths in every mode
+   keep 0.05 ns of setup with that cell in, up to six cells a pin, since the
+   pin's own net can be shared with a functional setup path that has no room
+   while an earlier net of the short path is not (int-13:
+   ``u_link_rx/word_count[6]`` from the ``rx_sof`` pad, hold −0.297 ns in
+   shift and capture against +0.066 ns of functional setup at the pin); the
+   launch clock path, ports and pad cells take none, and a cell that does not
+   raise the pin's hold slack comes out again,
 #. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move, the routed database's FIRM cells

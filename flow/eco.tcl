@@ -692,6 +692,140 @@ proc eco_removal_delays { max_steps margin } {
   }
 }
 
+# Test-mode hold behind a shared net
+# Where no delay cell at a data pin keeps the pin's setup, the pin's shortest test-mode
+# path and its longest path in another mode come through the same net there, but need
+# not share every net before it. In int-13, u_link_rx/word_count[6]/D missed hold by
+# 0.297 ns in shift and capture on a path from the rx_sof pad, while the functional
+# setup path from the same pad held only +0.066 ns after the second pass's hold cells
+# at that pin. Each data pin still missing test-mode hold here has its worst test-mode
+# hold path walked back from the pin towards its start, and the first cell input on it
+# whose paths (every path through that input, in every scene) keep 0.05 ns of setup
+# with a delay cell in front gets that cell, so the paths that do not pass that input
+# keep their delay. The launch clock path, ports and pad cells take none. The step
+# repeats on the pin's new worst path, up to max_cells cells a pin; a cell that does
+# not raise the pin's hold slack comes out again.
+# Worst setup or recovery slack through a pin over every scene, in ns
+proc eco_max_slack_through { pin } {
+  set worst ""
+  foreach scene [eco_scenes] {
+    foreach path [sta::find_timing_paths -path_delay max -through $pin -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# The worst test-mode hold path to a pin, as its pins from the endpoint back
+proc eco_test_min_path_pins { pin } {
+  set worst ""
+  set pins {}
+  foreach scene [eco_scenes] {
+    if { ![string match shift_* $scene] && ![string match capture_* $scene] } {
+      continue
+    }
+    foreach path [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set pins [[$path path] pins]
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_upstream_delays { max_cells margin } {
+  set targets [dict create]
+  foreach scene [eco_scenes] {
+    if { ![string match shift_* $scene] && ![string match capture_* $scene] } {
+      continue
+    }
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin -scenes $scene] {
+      set pin [$path pin]
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      dict set targets [get_full_name $pin] $pin
+    }
+  }
+  set cells 0
+  set met 0
+  set left {}
+  dict for {name endpoint} $targets {
+    set hold [eco_test_min_slack $endpoint]
+    set start_hold $hold
+    set added 0
+    while { $hold ne "" && $hold < $margin && $added < $max_cells } {
+      set path_pins [eco_test_min_path_pins $endpoint]
+      set placed 0
+      foreach pin [lrange $path_pins 1 end] {
+        if { [$pin is_top_level_port] || [get_property $pin is_register_clock] } {
+          break
+        }
+        if { [get_property $pin direction] ne "input" } {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if { $iterm eq "NULL" || $iterm eq "" } {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [string match sg13g2_IOPad* $master] || [[$iterm getNet] getSigType] eq "CLOCK" } {
+          break
+        }
+        set room [eco_max_slack_through $pin]
+        if { $room ne "" && $room < 0.1 } {
+          continue
+        }
+        lassign [eco_pin_location $iterm] x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+          -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
+        set delay [get_cells -of_objects [get_pins -of_objects \
+          [get_nets -of_objects $pin] -filter "direction == output"]]
+        set kept ""
+        foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+          replace_cell $delay [lindex [get_lib_cells */$cell] 0]
+          set slack [eco_max_slack_through $pin]
+          if { $slack eq "" || $slack >= 0.05 } {
+            set kept $cell
+            break
+          }
+        }
+        set new_hold [eco_test_min_slack $endpoint]
+        if { $kept eq "" || $new_hold eq "" || $new_hold <= $hold + 0.002 } {
+          eco_remove_inserted $delay
+          continue
+        }
+        set_dont_touch $delay
+        utl::info FLW 960 [format "%s (%s) in front of %s: hold at %s %.3f to %.3f ns, setup through it %.3f ns." \
+          [get_full_name $delay] $kept [get_full_name $pin] $name $hold $new_hold $slack]
+        set hold $new_hold
+        incr added
+        incr cells
+        set placed 1
+        break
+      }
+      if { !$placed } {
+        break
+      }
+    }
+    if { $hold eq "" || $hold >= $margin } {
+      incr met
+    } else {
+      lappend left [format "%s %.3f" $name $hold]
+    }
+  }
+  utl::info FLW 961 [format "Test-mode hold behind shared nets: %d pins below %.2f ns, %d delay cells on their paths, %d pins at the margin; left: %s." \
+    [dict size $targets] $margin $cells $met [expr {[llength $left] ? [join $left ", "] : "none"}]]
+}
+
 # Antenna report
 # The checker's report names the nets.
 proc eco_antenna_nets { file } {
@@ -1221,6 +1355,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # stops (DRT-0073 in int-6's first pass, on a dlygate4sd1_1 of the second round).
   if { $round == 1 } {
     eco_removal_delays 4 0.15
+    eco_upstream_delays 6 0.1
   }
   eco_remove_diode_only_buffers $block
   eco_report repaired_$round

@@ -780,13 +780,22 @@ proc eco_upstream_delays { max_cells margin } {
         if { [string match sg13g2_IOPad* $master] || [[$iterm getNet] getSigType] eq "CLOCK" } {
           break
         }
+        # A delay cell's own input is skipped: a cell in front of it is one in front of
+        # the pin it drives, and the resizer refused it (RSZ-3017 in the first try of
+        # this step).
+        if { [string match *eco_removal_delay_* [[$iterm getInst] getName]] } {
+          continue
+        }
         set room [eco_max_slack_through $pin]
         if { $room ne "" && $room < 0.1 } {
           continue
         }
         lassign [eco_pin_location $iterm] x y
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-          -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]
+        if { [catch {insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+                       -location [list $x $y] -buffer_name eco_removal_delay_[incr ::eco_buffer_count]} message] } {
+          utl::warn FLW 962 "No delay cell in front of [get_full_name $pin]: $message"
+          continue
+        }
         set delay [get_cells -of_objects [get_pins -of_objects \
           [get_nets -of_objects $pin] -filter "direction == output"]]
         set kept ""

@@ -460,3 +460,13 @@ decap, plus the twelve SRAMs.
      - 0 antenna nets (ECO check); one capacitance pin (bank 5 ``read_word[38]``, 301.3 fF against 300); no GDS, DRC, LVS or sign-off
      - not read
      - ``integrated_thirteenth.rst``
+   * - int-14
+     - clean clone of af47087, ``make route`` then ``make signoff NUM_CORES=12 ECO_PASSES=3`` with the ECO of 46c5f01 (upstream test-mode hold step)
+     - final layout, GDS, views, whole sign-off (SIGNOFF FAIL: slack and clocks, rows added after it began; routing tool row open) and own checks
+     - −0.004 (sign-off, ``data_reg[4]`` from ``rx_data[4]``)
+     - −0.004
+     - met: +0.008 fast in shift and capture
+     - 0
+     - DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; clock-pin slew 178.58 ps at 2 pins (typical); three ECO passes
+     - not read
+     - ``integrated_fourteenth.rst``

@@ -17,14 +17,25 @@ Release 1.0 is commit b98d54e, and its release run rel-1
 (`runs/release_first.rst`, `make signoff` on a clean clone) ends in SIGNOFF
 FAIL. **The chip is not signed off.**
 
-**The layout figures below are of the RTL before 703f5af.** That commit
-mends two crossing faults in the RTL (C1 and C2 of `doc/design_review.rst`),
-so int-12's layout is no longer the design's. The first layout of the current
-RTL, run int-13 (`make signoff NUM_CORES=12` on a clean clone), ended in its
-third ECO pass with a test-mode hold miss that the ECO could not take, and the
-machine was shut down before its GDS, so it left no database and no sign-off
-figure (`runs/integrated_thirteenth.rst`). Until a run of the current RTL
-replaces them, every layout figure of this README is int-12's. The latest completed layout is run int-12
+**The table's layout figures below are int-12's, of the RTL before 703f5af.**
+That commit mends two crossing faults in the RTL (C1 and C2 of
+`doc/design_review.rst`). The first finished layout of the current RTL is run
+int-14 (`runs/integrated_fourteenth.rst`: `make signoff NUM_CORES=12
+ECO_PASSES=3` on a clean clone of af47087, with the ECO of 46c5f01). Its
+sign-off run ends in **SIGNOFF FAIL**: 26 groups pass (electrical, DRC, LVS
+26 of 26, antenna, grid, ir, crossings, equivalence, gate-level bench,
+coverage and mutants among them); slack fails on setup −0.004 ns at
+`u_link_rx/data_reg[4]` from `rx_data[4]` (hold +0.008 ns); clocks fails on
+clock-pin slew 178.58 ps against 150 ps at the typical corner at 2 of 10,359
+clock pins; routing is open on its 'tool:' row. The slack and clocks rows of
+`signoff/pending` were written after that run began; a run of those two
+groups alone with them (`--only slack,clocks` on int-14's layout) gives OPEN
+for both, and no whole run with the committed rows was made. Every own check
+passes on int-14: insertion 3.273 ns slow, skew 0.553 ns slow and 0.591 ns
+fast, utilization 52.54%, scan shift and capture on all 16 chains, BIST 12 of
+12, virus 1.47 times the workload, IR drop 6.98 mV on VDD and 6.51 mV on VSS.
+`runs/routed.png`, the IR maps and `runs/signoff.csv` are int-14's.
+int-13 (`runs/integrated_thirteenth.rst`) left no database. The latest completed layout is run int-12
 (`runs/integrated_twelfth.rst`), whose figures fill the table below: `make
 signoff NUM_CORES=8` on a clean clone of 168e04f, which ran to its own end
 with no make error in its log. Its sign-off run read the pending rows of

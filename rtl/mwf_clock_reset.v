@@ -3,9 +3,10 @@
 // core_div2_clk is a divider register on core_clk behind a clock buffer, and
 // tx_clk is it forwarded through a second buffer. In test mode every clock is
 // replaced by clk, every reset comes straight from rst_n, and the divider is
-// held in reset. The soft reset is synchronized to clk and then enters the core
-// and receive domains, and the transmit domains only once no burst is active,
-// so a burst in progress always completes.
+// held in reset. The soft reset asserts the core and receive domains from its
+// level synchronized to clk and releases them from the register's level, and
+// it enters the transmit domains only once no burst is active, so a burst in
+// progress always completes.
 module mwf_clock_reset (
     input  wire clk,
     input  wire rst_n,
@@ -107,10 +108,16 @@ module mwf_clock_reset (
     );
 
     // soft reset into the core and receive domains
-    // The clear starts at a clk edge, so the transmitter, which stays out of
-    // reset during a burst, can stop taking the core's outputs at that same
-    // edge instead of sampling them halfway through the clear.
-    wire soft_rst_n = rst_n & ~soft_reset_core;
+    // The assertion comes from the synchronized level, so the clear starts at
+    // a clk edge and the transmitter, which stays out of reset during a burst,
+    // can stop taking the core's outputs at that same edge instead of sampling
+    // them halfway through the clear. The release comes from the register's
+    // own level, which falls at edge 25 of the write, so the reset
+    // synchronizers' two flops run alongside the SPI write handshake's two
+    // and the core is out of reset at least one clk cycle before it samples a
+    // BIST request written with the release. The level is held for at least
+    // 5 us, so both terms are steady at each other's edges.
+    wire soft_rst_n = rst_n & ~(soft_reset_core & soft_reset);
 
     mwf_reset_sync u_core_reset (
         .clk         (clk),

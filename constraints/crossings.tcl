@@ -49,14 +49,19 @@ set held_registers [get_cells {u_core/u_spi/lambda_reg* u_core/u_spi/mu_reg*
 set_max_delay -ignore_clock_latency $crossing_bound -from $held_registers -to [get_clocks core_clk]
 set_false_path -hold -from $held_registers -to [get_clocks core_clk]
 
-# The soft reset level enters a two-flop synchronizer.
+# The soft reset level enters a two-flop synchronizer, and its fall releases
+# the core reset synchronizer directly.
 set soft_reset [get_cells u_core/u_spi/soft_reset_bit*]
 set_max_delay -ignore_clock_latency $crossing_bound -from $soft_reset -to [get_clocks core_clk]
 set_false_path -hold -from $soft_reset -to [get_clocks core_clk]
 
+# spi_clk to rx_clk reset
+# The soft reset level's fall releases the receive reset synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from $soft_reset -to [get_clocks rx_clk]
+set_false_path -hold -from $soft_reset -to [get_clocks rx_clk]
+
 # core_clk to rx_clk reset
-# The synchronized soft reset asserts the receive reset synchronizer, which
-# releases it on rx_clk.
+# The synchronized soft reset asserts the receive reset synchronizer.
 set soft_reset_core [get_cells u_core/u_clock_reset/u_soft_reset_sync/sync_stage2*]
 set_max_delay -ignore_clock_latency $crossing_bound -from $soft_reset_core -to [get_clocks rx_clk]
 set_false_path -hold -from $soft_reset_core -to [get_clocks rx_clk]

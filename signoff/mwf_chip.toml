@@ -124,8 +124,14 @@ reason = "soft reset level into core_clk"
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core/u_spi/soft_reset_bit*"]
+to = ["u_core/u_clock_reset/u_core_reset/*", "u_core/u_clock_reset/u_rx_reset/*"]
+reason = "soft reset level, whose fall releases the core and receive reset synchronizers; it is held for at least 5 us, and its synchronized copy asserts them"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core/u_clock_reset/u_soft_reset_sync/sync_stage2*"]
-reason = "synchronized soft reset level, which asserts the receive reset synchronizer and is released through it on rx_clk"
+reason = "synchronized soft reset level, which asserts the receive reset synchronizer on rx_clk"
 
 # rx_clk and core_clk
 [[crossing]]

@@ -168,7 +168,11 @@ extracts the routed wires and then, in this order:
    registers come more than 0.08 ns ahead of the falling leaves' median, and
    puts in front of the falling root the cell, if any, that gives the least
    skew over every leaf at both corners without taking the falling leaves past
-   3.45 ns,
+   3.45 ns, and gives every register or SRAM clock pin whose edge is over
+   0.175 ns at the slow corner a buf_8 of its own beside it, fed from the same
+   net (int-14: two bank read registers 320 um down a branch, 223 ps slow and
+   179 ps typical against sign-off's 150 ps at the typical corner; 0.175 ns
+   stands for 140 ps by that ratio),
 #. repairs slew, capacitance and fanout, and buffers what repair leaves over a
    limit on the extracted wires; for this step the antenna diodes leave every
    net that they take over the fanout limit of 8, because the repair counts
@@ -209,6 +213,12 @@ extracts the routed wires and then, in this order:
    shift and capture against +0.066 ns of functional setup at the pin); the
    launch clock path, ports and pad cells take none, and a cell that does not
    raise the pin's hold slack comes out again,
+#. for a functional endpoint below 0.03 ns of setup, makes the delay cells on
+   its worst path smaller one size at a time (dlygate4sd3 to sd2 to sd1 to
+   buf_2) while every hold path through each cell keeps 0.05 ns in every mode,
+   since the setup repair neither removes nor shrinks them (int-14:
+   ``u_link_rx/data_reg[4]`` from the ``rx_data[4]`` pad at −0.004 ns behind
+   five dlygate4sd3_1 cells, with 0.35 ns of test-mode hold to spare),
 #. takes out any buffer that repair left driving nothing but antenna diodes,
 #. puts diodes on every net that breaks the antenna rules,
 #. legalizes (only new and resized cells move, the routed database's FIRM cells

@@ -367,6 +367,75 @@ proc eco_split_clock_driver { block driver limit } {
   return $nets
 }
 
+# Register clock pins with a slow edge
+# The tree builder can leave a few sinks at the far end of a long branch. In int-14 two
+# bank read registers hung 320 um from a buf_16, on a net that fed two leaf buffers
+# beside them, with edges of 223 ps at the slow corner and 179 ps at the typical one,
+# against sign-off's 150 ps there. Such sinks get a clock buffer of their own beside
+# them, fed from the same net, which puts them one buffer down like the leaf sinks
+# around them. The limit at the slow corner, 0.175 ns, stands for 140 ps at the
+# typical corner by the ratio of those two edges (0.80).
+proc eco_buffer_slow_clock_pins { block limit } {
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$master isBlock] && ![regexp {^sg13g2_(s?df|dll|dlh)} [$master getName]] } {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if { $pin eq "NULL" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $limit } {
+        dict lappend groups [$net getName] [list $iterm $slew]
+      }
+    }
+  }
+  set nets {}
+  dict for {name sinks} $groups {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [eco_pin_location [lindex $sink 0]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer_name eco_clock_buffer_[incr ::eco_buffer_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${buffer_name}_net]
+    $branch setSigType CLOCK
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $branch setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach sink $sinks {
+      lassign $sink iterm slew
+      $iterm disconnect
+      $iterm connect $branch
+      utl::info FLW 966 [format "%s/%s (%.3f ns on %s) behind %s." [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $slew $name $buffer_name]
+    }
+    lappend nets $net $branch
+  }
+  utl::info FLW 967 "[dict size $groups] clock nets with sinks over [format %.3f $limit] ns at the slow corner buffered."
+  return $nets
+}
+
 # Electrical misses that repair_design leaves
 # Its Steiner estimates read shorter wires than the extracted ones, and it left SRAM pins
 # and a pad's core-side output over their limits. A strong buffer goes right after each
@@ -835,6 +904,103 @@ proc eco_upstream_delays { max_cells margin } {
     [dict size $targets] $margin $cells $met [expr {[llength $left] ? [join $left ", "] : "none"}]]
 }
 
+# Delay cells on setup misses
+# Where a functional path still misses setup through delay cells that the hold repairs
+# put in, the cells are made smaller one size at a time, as long as every hold path
+# through each keeps hold_margin in every scene. In int-14 the rx_data[4] pad's path to
+# u_link_rx/data_reg[4] ran through five dlygate4sd3_1 cells and ended at -0.004 ns
+# after three passes, since the setup repair neither removes nor shrinks delay cells.
+proc eco_min_slack_through { pin } {
+  set worst ""
+  foreach scene [eco_scenes] {
+    foreach path [sta::find_timing_paths -path_delay min -through $pin -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco_max_path_pins { pin } {
+  set worst ""
+  set pins {}
+  foreach scene [eco_scenes] {
+    foreach path [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
+                    -endpoint_path_count 1 -scenes $scene] {
+      set slack [expr {[$path slack] * 1e9}]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set pins [[$path path] pins]
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_trim_delays { margin hold_margin } {
+  set smaller [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
+                           sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+                           sg13g2_dlygate4sd1_1 sg13g2_buf_2]
+  set targets [dict create]
+  foreach scene [eco_scenes] {
+    if { [string match shift_* $scene] || [string match capture_* $scene] } {
+      continue
+    }
+    foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin -scenes $scene] {
+      dict set targets [get_full_name [$path pin]] [$path pin]
+    }
+  }
+  set trimmed 0
+  set left {}
+  dict for {name endpoint} $targets {
+    set setup [eco_max_slack [list $endpoint]]
+    while { $setup ne "" && $setup < $margin } {
+      set changed 0
+      foreach pin [eco_max_path_pins $endpoint] {
+        if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if { ![dict exists $smaller $master] } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $cell [lindex [get_lib_cells */[dict get $smaller $master]] 0]
+        set hold [eco_min_slack_through $pin]
+        set new_setup [eco_max_slack [list $endpoint]]
+        if { $hold ne "" && $hold >= $hold_margin && $new_setup > $setup + 0.002 } {
+          utl::info FLW 968 [format "%s %s to %s: setup at %s %.3f to %.3f ns, hold through it %.3f ns." \
+            [get_full_name $cell] $master [dict get $smaller $master] $name $setup $new_setup $hold]
+          set setup $new_setup
+          set changed 1
+          incr trimmed
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+        $inst setDoNotTouch $held
+        if { $changed } {
+          break
+        }
+      }
+      if { !$changed } {
+        break
+      }
+    }
+    if { $setup ne "" && $setup < $margin } {
+      lappend left [format "%s %.3f" $name $setup]
+    }
+  }
+  utl::info FLW 969 [format "Delay cells on setup paths: %d endpoints below %.2f ns, %d cells made smaller; left: %s." \
+    [dict size $targets] $margin $trimmed [expr {[llength $left] ? [join $left ", "] : "none"}]]
+}
+
 # Antenna report
 # The checker's report names the nets.
 proc eco_antenna_nets { file } {
@@ -1301,6 +1467,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         lappend ::eco_clock_nets {*}[eco_split_clock_driver $block $driver $max_fanout]
       }
     }
+    lappend ::eco_clock_nets {*}[eco_buffer_slow_clock_pins $block 0.175]
 
     # The rx_ready register's output net stays as routed. In run int-2 the timing repair
     # stopped on it (RSZ-0074: its global route reached one of its pins), and the path is
@@ -1365,6 +1532,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if { $round == 1 } {
     eco_removal_delays 4 0.15
     eco_upstream_delays 6 0.1
+    eco_trim_delays 0.03 0.05
   }
   eco_remove_diode_only_buffers $block
   eco_report repaired_$round

@@ -244,9 +244,12 @@ write toggle, into core_clk     7.3982 ns   the toggle enters a two-flop synchro
 held SPI values, to core_clk    7.3982 ns   written values stay for 25 ``spi_sclk`` edges and
                                             are taken only after the synchronized toggle has
                                             changed
-soft reset, into core_clk       7.3982 ns   the level enters a two-flop synchronizer
-synchronized soft reset, to     7.3982 ns   the level asserts the receive reset synchronizer,
-rx_clk                                      which releases it on ``rx_clk``
+soft reset, into core_clk       7.3982 ns   the level enters a two-flop synchronizer, and its
+                                            fall releases the core reset synchronizer
+soft reset, to rx_clk           7.3982 ns   the level's fall releases the receive reset
+                                            synchronizer
+synchronized soft reset, to     7.3982 ns   the level asserts the receive reset synchronizer
+rx_clk
 status, into spi_clk            7.3982 ns   status levels enter two-flop synchronizers
 BIST result, to spi_clk         7.3982 ns   held while BIST_DONE is set, and read only once the
                                             synchronized done bit shows it

@@ -259,7 +259,7 @@ BIST and status control.
 Crossing faults
 ---------------
 
-Two later faults lie where one clock or reset domain hands state to another,
+Three later faults lie where one clock or reset domain hands state to another,
 so a zero-delay simulation of the chip cannot show them.
 
 .. list-table::
@@ -293,6 +293,18 @@ so a zero-delay simulation of the chip cannot show them.
        completions and clears from that edge on.
      - The result path unit bench: soft resets at 16 points in a burst, with
        the mixer's outputs cleared in two steps around one ``clk`` edge.
+   * - C3
+     - moderate
+     - With C2's synchronizer in the release path too, the release of a soft
+       reset passed four flops and a BIST request written with it (CTRL =
+       0x0002 while SOFT_RESET is set) two, so the sequencer sampled the
+       request while still in reset and no BIST ran.
+     - The core and receive reset synchronizers are released by the
+       register's level itself, two ``clk`` edges after edge 25, and the
+       request reaches the sequencer at least one cycle later. The assertion
+       still comes from the synchronized level.
+     - ``test=rxstop``: CTRL = 0x0001, then CTRL = 0x0002 6 µs later, with
+       BIST_RUN, BIST_DONE and ``rx_ready`` checked after the BIST.
 
 Where the checks stand
 ----------------------
@@ -342,4 +354,6 @@ T9        not testable from the ports: the clear and the overrun cross
 C1        the receiver unit bench passes the late grant (``make test-units``)
 C2        the result path unit bench passes all 16 soft resets, 8 of them
           with a write at the edge inside the clear (``make test-units``)
+C3        ``test=rxstop`` passes the write that clears SOFT_RESET and sets
+          BIST_START
 ========  ===================================================================

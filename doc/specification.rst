@@ -729,6 +729,17 @@ which still runs the burst, ignores the mixer's writes and completions and the
 result clear from that same edge on. Otherwise it could take a write whose
 address and data are half cleared, since the clear reaches the mixer's
 registers at different times, and put it into the half that the burst reads.
+
+The release takes the register's level itself, which falls at edge 25 of the
+write, into the core and receive reset synchronizers. The core then leaves
+reset two ``clk`` edges after edge 25, while a BIST request written in the
+same write needs the two edges of the write handshake's synchronizer and one
+more to become a pulse, so the sequencer samples it at least one cycle after
+the release. If the release took the
+synchronized level instead, it would pass four flops and arrive after the
+request, and a write of CTRL = 0x0002 during a soft reset would lose its BIST.
+The soft reset is held for at least 5 µs, so the register's level and its
+synchronized copy never change close together.
 The soft reset leaves the SPI registers, the core half of the SPI handshake,
 the written and shadow parameter sets and the clock divider alone.
 

@@ -326,4 +326,5 @@ tx_clk (forwarded, to the pad), core_rst_n (``rst_n`` or soft reset, synchronize
 (``rst_n`` only, synchronized), rx_rst_n, spi_rst_n (raw ``rst_n``), tx_rst_n
 and div2_rst_n (soft reset only once burst_active is low), soft_reset_core (the
 soft reset after its ``clk`` synchronizer, which asserts core_rst_n and
-rx_rst_n, to the transmitter's core_reset).
+rx_rst_n, to the transmitter's core_reset). core_rst_n and rx_rst_n are
+released by the soft_reset level itself.

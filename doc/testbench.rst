@@ -60,7 +60,9 @@ These hold at all times, so every run makes them:
 - ``rx_ready`` is never sampled high within 256 core cycles after ``rst_n``
   is released, during a soft reset and for 256 core cycles after it, or from
   272 to 2,816 core cycles after a BIST request (BIST needs 2,560 cycles and
-  initialization 256).
+  initialization 256). A BIST request written with the release of a soft
+  reset waits for the pass that the release starts, so there the low stretch
+  runs from the soft reset to 3,072 cycles after the release.
 - ``rx_ready`` is still high at the edge that takes ``rx_sof`` (unless BIST or
   a soft reset was requested) and low at the edge after it.
 - At the end of a case run every expected word has arrived and a STATUS read
@@ -134,6 +136,22 @@ figure                       definition
                              takes its last word to the ``tx_clk`` edge that
                              samples its last result word
 ===========================  ====================================================
+
+The ``rxstop`` run prints three figures, each in ``clk`` periods from edge 25
+of a BIST request to the rise of ``rx_ready`` at the pad. With the default
+period and the RTL of bb70ab9 they read 2,990, 3,088 and 3,124, inside the
+interface's bound of 3,250 cycles for a request that a pass holds. The bench
+prints them and does not hold them to that bound.
+
+===================================  ==============================================
+figure                               request
+===================================  ==============================================
+``FIGURE pass_end_bist_cycles``      held, written about 140 cycles before the end
+                                     of the pass after a BIST
+``FIGURE pass_start_bist_cycles``    held, written about 240 cycles before the end
+                                     of the pass after a BIST
+``FIGURE soft_release_bist_cycles``  CTRL = 0x0002 written during a soft reset
+===================================  ==============================================
 
 Own runs
 --------
@@ -216,8 +234,9 @@ rxstop       ``rx_clk`` stopped with ``rx_ready`` high while a       ``rx_ready`
              edges later at three phases to ``clk``. Then a BIST     frame taken in the window
              request held through the pass after a BIST, a BIST      computed, cut frames as
              request and a soft reset during BIST, a frame cut by    described above, check frames
-             ``rx_sof``, the same right after BIST, and SOFT_RESET   correct
-             written together with BIST_START
+             ``rx_sof``, the same right after BIST, SOFT_RESET       correct, figures printed
+             written together with BIST_START, and SOFT_RESET
+             cleared by a write that sets BIST_START
 ===========  ======================================================  ==============================
 
 Where requests meet
@@ -243,19 +262,26 @@ during a burst, with the link idle     taken in the four-edge window
 BIST request during the pass after a   rxstop. The pass is placed from the time
 BIST                                   ``rx_ready`` took to come back after a request
                                        on an idle link, and the request lands about
-                                       140 cycles before its end. STATUS must show
-                                       BIST_RUN and not BIST_DONE 3 µs later,
-                                       ``rx_ready`` must stay low until the second
-                                       BIST and its pass are over, and BIST_DONE
-                                       must be set at the end
-BIST request written with              rxstop, last step, after a BIST that set
-SOFT_RESET = 1, or while SOFT_RESET    BIST_DONE, with CTRL written as 0x0003. CTRL
+                                       140 cycles before its end, then, in a second
+                                       round, 240 cycles before it, near its start.
+                                       STATUS must show BIST_RUN and not BIST_DONE
+                                       3 µs later, ``rx_ready`` must stay low until
+                                       the second BIST and its pass are over, and
+                                       BIST_DONE must be set at the end
+BIST request written with              rxstop, after a BIST that set BIST_DONE,
+SOFT_RESET = 1, or while SOFT_RESET    with CTRL written as 0x0003. CTRL
 stays set                              must read 0x0001, STATUS must show neither
                                        BIST_RUN nor BIST_DONE during the soft reset
                                        and after it, and ``rx_ready`` must rise
                                        within 456 cycles of the release
-a write that clears SOFT_RESET and     not checked
-sets BIST_START
+a write that clears SOFT_RESET and     rxstop, last step, with the link idle:
+sets BIST_START                        CTRL = 0x0001, then CTRL = 0x0002 6 µs
+                                       later. CTRL must read 0x0000, STATUS must show
+                                       BIST_RUN and then BIST_DONE, ``rx_ready`` must
+                                       stay low from the soft reset until 3,072
+                                       cycles after the release (two passes and
+                                       BIST), and STATUS must read BIST_DONE alone
+                                       after the check frame
 OVERRUN_CLEAR in the cycle of a new    not checked, see below
 overrun
 ``rx_sof`` inside a frame              rxstop, cut frames as described above

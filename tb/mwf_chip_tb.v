@@ -173,6 +173,9 @@ module mwf_chip_tb;
   reg  soft_level;
   reg  bist_pending;
   real last_tx_edge;
+  real ready_rise_time;
+
+  always @(posedge rx_ready) ready_rise_time = $realtime;
 
   always @(negedge rst_n) begin
     rst_fall_time = $realtime;
@@ -371,13 +374,20 @@ module mwf_chip_tb;
           ready_guard_until = $realtime + cycles_ns(INIT_CYCLES);
           ready_guard_reason = "soft reset and initialization";
         end
-        soft_level = data[0];
+        // A request that comes with the release waits for the pass the
+        // release starts, and rx_ready stays low from the soft reset on.
         if (data[1] && !data[0] && !bist_pending) begin
           bist_pending = 1'b1;
-          ready_guard_from = $realtime + cycles_ns(FORCE_CYCLES + 16);
-          ready_guard_until = $realtime + cycles_ns(BIST_CYCLES + INIT_CYCLES);
-          ready_guard_reason = "memory BIST and initialization";
+          if (soft_level) begin
+            ready_guard_until = $realtime + cycles_ns(INIT_CYCLES + BIST_CYCLES + INIT_CYCLES);
+            ready_guard_reason = "initialization, memory BIST and initialization after a soft reset";
+          end else begin
+            ready_guard_from = $realtime + cycles_ns(FORCE_CYCLES + 16);
+            ready_guard_until = $realtime + cycles_ns(BIST_CYCLES + INIT_CYCLES);
+            ready_guard_reason = "memory BIST and initialization";
+          end
         end
+        soft_level = data[0];
       end
     end
   endtask
@@ -1139,14 +1149,52 @@ module mwf_chip_tb;
     end
   endtask
 
+  // A write of 0x0002 during a soft reset releases it and requests BIST, which
+  // runs once the pass after the release is over, and a second pass follows.
+  task automatic soft_release_with_bist;
+    real   released;
+    string what;
+    begin
+      what = "SOFT_RESET cleared by a write with BIST_START";
+      waiting_for = "rx_ready before a soft reset";
+      wait_ready();
+      spi_write(REG_CTRL, 16'h0001);
+      #(SOFT_MIN_NS + 1000.0);
+      spi_write(REG_CTRL, 16'h0002);
+      released = edge25_time;
+
+      expect_reg(REG_CTRL, 16'hFFFF, 16'h0000, {"CTRL after ", what});
+      poll_status(STATUS_BIST_RUN | STATUS_BIST_DONE, STATUS_BIST_RUN, cycles_ns(INIT_CYCLES + BIST_CYCLES),
+                  {what, ", BIST requested"});
+      poll_status(STATUS_BIST_RUN | STATUS_BIST_DONE | STATUS_INIT, STATUS_BIST_DONE, 400000.0,
+                  {what, ", BIST end"});
+
+      waiting_for = {"rx_ready after ", what};
+      wait_ready();
+      if (ready_rise_time - released < cycles_ns(INIT_CYCLES + BIST_CYCLES + INIT_CYCLES))
+        fail($sformatf("rx_ready rose %0.0f cycles after %s, before two passes and BIST",
+                       (ready_rise_time - released) / clk_period, what));
+      $display("%0.3f us: %s, rx_ready back after %0.1f us", $realtime / 1000.0, what,
+               (ready_rise_time - released) / 1000.0);
+      $display("FIGURE soft_release_bist_cycles %0.0f", (ready_rise_time - released) / clk_period);
+
+      check_frame(what);
+      expect_reg(REG_STATUS, 16'hFFFF, STATUS_BIST_DONE, {"after the check frame, ", what});
+      expect_reg(REG_BIST_RESULT, 16'hFFFF, 16'h0000, what);
+    end
+  endtask
+
   // BIST_START written during the initialization pass after a BIST is held,
   // and BIST runs again once the pass ends. The pass is placed from the time
-  // rx_ready needs to come back after a request on an idle link.
-  task automatic bist_during_pass;
-    real request;
-    real span;
-    real held;
+  // rx_ready needs to come back after a request on an idle link, and the
+  // request lands `lead` cycles before its end.
+  task automatic bist_during_pass(input integer lead, input string figure);
+    real   request;
+    real   span;
+    real   held;
+    string what;
     begin
+      what = $sformatf("BIST requested %0d cycles before the end of the pass after a BIST", lead);
       waiting_for = "rx_ready before a BIST request";
       wait_ready();
       spi_write(REG_CTRL, 16'h0002);
@@ -1159,28 +1207,28 @@ module mwf_chip_tb;
       wait_ready();
       spi_write(REG_CTRL, 16'h0002);
       request = edge25_time;
-      wait_until(request + span - cycles_ns(140) - SPI_EDGE25_NS);
+      wait_until(request + span - cycles_ns(lead) - SPI_EDGE25_NS);
       spi_write(REG_CTRL, 16'h0002);
       held = edge25_time;
-      if (held < request + span - cycles_ns(250) || held > request + span - cycles_ns(40))
+      if (held < request + span - cycles_ns(INIT_CYCLES) || held > request + span - cycles_ns(40))
         fail($sformatf("bench: BIST request at %0.1f us is not inside the pass ending near %0.1f us",
                        held / 1000.0, (request + span) / 1000.0));
       ready_guard_until = held + cycles_ns(BIST_CYCLES + INIT_CYCLES);
-      ready_guard_reason = "memory BIST requested during the pass after a BIST";
+      ready_guard_reason = what;
       #(3000.0);
-      expect_reg(REG_STATUS, STATUS_INIT | STATUS_BIST_RUN | STATUS_BIST_DONE, STATUS_BIST_RUN,
-                 "BIST requested during the pass after a BIST");
+      expect_reg(REG_STATUS, STATUS_INIT | STATUS_BIST_RUN | STATUS_BIST_DONE, STATUS_BIST_RUN, what);
       poll_status(STATUS_BIST_RUN | STATUS_BIST_DONE | STATUS_INIT, STATUS_BIST_DONE, 400000.0,
-                  "BIST requested during the pass after a BIST, BIST end");
-      waiting_for = "rx_ready after the held BIST";
+                  {what, ", BIST end"});
+      waiting_for = {"rx_ready after ", what};
       wait_ready();
-      if ($realtime - held < cycles_ns(BIST_CYCLES))
+      if (ready_rise_time - held < cycles_ns(BIST_CYCLES))
         fail($sformatf("rx_ready rose %0.1f us after a BIST request held through the pass",
-                       ($realtime - held) / 1000.0));
+                       (ready_rise_time - held) / 1000.0));
       $display("%0.3f us: BIST request %0.2f us before the end of the pass held, rx_ready back after %0.1f us",
-               $realtime / 1000.0, (request + span - held) / 1000.0, ($realtime - held) / 1000.0);
-      check_frame("a BIST request held through the pass");
-      expect_reg(REG_STATUS, 16'hFFFF, STATUS_BIST_DONE, "after a BIST request held through the pass");
+               $realtime / 1000.0, (request + span - held) / 1000.0, (ready_rise_time - held) / 1000.0);
+      $display("FIGURE %s %0.0f", figure, (ready_rise_time - held) / clk_period);
+      check_frame(what);
+      expect_reg(REG_STATUS, 16'hFFFF, STATUS_BIST_DONE, {"after the check frame, ", what});
     end
   endtask
 
@@ -1261,9 +1309,10 @@ module mwf_chip_tb;
       bist_grace(1, 3, 2.9, low_edge, "frame taken four edges after rx_ready falls, phase 2.9 ns");
       bist_grace(1, 3, 5.4, low_edge, "frame taken four edges after rx_ready falls, phase 5.4 ns");
 
-      // A request held through the pass after a BIST, one during BIST and a
+      // Requests held through the pass after a BIST, one during BIST and a
       // soft reset during BIST
-      bist_during_pass();
+      bist_during_pass(140, "pass_end_bist_cycles");
+      bist_during_pass(240, "pass_start_bist_cycles");
       bist_interrupted();
 
       // rx_sof inside a frame, then the same right after BIST
@@ -1276,8 +1325,10 @@ module mwf_chip_tb;
       send_cut_frame(1 + $urandom % 126, 1'b1, "a frame cut by rx_sof after BIST");
       check_frame("two cut frames");
 
-      // A request written together with SOFT_RESET, BIST_DONE set from the last BIST
+      // A request written together with SOFT_RESET, BIST_DONE set from the last
+      // BIST, then one written with its release
       soft_with_bist;
+      soft_release_with_bist;
     end
   endtask
 
@@ -1315,6 +1366,7 @@ module mwf_chip_tb;
     soft_level = 1'b0;
     bist_pending = 1'b0;
     last_tx_edge = 0.0;
+    ready_rise_time = 0.0;
     exp_count = 0;
     exp_index = 0;
     frame_pos = -1;

@@ -184,7 +184,9 @@ frame already started, are received, computed and sent in full. Then BIST runs,
 the matrices are reset by the initialization pass, and ``rx_ready`` rises
 again. With ``rx_clk`` running, that is at most 2,950 core cycles after the
 request's edge 25 or the last word of the last result frame, whichever is
-later. The next frame has parity 0. BIST_DONE and
+later. A request that a pass holds (one during the pass after a reset or a
+BIST, or one written with the release of a soft reset) is answered at most
+3,250 core cycles after its edge 25. The next frame has parity 0. BIST_DONE and
 BIST_RESULT give the outcome. If ``rx_clk`` is stopped when BIST is requested,
 ``rx_ready`` is forced low after at most 256 core cycles and stays low until
 ``rx_clk`` has run again for the link to close.

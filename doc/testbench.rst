@@ -369,14 +369,13 @@ earlier draw are answered by the checks above: the frame of hard divisions (a
 remainder bit of the reciprocal), test mode (the ``rx_clk`` test mux), the frame
 cut right after BIST (the frame SRAM's BIST request), and the speech frame of
 the dropout stream (the ceiling flags). The sign-off's mutants check on this
-bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic
-(run bench-13, on the RTL with the two crossing mends, whose new lines shift the
-draw). For four of the five survivors the change cannot be seen at the pads
-with inputs that the specification allows, and for the fifth (the scan term)
-the question is open. The reasons are our reading of the RTL, since the
-sign-off's proof did not decide these mutants in its time. The unreset
-``start_speech`` of the sequencer, a survivor of earlier draws, is set aside
-by the sign-off in this one; the reason below still holds.
+bench catches 28 of 30 mutants over all modules and 16 of 20 in control logic
+(run bench-15: ``signoff run --only bench,coverage,mutants`` on 6960524, the
+RTL with the soft reset's direct release, whose new line shifts the draw).
+For five of the six survivors the change cannot be seen at the pads with
+inputs that the specification allows, and for the sixth (the scan term) the
+question is open and no test yet catches it. The reasons are our reading of
+the RTL, since the sign-off's proof did not decide these mutants in its time.
 
 =============================  ==================================================
 mutant                         reason

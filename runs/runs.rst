@@ -470,3 +470,13 @@ decap, plus the twelve SRAMs.
      - DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; clock-pin slew 178.58 ps at 2 pins (typical); three ECO passes
      - not read
      - ``integrated_fourteenth.rst``
+   * - int-15
+     - clean clone of 9449bee (the RTL with the soft reset's direct release), ``make route``, then ``make signoff NUM_CORES=12 ECO_PASSES=3`` at 6960524 (ECO with the clock-pin and delay-cell steps)
+     - final layout, GDS, views, whole sign-off (SIGNOFF FAIL: drc, one M2.b marker, its row added after the run began; routing tool row open) and own checks (core clock skew 0.602 ns fast)
+     - +0.048 (sign-off, ``data_reg[4]``); ``rx_ready`` +0.170
+     - 0
+     - met: +0.071 fast
+     - 0
+     - one M2.b marker; LVS 26 of 26; no slew, capacitance or fanout miss; clocks 35 of 35; three ECO passes
+     - 1.56 cells + 0.85 SRAM (52.30%)
+     - ``integrated_fifteenth.rst``

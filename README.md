@@ -17,89 +17,78 @@ Release 1.0 is commit b98d54e, and its release run rel-1
 (`runs/release_first.rst`, `make signoff` on a clean clone) ends in SIGNOFF
 FAIL. **The chip is not signed off.**
 
-**The table's layout figures below are int-12's, of the RTL before 703f5af.**
-That commit mends two crossing faults in the RTL (C1 and C2 of
-`doc/design_review.rst`). The first finished layout of the current RTL is run
-int-14 (`runs/integrated_fourteenth.rst`: `make signoff NUM_CORES=12
-ECO_PASSES=3` on a clean clone of af47087, with the ECO of 46c5f01). Its
-sign-off run ends in **SIGNOFF FAIL**: 26 groups pass (electrical, DRC, LVS
-26 of 26, antenna, grid, ir, crossings, equivalence, gate-level bench,
-coverage and mutants among them); slack fails on setup −0.004 ns at
-`u_link_rx/data_reg[4]` from `rx_data[4]` (hold +0.008 ns); clocks fails on
-clock-pin slew 178.58 ps against 150 ps at the typical corner at 2 of 10,359
-clock pins; routing is open on its 'tool:' row. The slack and clocks rows of
-`signoff/pending` were written after that run began; a run of those two
-groups alone with them (`--only slack,clocks` on int-14's layout) gives OPEN
-for both, and no whole run with the committed rows was made. Every own check
-passes on int-14: insertion 3.273 ns slow, skew 0.553 ns slow and 0.591 ns
-fast, utilization 52.54%, scan shift and capture on all 16 chains, BIST 12 of
-12, virus 1.47 times the workload, IR drop 6.98 mV on VDD and 6.51 mV on VSS.
-`runs/routed.png`, the IR maps and `runs/signoff.csv` are int-14's.
-int-13 (`runs/integrated_thirteenth.rst`) left no database. The latest completed layout is run int-12
-(`runs/integrated_twelfth.rst`), whose figures fill the table below: `make
-signoff NUM_CORES=8` on a clean clone of 168e04f, which ran to its own end
-with no make error in its log. Its sign-off run read the pending rows of
-d221455, which take out the slack row after the ECO's last check found
-nothing left, so int-12 is what a clean checkout of d221455 builds. The
-picture above is int-12's final layout.
+The figures below are those of run int-15 (`runs/integrated_fifteenth.rst`),
+the layout of the current RTL, with the soft reset's direct release of
+bb70ab9: `make route NUM_CORES=12` on a clean clone of 9449bee, then `make
+signoff NUM_CORES=12 ECO_PASSES=3` on the same clone brought to 6960524,
+whose RTL, constraints and flow are HEAD's. The ECO's third pass left its own
+check with nothing to repair. The sign-off run ends in **SIGNOFF FAIL**.
+27 groups pass: slack (81 of 81), clocks (35 of 35), electrical, LVS (26 of 26), antenna, grid, ir, parasitics, crossings (21 of 21), equivalence, the gate-level bench, bench, coverage and mutants among them. DRC fails on one marker (below), and routing is open on its 'tool:' row. A run of the drc group alone with the row of that marker (`--only drc` on the same layout) gives OPEN; no whole run with the committed rows was made.
 
-int-12's sign-off run ends in SIGNOFF OPEN, which leaves the chip not signed
-off. 28 groups pass: setup, hold and removal in every mode at both corners
-(slack), electrical, DRC (density included), LVS, antennas, parasitics, the
-grid, the drop, clocks, crossings, equivalence, the gate-level bench,
-coverage and mutants among them. One group is open, on the one row of
-`signoff/pending`: the routing check's top-layer item, a 'tool:' row (below).
+Two misses of int-15 stand in `signoff/pending`, each written after the run
+began:
 
-Our own checks all pass on int-12 in the same `make signoff`; the clock-path
-slew script finds no clock-path limit in the SDC to hold to, and clock-pin
-slew at the typical corner is held by sign-off's clocks group, which passes.
-HEAD adds to d221455 the RTL mends of 703f5af with their unit benches, the
-ECO's reset of the timer's arrivals before its electrical repair (af47087),
-documents and records.
+- sign-off's DRC finds one marker of M2.b (Metal2 space or notch, 0.21 µm)
+  at (2485.92, 1534.01) µm among the reciprocal's cells, where the router
+  counted no violation. The cause was not analysed.
+- our own `make check-clock-tree` gives 0.602 ns of core clock skew at the
+  fast corner against 0.6 ns (0.483 ns slow). The ECO's balance of the
+  falling tree keeps no margin below the limit, and the third pass's routing
+  moved the leaves by 0.033 ns after it.
+
+Every other own check passes on int-15. The picture above, the IR maps and
+`runs/signoff.csv` are int-15's. int-12 (`runs/integrated_twelfth.rst`), the
+layout of the RTL before 703f5af, met every target with only the routing
+tool row open, and int-14 (`runs/integrated_fourteenth.rst`) is the layout
+of the RTL with C1 and C2 mended but not C3.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV, sign-off's maximum
 RC and the specified uncertainty unless a row says otherwise, on the final
-layout of run int-12 (`make signoff` on a clean clone of 168e04f, pending
-rows of d221455) unless a row names another run.
+layout of run int-15 (`make signoff` on a clean clone at 6960524) unless a row
+names another run.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.106 ns in func, bist and capture (int-11 +0.136 ns, rel-1 −0.113 ns) | int-12 | met |
-| placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.178 ns with the slow corner's capacitance on a clean clone of the current RTL (ci-8 on the RTL before 703f5af: −0.028 ns) | ci-13 | met |
-| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.101 ns (int-11 +0.098, rel-1 −0.053, int-2 −0.209) | int-12 | met |
-| hold and removal, fast and slow | ≥ 0 | +0.008 ns at the fast corner in shift and capture (`u_link_rx/in_frame`), +0.059 ns in func and bist; removal met in every mode (int-11 −0.004 ns at `u_link_rx/taken_toggle`) | int-12 | met |
-| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-12, bench test=workload | met |
-| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | int-12, bench test=workload | met |
-| core clock tree insertion | ≤ 3.5 ns from the pad | 3.431 ns slow, 1.952 ns fast (int-6 3.594 ns slow) | int-12, `make check-clock-tree` | met |
-| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.443 ns slow, 0.487 ns fast (rel-1 0.628 and 0.541 ns) | int-12, `make check-clock-tree` | met |
-| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met, the divider's shift window included | int-12 | met |
-| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,212 at synthesis, of which 80,946 logic (sign-off's count, buffers and ties aside) | int-12 | met |
-| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.44% of the core on the final layout | int-12, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (179.6 mW of standard cells): VDD 7.17 mV (0.66%), VSS 6.42 mV (0.59%), no hot spot, so no local strap was needed; sign-off's ir at test=virus's power: VDD 3.82 mV, VSS 3.14 mV | int-12 | met |
-| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 143.7 mW of standard cells, 1.48 times the workload's 96.8 mW | int-12, `make capture-power` | met |
-| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; one capture pattern per chain gives the same response as on the placed netlist | int-12 | met |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-12, rel-1 | met |
-| mutants | 85% of 30, 70% of 20 in control | passes (survivors reasoned in `doc/testbench.rst`) | int-12 | met |
-| coverage | 90% of lines and branches | passes, in CI | int-12, ci-13 | met |
-| DRC, LVS, seal ring and fill | clean | the kit's main and density rules find no marker; the kit's extra rules were not run (`[decks] extra_rules = false`, as sign-off's release does above 10,000 cells); LVS 26 of 26; seal ring and fill in the GDS | int-12 | met |
-| antenna | none over the ratio | none | int-12 | met |
-| slew, capacitance, fanout | Liberty limits | met: no slew, capacitance or fanout miss, clocks included (int-10: bank 1's SRAM output `A_DOUT[41]` at 65.4 fF against 64) | int-12 | met |
-| power grid and parasitics | every supply pin on its net, every net extracted | met | int-12 | met |
-| hand-off views | each view read back within 0.05 ns | every view read back; the slow model's `spi_miso` hold 5.005 ns against 4.973 ns on the layout, the widest gap (rel-1: 0.070 ns apart) | int-12, `make check-views` | met |
+| core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.048 ns in func and bist (`u_link_rx/data_reg[4]` from `rx_data[4]`), +0.049 ns in capture (int-14 −0.004 ns, int-12 +0.106 ns) | int-15 | met |
+| placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.178 ns with the slow corner's capacitance on a clean clone of the RTL with C1 and C2 mended (ci-8 on the RTL before 703f5af: −0.028 ns) | ci-13 | met |
+| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.170 ns (int-12 +0.101, rel-1 −0.053) | int-15 | met |
+| hold and removal, fast and slow | ≥ 0 | +0.071 ns at the fast corner in func, bist, shift and capture (bank 4 `expect_now`); removal +0.156 ns (shift and capture, fast), recovery +0.220 ns | int-15 | met |
+| lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-15, bench test=workload | met |
+| latency, last input word to last output word | ≤ 120 µs | 82.7 µs | int-15, bench test=workload | met |
+| core clock tree insertion | ≤ 3.5 ns from the pad | 3.313 ns slow, 1.923 ns fast | int-15, `make check-clock-tree` | met |
+| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.483 ns slow, **0.602 ns fast** (`u_spi/params_odd[24]` at 1.321 ns to bank 9's falling-edge `port_data[43]` at 1.923 ns; int-12 0.443 and 0.487 ns) | int-15, `make check-clock-tree` | **not met** |
+| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met (int-14: 178.58 ps at 2 pins) | int-15 | met |
+| cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,157 at synthesis, of which 80,859 logic (sign-off's count, buffers and ties aside) | int-15 | met |
+| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.30% of the core on the final layout | int-15, `make check-utilization` | met |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (180.2 mW of standard cells): VDD 7.03 mV (0.65%), VSS 6.60 mV (0.61%), no local strap needed; sign-off's ir at test=virus's power: 3.58 mV (0.33%) | int-15 | met |
+| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 144.8 mW of standard cells, 1.48 times the workload's 97.6 mW | int-15, `make capture-power` | met |
+| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; 8 capture patterns on all 16 chains give the same 82,640 bits as on the placed netlist | int-15 | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-15, rel-1 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (survivors reasoned in `doc/testbench.rst`, one open) | int-15 | met |
+| coverage | 90% of lines and branches | 99.75% of lines, 99.05% of branches | int-15 | met |
+| DRC, LVS, seal ring and fill | clean | **one M2.b marker** (Metal2 space or notch) at (2485.92, 1534.01) µm; every other rule of the kit's main and density decks clean; the extra rules were not run (`[decks] extra_rules = false`, as sign-off's release does above 10,000 cells); LVS 26 of 26; seal ring and fill in the GDS | int-15 | **not met** |
+| antenna | none over the ratio | none | int-15 | met |
+| slew, capacitance, fanout | Liberty limits | met: 37 of 37 items, clocks included | int-15 | met |
+| power grid and parasitics | every supply pin on its net, every net extracted | met | int-15 | met |
+| hand-off views | each view read back within 0.05 ns | every view read back; the widest gap is `spi_miso` hold at the slow corner, 5.063 ns on the model against 5.032 ns on the layout | int-15, `make check-views` | met |
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 4fe9e03. Any later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit. Two changes
+from a report, a review or a failing test, named in its commit. Three changes
 since: b9064d7 holds the clock divider in reset in test mode, for sign-off's
 clocks group in rel-1 (the divider 2.369 ns from the shift port window's mean
-against 1.2 ns, through its `rst_n` reset), and 703f5af mends the two
+against 1.2 ns, through its `rst_n` reset), 703f5af mends the two
 crossing faults C1 and C2 of `doc/design_review.rst` (a grant seen one
 `rx_clk` edge after the stop, and a soft reset that cleared the core while
 the transmitter took the mixer's writes), each with a unit bench that fails
-on the RTL before it. The outline was
+on the RTL before it, and bb70ab9 mends C3, a BIST request written with the
+release of a soft reset that the core lost because the release passed four
+flops and the request two (the soft reset now releases its reset
+synchronizers from the register's level), with the testbench case of 7120026
+that fails on the RTL before it. The outline was
 set from the final layout of the frozen RTL (int-2) and is fixed in
 `flow/config.mk`: a 2,933.28 µm square die with a 2,144.16 × 2,147.04 µm core
 at the 393.12 µm inset. The power grid's base pitch (10 µm TopMetal1 and
@@ -114,48 +103,40 @@ runs, every output word compared with the model, coverage and mutants above
 their bars and in CI), the constraints of all four modes with every exception
 reasoned, scan (sixteen chains stitched by location, our own shift and capture
 simulations on the final netlist), the memory BIST on the final netlist, and a
-flow from RTL to a routed, filled GDS with seal ring on the fixed outline that
-passes DRC (density included), LVS and the antenna rules. The flow times with
-the capacitance that sign-off reads at each corner, and its ECO reads
-sign-off's extraction and every mode's constraints
-(`runs/timing_correlation.rst`). On int-12, built by `make signoff` from a
-clean clone, setup, hold and removal are met in every mode at both corners,
-every slew, capacitance and fanout limit is met, the core clock tree meets its
-insertion and skew limits, `rx_ready` meets its budget, every clock item of
-sign-off is met, and the power virus and our own IR drop at 1.25 times its
-power meet their targets with the base grid alone. The hand-off views build
-with `make views` and every one reads back within its tolerance, and the
+flow from RTL to a routed, filled GDS with seal ring on the fixed outline. The
+flow times with the capacitance that sign-off reads at each corner, and its
+ECO reads sign-off's extraction and every mode's constraints
+(`runs/timing_correlation.rst`). On int-15, built by `make signoff` from a
+clean clone, setup, hold and removal are met in every mode at every corner,
+every slew, capacitance and fanout limit is met, `rx_ready` meets its budget,
+every clock item of sign-off is met, and the power virus and our own IR drop
+at 1.25 times its power meet their targets with the base grid alone. The
 integration notes are in `doc/integration.rst`.
 
-Open, with the figures above and the row of `signoff/pending`:
+Open, each with its row in `signoff/pending`:
 
-- the routing check's top-layer item, a 'tool:' row (below). It is the only
-  item that keeps int-12's sign-off run from SIGNOFF PASS, and the chip is
-  not signed off while it stands.
+- one M2.b marker of sign-off's DRC on int-15 (above);
+- the core clock skew at the fast corner on int-15, 0.602 ns against 0.6 ns
+  (our own check);
+- the routing check's top-layer item, a 'tool:' row (below).
 
-The hold miss of int-11 (`u_link_rx/taken_toggle`, −0.004 ns) is gone on
-int-12: from 6213dc2 the ECO's test-mode delay step, which works on the
-extracted view after the repairs, also takes a data pin that still misses
-hold, and int-12's third pass gave that pin a delay cell. The capacitance
-misses of int-8 to int-10 are gone as well: the ECO keeps the diodes of nets
-near their limits for the repair (3327b14) and buffers every SRAM output above
-80% of its 64 fF limit (2012da6).
+The chip is not signed off while any of them stands.
 
-Weaknesses that stay, each written down in `runs/integrated_twelfth.rst`:
-the test-mode step takes a data pin only below zero slack, so a pin that the
-hold repair leaves a few picoseconds above zero can fall below it after the
-pass's routing (int-12's second pass, `taken_toggle`), and the next pass must
-take it; and the SRAM output rule does not bound a jump caused by coupling
-to a rerouted neighbour (int-11's second pass, bank 1's `A_DOUT[9]`). In both
-runs a later pass cleared the miss, within the four passes that `make
-signoff` allows.
+Weaknesses that stay: the ECO's falling-tree balance aims at the least skew
+but keeps no margin below the 0.6 ns limit, so a pass's routing can carry the
+skew over it (int-15); the test-mode step takes a data pin only below zero
+slack, so a pin that the hold repair leaves a few picoseconds above zero can
+fall below it after the pass's routing (int-12's second pass,
+`taken_toggle`), and the next pass must take it; and the SRAM output rule
+does not bound a jump caused by coupling to a rerouted neighbour (int-11's
+second pass, bank 1's `A_DOUT[9]`).
 
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5. It stays open with a 'tool:' row, and our own
-`make check-signal-layers` stands in: on int-12 it finds every one of the
-103,376 routed signal nets on Metal5 or below in the final DEF. The item was
+`make check-signal-layers` stands in: on int-15 it finds every one of the
+102,777 routed signal nets on Metal5 or below in the final DEF. The item was
 tried again with sign-off 1.6d on rel-1's layout, and again in the whole runs
-of int-7 to int-12, with the same result.
+of int-7 to int-12, int-14 and int-15, with the same result.
 
 ## Hand-off views
 

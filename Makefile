@@ -2,7 +2,7 @@
 PYTHON ?= python3
 LANES ?= 1
 
-.PHONY: all model schedule cases test-model test-units bench check-bench check-early check-floorplan check-placed test-checks test-ir-maps ci signoff clean
+.PHONY: all model schedule cases test-model test-units bench check-bench check-early check-floorplan check-placed test-checks test-ir-maps ci signoff do-signoff clean
 
 all: cases
 
@@ -40,6 +40,9 @@ SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 c
 # goes to build/signoff_run.log and is printed when both are done. Its exit status counts.
 SIGNOFF_CORES ?= 8
 signoff: views
+	$(MAKE) --no-print-directory do-signoff
+
+do-signoff:
 	status=0; \
 	signoff run signoff/mwf_chip.toml --record -j $(SIGNOFF_CORES) > build/signoff_run.log 2>&1 & \
 	signoff_pid=$$!; \
@@ -95,14 +98,17 @@ ECO_MAKE    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               FLOW_VARIANT=$(ECO_VARIANT) FILE_LIST=$(FILE_LIST) FLOW_SDC=$(FLOW_SDC) NUM_CORES=$(NUM_CORES)
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: cts route eco finish gds stage-report
+.PHONY: cts route eco patch finish gds stage-report
 cts route: $(FLOW_WRAPPER)
 	$(FLOW_MAKE) $@
 
 eco: route
 	$(MAKE) --no-print-directory do-eco
 
-finish: eco
+patch: eco
+	$(MAKE) --no-print-directory do-patch
+
+finish: patch
 	$(MAKE) --no-print-directory do-finish
 
 gds: finish
@@ -119,10 +125,10 @@ gds: finish
 # electrical groups (pass-10a), so there is room for a fourth.
 ECO_PASSES ?= 4
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)
-.PHONY: do-eco do-finish do-gds
+.PHONY: do-eco do-patch test-metal-patch do-finish do-gds
 do-eco:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route*.spef $(ECO_RESULTS)/6_1_fill*.spef
+	rm -f $(ECO_RESULTS)/6_1_eco.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route*.spef $(ECO_RESULTS)/6_1_fill*.spef
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	ECO_STAGE=5_route $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
@@ -139,6 +145,29 @@ do-eco:
 	  ECO_STAGE=6_1_fill $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_$$pass || exit 1; \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$pass || exit 1; \
 	done
+
+# Metal patches of flow/metal_patches.txt on the ECO's result (flow/metal_patch.tcl): each
+# fills a notch between shapes of one net that the kit's DRC deck counts and the router
+# does not, and goes in only where the net's shapes still lie under it and no other net
+# comes within the layer's spacing; a patch that no longer fits the layout is left out
+# with a warning in the log. The ECO's own result is kept as 6_1_eco.odb, so the step can
+# run again on it.
+METAL_PATCHES ?= flow/metal_patches.txt
+PATCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)/5_8_metal_patch.log
+do-patch:
+	test -f $(ECO_RESULTS)/6_1_eco.odb || cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
+	ODB_IN=$(ECO_RESULTS)/6_1_eco.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb PATCHES=$(METAL_PATCHES) \
+	  openroad -exit -no_init -threads 1 flow/metal_patch.tcl > $(PATCH_LOG) 2>&1
+	grep "FLW-110" $(PATCH_LOG)
+
+# the patch step on patches that each break one of its conditions: none may go in
+test-metal-patch:
+	mkdir -p $(OWN_BUILD)
+	ODB_IN=$(ECO_RESULTS)/6_1_eco.odb ODB_OUT=$(OWN_BUILD)/bad_metal_patch.odb PATCHES=tests/cases/metal_patches_bad.txt \
+	  openroad -exit -no_init -threads 1 flow/metal_patch.tcl > $(OWN_BUILD)/bad_metal_patch.log 2>&1
+	grep -q "FLW-1104\] 0 metal patches applied, 3 left out" $(OWN_BUILD)/bad_metal_patch.log
+	grep "FLW-110" $(OWN_BUILD)/bad_metal_patch.log
+	rm -f $(OWN_BUILD)/bad_metal_patch.odb
 
 do-finish:
 	$(ECO_MAKE) do-6_report
@@ -202,17 +231,25 @@ TM2_ODB    ?= $(FINAL_ODB)
 
 .PHONY: check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim virus-rank capture-power \
         ir-capture test-own-checks
+# The clock checks time each corner with the parasitics that sign-off pairs with it: the
+# views' max RC SPEF at the slow corner and min RC at the fast one (kit cut resistances,
+# capacitance times 1.12 and 0.88). SLOW_SPEF and FAST_SPEF override them; with
+# PARASITICS=placement both corners estimate the wires instead.
+SLOW_SPEF ?= $(VIEWS)/mwf_chip_max.spef
+FAST_SPEF ?= $(VIEWS)/mwf_chip_min.spef
+OWN_SLOW   = $(OWN_ENV) $(if $(filter placement,$(PARASITICS)),,SPEF=$(SLOW_SPEF)) CORNER=slow LIBS="$(SLOW_LIBS)"
+OWN_FAST   = $(OWN_ENV) $(if $(filter placement,$(PARASITICS)),,SPEF=$(FAST_SPEF)) CORNER=fast LIBS="$(FAST_LIBS)"
 check-clock-tree:
 	status=0; \
-	$(OWN_ENV) CORNER=slow LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
-	$(OWN_ENV) CORNER=fast LIBS="$(FAST_LIBS)" SDC=constraints/func.sdc openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	$(OWN_SLOW) SDC=constraints/func.sdc openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	$(OWN_FAST) SDC=constraints/func.sdc openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
 	exit $$status
 
 check-clock-slew:
 	status=0; \
 	for mode in func bist shift capture; do \
-	  $(OWN_ENV) MODE=$$mode CORNER=slow LIBS="$(SLOW_LIBS)" SDC=constraints/$$mode.sdc openroad -exit -no_init scripts/clock_tree_slew.tcl || status=1; \
-	  $(OWN_ENV) MODE=$$mode CORNER=fast LIBS="$(FAST_LIBS)" SDC=constraints/$$mode.sdc openroad -exit -no_init scripts/clock_tree_slew.tcl || status=1; \
+	  $(OWN_SLOW) MODE=$$mode SDC=constraints/$$mode.sdc openroad -exit -no_init scripts/clock_tree_slew.tcl || status=1; \
+	  $(OWN_FAST) MODE=$$mode SDC=constraints/$$mode.sdc openroad -exit -no_init scripts/clock_tree_slew.tcl || status=1; \
 	done; exit $$status
 
 check-utilization:

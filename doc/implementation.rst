@@ -16,6 +16,7 @@ target             does
                    ``route``)
 ``make eco``       the ECO on ``5_route.odb``, in the variant
                    ``FLOW_VARIANT_eco``
+``make patch``     metal patches on the ECO's result (``flow/metal_patch.tcl``)
 ``make finish``    extraction, final report and ``6_final.odb`` of the ECO
                    variant
 ``make gds``       GDS, then seal ring and fill (``flow/gds_finish.py``)
@@ -25,8 +26,8 @@ target             does
 
 Each target checks its inputs like ORFS does, so a clean checkout builds from
 synthesis. ``make flow-do-cts``, ``make flow-do-5_1_grt`` and the other
-``flow-do-*`` targets, and ``do-eco``, ``do-finish`` and ``do-gds``, run one
-stage on the results as they stand. ``make stage-report STAGE=4_cts
+``flow-do-*`` targets, and ``do-eco``, ``do-patch``, ``do-finish``, ``do-gds``,
+``do-views`` and ``do-signoff``, run one stage on the results as they stand. ``make stage-report STAGE=4_cts
 PARASITICS=placement`` prints the clock and timing figures of a stage at the
 slow and the fast corner, one corner per session (``flow/stage_report.tcl``).
 ``PARASITICS`` is ``placement``, ``global_route`` or ``extracted``.
@@ -234,6 +235,25 @@ previous pass's result, and a pass runs only if the check after the last one
 found a miss. A pass has one round by default (``ECO_ROUNDS``): in int-6 and
 int-7 a second round's new delay cell had no access point for its pin and the
 router stopped (DRT-0073).
+
+Metal patches
+~~~~~~~~~~~~~
+
+The router checks its wires against the technology LEF, and the kit's DRC deck
+can still find a notch inside one net where a wire, a via pad and a router
+patch meet with 5 nm offsets. Run int-15 had one, an M2.b marker of 0.2099 µm
+on the reciprocal's net ``_04360_``. ``flow/metal_patch.tcl`` (``make patch``)
+reads the rectangles of ``flow/metal_patches.txt`` and adds each one to its
+net's routed wire as a ``RECT``, the form the router uses for its own patches,
+so the DEF, the GDS and the extraction all carry it. A rectangle goes in only
+where the net has shapes on that layer under it, where it stays inside their
+bounding box, and where no shape of another net (wires, router patches, special
+wires, cell pins and obstructions) comes within the layer's minimum spacing.
+Otherwise it is left out with a warning, and the DRC of the finished GDS
+judges the layout as it is. The step keeps the ECO's result as
+``6_1_eco.odb`` and writes ``6_1_fill.odb`` from it, so it can run again.
+``make test-metal-patch`` plays three rectangles that each break one
+condition on int-15's ECO result and expects all three to be left out.
 
 The final report and the GDS of the ECO variant then come from the stock ORFS
 steps (``do-6_report``, ``do-gds``).

@@ -62,8 +62,15 @@ been seen to fail on a broken input in ``tests/checks/``, and
 ``make test-own-checks`` runs them all on those inputs. The layout checks read
 the final database of the flow variant given by ``FLOW_VARIANT``, with the
 SPEF that the flow writes beside it (``FINAL_ODB`` and ``FINAL_SPEF`` override
-both). ``PARASITICS=placement`` times a database without routing on
-estimated wires, and the scripts then say so on their first line.
+both). The two clock checks instead time the slow corner with the max RC SPEF
+of the hand-off views and the fast corner with the min RC one
+(``SLOW_SPEF`` and ``FAST_SPEF``), which carry the kit's cut resistances and
+the capacitance scaled by 1.12 and 0.88 as in the sign-off's own timing. The
+flow's SPEF is nominal and has a tenth of those cut resistances, and on run
+int-15 it read the fast corner's skew 0.035 ns higher and the slow corner's
+0.028 ns lower than the corner files. ``PARASITICS=placement`` times a
+database without routing on estimated wires, and the scripts then say so on
+their first line.
 
 =====================  ============================================  ==========================
 target                 measures                                      limit

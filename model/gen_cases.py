@@ -154,6 +154,88 @@ def case_virus(lanes):
     return case
 
 
+def with_scan_phantom(play):
+    """Plays a stream with X0 X0 among the terms that set the exponent of every odd sum.
+
+    The lane scans two terms a word, so the last word of a sum of an odd number of
+    terms has no second term. Its idle operand fields name register 0, which holds
+    X0 from step 6 to 237, so a scan that took that term as live would raise E to
+    2 e(X0). The extra term has zero mantissas, so it adds nothing to the sum.
+    """
+    exact_sum, exact_run = model.mac_sum, model.run_bin
+    x0 = [model.ZERO]
+
+    def raised_sum(terms, real=False, clamp=False):
+        if len(terms) % 2 and x0[0][0]:
+            phantom = (x0[0][0], 0, 0)
+            terms = list(terms) + [(phantom, phantom, 0, 0, 0, 0)]
+        return exact_sum(terms, real, clamp)
+
+    def raised_run(p, r, x, speech, params, trace=False):
+        x0[0] = model.entry_from_sample(*x[0])
+        return exact_run(p, r, x, speech, params, trace)
+
+    model.mac_sum, model.run_bin = raised_sum, raised_run
+    try:
+        return play()
+    finally:
+        model.mac_sum, model.run_bin = exact_sum, exact_run
+
+
+def returning_microphones(case, lanes):
+    """Microphones 1 to 3 come back at full scale over a quiet microphone 0.
+
+    After a soft reset, noise on microphone 0 alone drives P11, P22 and P33 to the
+    ceiling and P00 to about 43. Speech on microphone 0 alone then sets Ry00 so that
+    the trace term of the last frame lies between 0.1 and 0.5. In that noise frame
+    D is about 2^32, so H0 = RI G0 lies 20 or more binary places below X0 X0, and
+    the updated P01, P02 and P03 carry H0 to the last bit into V and the output.
+    """
+    rng = random.Random(33)
+    case.commands += [spi_write(REG_CTRL, 0x0001), idle(SOFT_IDLE), spi_write(REG_CTRL, 0x0000)]
+    case.between(REG_MU, 0x0040)
+    case.between(REG_ETA, 0x0000)
+    chip = model.ChipState(lanes)
+    params = model.derive_params(0xC000, 0x0040, 0x0000)
+
+    def phasor(amplitude):
+        return cmath.exp(1j * rng.uniform(0, 2 * math.pi)) * amplitude
+
+    def run(flags, x, watch=None):
+        case.frame(flags, x)
+        chip.run_frame(flags, x, params, watch)
+
+    first = case.frames
+    flags = [False] * BINS
+    while True:
+        run(flags, [samples([phasor(5000), 0, 0, 0]) for _ in range(BINS)])
+        if all(chip.p[k][b][0] >= model.CEIL_E for k in range(BINS) for b in (4, 7, 9)):
+            break
+        assert case.frames - first < 45, "ceiling not reached"
+    quiet = case.frames - first
+
+    # lambda / beta is 3, and the last frame scales P00 by 1 / lambda
+    x = []
+    for k in range(BINS):
+        power = (4 + rng.uniform(0.1, 0.5)) * 3 / model.value(chip.p[k][0]).real
+        x.append(samples([phasor(math.sqrt(power) * 32768), 0, 0, 0]))
+    run([True] * BINS, x)
+
+    watch = {k: [] for k in range(BINS)}
+    run(flags, [samples([phasor(8000), phasor(30000), phasor(30000), phasor(30000)])
+                for _ in range(BINS)], watch)
+    case.commands.append(DRAIN)
+
+    raises = []
+    for k in range(BINS):
+        result = watch[k][0]
+        assert result.flags["pos"] and not result.flags["diag_fail"], "no filter output in bin %d" % k
+        x0, ri, g0 = (trace_entry(result, name)[0] for name in ("X0", "RI", "G0"))
+        raises.append(2 * x0 - ri - g0)
+    assert min(raises) >= 20, "X0 X0 only %d above the term of H0" % min(raises)
+    return quiet, min(raises), max(raises)
+
+
 def case_dropout(lanes):
     case = Case("dropout", "contralateral microphones dropped at the smallest lambda", lanes)
     scene = Scene(31)
@@ -206,6 +288,7 @@ def case_dropout(lanes):
     positive = all(chip.p[k][b][1] > 0 for k in range(BINS) for b in model.DIAG_BANKS)
     assert positive, "a diagonal of P is not positive"
     case.commands.append(DRAIN)
+    quiet, low, high = returning_microphones(case, lanes)
     expected, _, _ = case.play()
     ceiling_free = model._ceiling_free
     model._ceiling_free = lambda ceiling, entry: True
@@ -221,6 +304,12 @@ def case_dropout(lanes):
                       "in %d; without the ceiling %d of 256 words of the speech frame after it "
                       "would differ; when the microphones return, %d of %d noise bins fall "
                       "back to P0" % (dropped, BINS, held, shown, recovered, flags.count(False)))
+    raised = with_scan_phantom(case.play)[0]
+    phantom_shown = sum(1 for a, b in zip(expected[-256:], raised[-256:]) if a != b)
+    assert phantom_shown > 128, "X0 X0 in the scan shows in only %d words" % phantom_shown
+    case.notes.append("after a soft reset, %d frames of noise on microphone 0 alone; in the last "
+                      "frame X0 X0 lies %d to %d binary places above the term of H0, and with it "
+                      "in the scan %d of its 256 words would differ" % (quiet, low, high, phantom_shown))
     return case
 
 

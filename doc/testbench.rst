@@ -97,6 +97,18 @@ frame follows with microphones 2 and 3 at one or two LSB. Their terms in the
 trace are then as large as those of the local pair, and without the ceiling
 all 256 words of that frame would differ.
 
+After its own frames the dropout stream drains, writes a soft reset and sets
+μ = 1/64 and η = 0. Noise on microphone 0 alone then takes P11, P22 and P33 to
+the ceiling in every bin (39 frames) and leaves P00 near 43. A speech frame on
+microphone 0 alone sets Ry00 so that the trace term of the next frame lies
+between 0.1 and 0.5. In that noise frame microphone 0 carries samples of
+magnitude 8000 and microphones 1 to 3 of 30000. D is then about 2³², so the
+single term of H0 = RI·G0 lies 25 or 26 binary places below X0·X0. The updated
+P01, P02 and P03 carry H0 to its last bit into V, and the cancellation in vᴴx
+brings it out in the output. The generator asserts that a scan which took
+X0·X0 as a term of every sum of an odd number of terms would change more than
+128 of the frame's 256 words. It changes 252.
+
 The silence run plays the ``gain`` stream once its own stream has ended. It
 starts with a soft reset and sets λ = 0.75, μ = 1/64 and η = 0, so every bin
 starts from P0 and Ry = 0 whatever the silence stream left. Its six frames aim
@@ -201,7 +213,8 @@ workload     the model's workload stream, throughput and latency     every expec
                                                                      printed
 virus        the model's virus stream (the power workload)           every expected word
 dropout      the model's dropout stream, with a speech frame that    every expected word
-             shows P22 and P33 at the ceiling in its output
+             shows P22 and P33 at the ceiling in its output, then
+             microphones 1 to 3 returning over a quiet microphone 0
 guard        the model's guard stream                                every expected word
 silence      the model's silence stream, then the gain stream with   every expected word of both
              outputs far above full scale, a clamped Q and a         streams
@@ -364,18 +377,28 @@ at 25                              with ``spi_cs_n`` low. The interface allows
 Mutants that survive
 --------------------
 
-The sign-off draws its mutants with a fixed seed. Most of the survivors of an
-earlier draw are answered by the checks above: the frame of hard divisions (a
+The sign-off draws its mutants with a fixed seed. Most of the survivors of
+earlier draws are answered by the checks above: the frame of hard divisions (a
 remainder bit of the reciprocal), test mode (the ``rx_clk`` test mux), the frame
-cut right after BIST (the frame SRAM's BIST request), and the speech frame of
-the dropout stream (the ceiling flags). The sign-off's mutants check on this
-bench catches 28 of 30 mutants over all modules and 16 of 20 in control logic
-(run bench-15: ``signoff run --only bench,coverage,mutants`` on 6960524, the
-RTL with the soft reset's direct release, whose new line shifts the draw).
-For five of the six survivors the change cannot be seen at the pads with
-inputs that the specification allows, and for the sixth (the scan term) the
-question is open and no test yet catches it. The reasons are our reading of
-the RTL, since the sign-off's proof did not decide these mutants in its time.
+cut right after BIST (the frame SRAM's BIST request), the speech frame of the
+dropout stream (the ceiling flags) and the returning microphones of the same
+stream (the scan of a word's second term). The sign-off's mutants check on this
+bench catches 29 of 30 mutants over all modules and 16 of 20 in control logic
+(run bench-16: ``signoff run --only bench,coverage,mutants`` on a95b1d1, the
+first commit with the returning microphones).
+
+The scan mutant takes the second term of every scan word as live. In the last
+word of a sum of an odd number of terms that term is idle, and its operand
+fields name register 0, which holds X0. The mutant therefore raises E to
+2·e(X0) in the sums of one term (GL, H, HL, B and SX), while V0 and T4 always
+hold a term of exponent 258 or more. The bits that the raise drops are worth
+less than 2⁻³⁸, so the change shows only where a later step magnifies them, as
+in the returning microphones. On a copy of the RTL with this mutant the dropout run
+fails at the first word of its last frame (10787 expected, 10791 received).
+
+For each of the five survivors below, the change cannot be seen at the pads
+with inputs that the specification allows. The reasons are our reading of the
+RTL, since the sign-off's proof did not decide these mutants in its time.
 
 =============================  ==================================================
 mutant                         reason
@@ -388,11 +411,6 @@ last flag word (bin 115)       granted only after bin K (at least 120) of the
 receive FIFO overflow no       The core pops a word every cycle and the link
 longer sets OVERRUN            pushes one every two, so the eight-word FIFO
                                cannot fill at the specified clock rates.
-scan of the second term of a   A phantom term only raises the sum exponent, and
-word taken as live             the aligned terms then lose bits below the
-                               rounding point of the result, which changes it
-                               only for a raise of about 20 or more. Whether a
-                               program word gives such a raise is not settled.
 middle context's last-term     It differs only while the middle context is
 flag used while it issues no   empty, when no other context issues a product in
 product                        its slot, so no sum is ended by it.

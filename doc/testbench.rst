@@ -384,8 +384,8 @@ cut right after BIST (the frame SRAM's BIST request), the speech frame of the
 dropout stream (the ceiling flags) and the returning microphones of the same
 stream (the scan of a word's second term). The sign-off's mutants check on this
 bench catches 29 of 30 mutants over all modules and 16 of 20 in control logic
-(run bench-16: ``signoff run --only bench,coverage,mutants`` on a95b1d1, the
-first commit with the returning microphones).
+(run bench-16: ``signoff run --only bench,coverage,mutants`` on the RTL, bench
+and cases of c4ce8a7, the first commit with the returning microphones).
 
 The scan mutant takes the second term of every scan word as live. In the last
 word of a sum of an odd number of terms that term is idle, and its operand

@@ -480,3 +480,13 @@ decap, plus the twelve SRAMs.
      - one M2.b marker; LVS 26 of 26; no slew, capacitance or fanout miss; clocks 35 of 35; three ECO passes
      - 1.56 cells + 0.85 SRAM (52.30%)
      - ``integrated_fifteenth.rst``
+   * - int-16
+     - int-15's ECO result on the same clone, ``make do-patch``, ``do-finish``, ``do-gds`` and ``do-views`` at eaddd56 (one Metal2 patch on ``_04360_``), then ``make do-signoff NUM_CORES=12`` at 5d84a36 (clock checks on the corner SPEFs)
+     - final layout, GDS, views, whole sign-off (SIGNOFF OPEN: routing tool row alone) and own checks (all pass; core clock skew 0.511 ns slow, 0.567 ns fast)
+     - +0.048 (sign-off, ``data_reg[4]``); ``rx_ready`` +0.170
+     - 0
+     - met: +0.071 fast
+     - 0
+     - DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; clocks 35 of 35
+     - 1.56 cells + 0.85 SRAM (52.30%)
+     - ``integrated_sixteenth.rst``

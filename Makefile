@@ -31,9 +31,9 @@ check-bench:
 # The layout from the RTL through the ECO to the finished GDS, then the sign-off and the
 # own checks. Own checks of the final layout are listed in SIGNOFF_CHECKS, one make target
 # each; every one runs even when an earlier one fails.
-SIGNOFF_CHECKS = check-clock-tree check-clock-slew check-utilization check-tm2 check-reset-xsim \
-                 check-scan-enable check-signal-layers scan-shift-final capture-power ir-capture \
-                 bist-final scan-capture-final check-views
+SIGNOFF_CHECKS = check-antenna-gds check-clock-tree check-clock-slew check-utilization check-tm2 \
+                 check-reset-xsim check-scan-enable check-signal-layers scan-shift-final capture-power \
+                 ir-capture bist-final scan-capture-final check-views
 
 # The sign-off run writes its figures to runs/signoff.csv. It runs in the background beside
 # the own checks, which read the same final database and write nothing it reads; its output
@@ -264,6 +264,31 @@ FINAL_DEF ?= $(patsubst %.odb,%.def,$(FINAL_ODB))
 check-signal-layers:
 	$(PYTHON) scripts/check_signal_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) --top-layer Metal5
 
+# antenna ratios on the signed-off GDS with the wire and gates inside the SRAMs and pads,
+# a driver or diode counted only from the metal that joins it (scripts/antenna_gds.py):
+# a copy of the kit's antenna deck, made here in build/ by sed, since the flow's own
+# check reads the LEF antenna models and the stock deck takes a diode joined at any layer
+ANTENNA_DECK   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS   ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-deck check-antenna-gds test-antenna-gds
+antenna-deck:
+	mkdir -p $(OWN_BUILD)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(OWN_BUILD)/antenna/strict.drc
+check-antenna-gds: antenna-deck
+	$(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top mwf_chip --deck $(OWN_BUILD)/antenna/strict.drc \
+	  --out $(OWN_BUILD)/antenna --threads $(ANTENNA_THREADS)
+# two gates under 100 um2 of Metal2, one with no diode and one whose diode joins at Metal3
+test-antenna-gds: antenna-deck
+	mkdir -p $(OWN_BUILD)/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_bad_gds.py $(OWN_BUILD)/antenna_bad/antenna_bad.gds
+	! $(PYTHON) scripts/antenna_gds.py --gds $(OWN_BUILD)/antenna_bad/antenna_bad.gds --top antenna_bad \
+	  --deck $(OWN_BUILD)/antenna/strict.drc --out $(OWN_BUILD)/antenna_bad --threads 2 > $(OWN_BUILD)/antenna_bad.log
+	cat $(OWN_BUILD)/antenna_bad.log
+	grep -q "^FAIL antenna_gds" $(OWN_BUILD)/antenna_bad.log
+	grep -q "Ant.b_Metal2: 2$$" $(OWN_BUILD)/antenna_bad.log
+
 test-signal-layers:
 	mkdir -p build/checks
 	! $(PYTHON) scripts/check_signal_layers.py --def tests/checks/bad_signal_layer.def --lef $(TECH_LEF) \
@@ -325,7 +350,7 @@ test-own-checks:
 	  --out $(OWN_BUILD) --prefix bad_ir > $(OWN_BUILD)/bad_ir.log 2>&1
 	grep -q "^FAIL ir_capture .*no ring wire in front" $(OWN_BUILD)/bad_ir.log
 	rm -f $(OWN_BUILD)/bad_utilization.odb $(OWN_BUILD)/bad_tm2.odb
-	$(MAKE) --no-print-directory test-gate-sims test-view-checks
+	$(MAKE) --no-print-directory test-gate-sims test-view-checks test-antenna-gds
 
 # the own checks, each seen to fail on a deliberately broken input
 test-checks: place
@@ -410,7 +435,8 @@ test-ir-maps:
 	sh scripts/ir_maps_test.sh
 
 ci: test-model test-units check-bench place check-placed check-early check-floorplan test-checks \
-    scan-shift test-scan-shift check-reset-xsim test-ir-maps ci-scan-enable test-signal-layers
+    scan-shift test-scan-shift check-reset-xsim test-ir-maps ci-scan-enable test-signal-layers \
+    test-antenna-gds
 
 ci-scan-enable: place
 	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_ODB=$(PLACED_ODB)

@@ -75,6 +75,13 @@ rows. Metal5 between the banks is therefore free for the channel buses.
 its ring: a TopMetal2 stub from a VDD pad's bus into the outer VDD ring, and a
 TopMetal1 stub from a VSS pad's bus under the VDD ring into the inner VSS ring,
 joined to it by a TopVia2 array and kept clear of the VDD TopMetal1 straps. The
+kit's slit rule Slt.c, one of its extra rules, allows no TopMetal1 or
+TopMetal2 shape wider than 30 µm in both directions without slits, and a stub
+as wide as the pad's bus (65 µm) broke it. Each stub is therefore a head of
+25 µm over the pad's bus, where the sign-off power source sits, and fingers
+under 20 µm wide with 6 µm between them from the head to the ring: three of
+17.665 and 17.67 µm on a VDD stub. With the 20 µm ring, no part of a stub holds a
+30 µm square. The
 TopMetal2 straps leave 40 µm between lines, well above the 5 µm that the kit
 asks of wide lines running side by side.
 
@@ -90,3 +97,17 @@ a setup repair with ideal clocks before the cells are legalized. The placement
 stage would otherwise leave one-drive flip-flops and gates on the working
 store's select nets, and the placed timing would read about 0.6 ns worse than
 the logic is (run place-lane3 in ``runs/lane_timing.rst``).
+
+The same hook then sources ``flow/block_diodes.tcl``, which puts an antenna
+diode (``sg13g2_antennanp``) beside each signal input of an SRAM or pad cell
+and beside each gate input that an SRAM or pad output drives, before the cells
+are legalized. The LEF antenna models of those blocks leave out the wire and
+gates inside them, which the kit's antenna rules count on the GDS (see
+*Verification*, Antennas on the GDS), and a block's own driver protects a gate
+only from the layer of the block's pin. A diode at each of these pins protects
+them wherever the router takes the net. A diode at an SRAM input is put 1 µm
+outside the SRAM's 20 µm halo on the side nearest the pin, one at a pad input
+at the nearest point of the core, and one at a gate at the gate; detailed
+placement then takes each to the nearest free site. Nets of the clock network and
+the bond pads' port nets get none: the clock tree puts its own buffers at the
+SRAM clock pins.

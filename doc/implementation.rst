@@ -141,7 +141,9 @@ that an edit takes effect from global routing on.
 
 The SRAM LEFs carry antenna areas on their pins (gate area on the inputs,
 diffusion area on the outputs), so the router's antenna check and repair see
-the SRAM nets like any other. ORFS routes, repairs design rules and timing
+the SRAM nets like any other, though not the wire inside the SRAM; the diodes
+that placement puts at the SRAM and pad pins (see *Floorplan*,
+Placement) cover that. ORFS routes, repairs design rules and timing
 with the global-route parasitics, and repairs antennas in up to five rounds.
 Global routing must end without overflow: detailed routing is started only
 then.

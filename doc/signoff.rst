@@ -23,7 +23,7 @@ table                what it holds
                      at −55 °C, so its name does not follow the fast corner's
 ``[[mode]]``         func, bist, shift and capture, one SDC each
 ``[power]``          the mode (func) and the pad sources of VDD and VSS
-``[decks]``          the extra rules left out (see Run time)
+``[decks]``          the extra rules run too (see Run time)
 ``patience``         4, a multiplier on every tool's time-out
 ``[[timing.*]]``     pad output pins above their Liberty load limit
 ``[[crossing]]``     clock-domain crossings and asynchronous inputs, as Timing
@@ -105,16 +105,16 @@ VDD and VSS reach the core only through the three VDD and three VSS pads on
 each of the north and south edges. A grid fed over all of its top straps drops
 under 1% on any die and says little about the real grid, so the power sources
 are those twelve pads. Each source sits on its pad's stub (``flow/pad_stubs.tcl``),
-where the stub covers the pad's core-side supply bus, on the stub's layer
+in the stub's 25 µm head where it covers the pad's core-side supply bus, on the stub's layer
 (TopMetal2 from ``sg13g2_IOPadVdd``, TopMetal1 from ``sg13g2_IOPadVss``):
 
 =========================  ==========  ===============  =========
 pads                       layer       x (µm)           y (µm)
 =========================  ==========  ===============  =========
-``u_pad_vdd_s0..s2``       TopMetal2   574, 1456, 2338  289
-``u_pad_vdd_n0..n2``       TopMetal2   557, 1388, 2219  2772
-``u_pad_vss_s0..s2``       TopMetal1   721, 1603, 2504  309
-``u_pad_vss_n0..n2``       TopMetal1   834, 1648, 2496  2752
+``u_pad_vdd_s0..s2``       TopMetal2   558, 1392, 2226  289
+``u_pad_vdd_n0..n2``       TopMetal2   543, 1332, 2121  2644
+``u_pad_vss_s0..s2``       TopMetal1   697, 1531, 2365  309
+``u_pad_vss_n0..n2``       TopMetal1   806, 1595, 2400  2624
 =========================  ==========  ===============  =========
 
 Most sources are at the centre of their pad. A VSS stub is narrowed to keep
@@ -147,8 +147,8 @@ unreadable voltage file stops it with an error and no picture, which
 
 ``--at-ring`` moves each source that lies on no wire straight towards the core
 onto the ring wire of its net, where the pad's stub will land. The stubs'
-own drop is then left out, which is under 0.1 mV for a TopMetal2 stub as wide
-as the pad's bus (65 µm) carrying a sixth of the core current.
+own drop is then left out, which is under 0.1 mV for a TopMetal2 stub of three
+fingers, 53 µm of metal across, carrying a sixth of the core current.
 
 Run time
 --------
@@ -175,8 +175,10 @@ timing checks                1,190 s    ``-j 2``, three corners, routed database
 
 The routing check has no time yet, and drc and lvs wait for the GDS. The sign-off
 tool gives its drc about 20 minutes on a 3 x 3 mm die, and over an hour with
-the extra rules, so ``[decks] extra_rules = false`` leaves those out, as a
-release of over 10,000 cells does. From the times above, a whole run
+the extra rules. ``[decks] extra_rules = true`` runs them, since they hold the
+slit rule (Slt.c) for metal over 30 µm wide, which the supply stubs broke
+while the extra rules were left out. A release of over 10,000 cells leaves
+them out whatever the setting says. From the times above, a whole run
 is expected to take one to two hours with ``-j 8``.
 
 Results

@@ -80,6 +80,8 @@ target                 measures                                      limit
                                                                      limit, where it sets one
 ``check-utilization``  cell and macro area over the core area        53%
 ``check-tm2``          spacing of wide TopMetal2 lines               5 µm
+``check-antenna-gds``  antenna ratio on the GDS, block insides in,   200, no marker
+                       a diode counted from the metal that joins it
 ``check-reset-xsim``   X or Z on an output in or after reset         none
 ``virus-rank``         weighted toggles per ns of each candidate     ranking only
 =====================  ============================================  ==========================
@@ -142,6 +144,29 @@ in the deck, and the separation to them is measured unshielded with a
 projection of more than 50 µm. Pairs lying wholly inside pad cells are left to
 the deck. Set ``TM2_ODB`` to check a database before routing, for example the
 floorplan.
+
+Antennas on the GDS
+~~~~~~~~~~~~~~~~~~~
+
+The flow's antenna check and sign-off's read the LEF antenna models, which
+leave out the wire and gates inside the SRAMs and pad cells: behind an SRAM
+input that wire takes up to 41% of the ratio limit. The kit's KLayout antenna
+deck reads the GDS with the blocks' insides, but takes a net as protected
+wherever a diode or driver is on it in the finished layout, also where only a
+higher metal joins it to the gate. ``make check-antenna-gds`` runs a copy of
+the kit's deck that ``make antenna-deck`` makes in ``build/ownchecks/antenna/``
+with three edits by ``sed``: the diode flag is held at 0, each layer's ratio
+reads the diode area of the net as joined up to that layer, and a layer's
+metal counts only where that area is 0.16 µm² or less. Every marker is then
+the cumulative ratio of Ant.b, 200, over a gate that no driver or diode
+protected while that layer was laid. ``scripts/antenna_gds.py`` checks that
+each edit took, runs KLayout on the signed-off GDS (``ANTENNA_GDS``) with
+four threads, and prints the worst ratio at each flagged gate. It fails on
+any marker, on a deck that did not reach its last rule, and on a missing
+report. ``make test-antenna-gds`` draws two gates under 100 µm² of Metal2
+(``tests/cases/antenna_bad_gds.py``), one without a diode and one whose
+diode joins at Metal3, and expects both flagged at a ratio of 770.8. It runs
+in CI.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~

@@ -124,10 +124,10 @@ proc eco_snapshot { block } {
 # Antenna diodes
 # repair_design counts them as loads, which sign-off does not, and then buffers nets that
 # only the diodes take over the fanout limit. Each diode on a net over the limit leaves it
-# for the repair and goes back to the net of the gate it stands beside. Diodes on other
-# nets stay: a pin that leaves and rejoins a net inside the incremental global route
-# costs the net its wires, and in int-4b 764 of the 765 nets with diodes lost theirs in a
-# round that changed nothing else and so routed nothing.
+# for the repair and goes back to the net of the gate or block pin it stands beside.
+# Diodes on other nets stay: a pin that leaves and rejoins a net inside the incremental
+# global route costs the net its wires, and in int-4b 764 of the 765 nets with diodes lost
+# theirs in a round that changed nothing else and so routed nothing.
 # A net near its capacitance or slew limit keeps its diodes too. A pin that leaves a net
 # also drops the net's extraction for an estimate, so the repair did not see such a net
 # as it is: in int-9 u_core/place38786 (sg13g2_buf_1, five gates and nine diodes over
@@ -196,7 +196,15 @@ proc eco_detach_diodes { block limit } {
         if { ![$iterm isInputSignal] || [eco_is_diode [$iterm getInst]] } {
           continue
         }
-        lassign [[$iterm getInst] getLocation] gate_x gate_y
+        set gate [$iterm getInst]
+        if { [[$gate getMaster] isBlock] || [[$gate getMaster] isPad] } {
+          # an SRAM or pad pin lies far from the block's origin
+          set pin [$iterm getBBox]
+          set gate_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          set gate_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } else {
+          lassign [$gate getLocation] gate_x gate_y
+        }
         set d [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
         if { $nearest eq "" || $d < $distance } {
           set nearest $iterm

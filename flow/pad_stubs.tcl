@@ -5,6 +5,11 @@
 # TopMetal2, which the pad's VSS bus does not use, so its stub stays on TopMetal2 and
 # ends in the VDD ring. A VSS pad's bus is on TopMetal1, so its stub runs on TopMetal1
 # under the VDD ring and is joined to the VSS ring by a TopVia2 array.
+# The kit's slit rule (Slt.c) allows no TopMetal1 or TopMetal2 wider than 30 um in both
+# directions without slits. A stub is therefore a head over the pad's bus, 25 um long,
+# and fingers of under 20 um with 6 um between them from the head to the ring. The head
+# carries the sign-off power source at the bus; the fingers cross the ring, whose width is
+# 20 um.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
@@ -42,6 +47,37 @@ proc tm1_shapes { net } {
 }
 
 # The widest x interval of [low, high] that keeps clear of every shape crossing y1..y2
+# Finger intervals of [x1, x2], as few as keep each within most, gap apart, on the 5 nm grid
+proc fingers { x1 x2 most gap } {
+  set count [expr {int(ceil(double($x2 - $x1 + $gap) / ($most + $gap)))}]
+  set width [expr {(($x2 - $x1 - ($count - 1) * $gap) / $count) / 5 * 5}]
+  set intervals {}
+  for { set i 0 } { $i < $count } { incr i } {
+    set from [expr {$x1 + $i * ($width + $gap)}]
+    lappend intervals [list $from [expr {$from + $width}]]
+  }
+  # the last finger ends at x2
+  lset intervals end 1 $x2
+  return $intervals
+}
+
+# Head and fingers of a stub from the pad's bus (bus_y) towards the ring (end_y)
+proc stub_boxes { swire layer x1 x2 bus_y end_y head_length most gap } {
+  set head_end [expr {$bus_y < $end_y ? $bus_y + $head_length : $bus_y - $head_length}]
+  odb::dbSBox_create $swire $layer $x1 [expr {min($bus_y, $head_end)}] $x2 \
+    [expr {max($bus_y, $head_end)}] STRIPE
+  set intervals [fingers $x1 $x2 $most $gap]
+  foreach interval $intervals {
+    lassign $interval fx1 fx2
+    if { $fx2 - $fx1 >= 20 * [[ord::get_db_tech] getDbUnitsPerMicron] } {
+      utl::error FLW 915 "A stub finger of [expr {($fx2 - $fx1) / 1000.0}] um is not under 20 um."
+    }
+    odb::dbSBox_create $swire $layer $fx1 [expr {min($head_end, $end_y)}] $fx2 \
+      [expr {max($head_end, $end_y)}] STRIPE
+  }
+  return $intervals
+}
+
 proc clear_interval { low high y1 y2 shapes gap } {
   set blocked {}
   foreach shape $shapes {
@@ -80,6 +116,9 @@ set vss_straps [tm1_shapes $vss]
 set inset [expr {5 * $dbu}]
 set gap   [expr {3 * $dbu}]
 set pitch [expr {round(1.96 * $dbu)}]
+set head_length [expr {25 * $dbu}]
+set finger_most [expr {round(19.5 * $dbu)}]
+set finger_gap [expr {6 * $dbu}]
 set stubs 0
 set vias  0
 
@@ -123,27 +162,34 @@ foreach inst [$block getInsts] {
   if { $south } {
     set y1 [expr {[$box yMin] + $bus_from}]
     set y2 $ry2
+    set bus_y $y1
+    set end_y $y2
   } else {
     set y1 $ry1
     set y2 [expr {[$box yMax] - $bus_from}]
+    set bus_y $y2
+    set end_y $y1
   }
 
   if { $master eq "sg13g2_IOPadVdd" } {
     # The pad's TopMetal2 bus spans 7.5 to 72.5 um of its width
     set x1 [expr {[$box xMin] + round(7.5 * $dbu)}]
     set x2 [expr {[$box xMax] - round(7.5 * $dbu)}]
-    odb::dbSBox_create $swire $tm2 $x1 $y1 $x2 $y2 STRIPE
+    stub_boxes $swire $tm2 $x1 $x2 $bus_y $end_y $head_length $finger_most $finger_gap
   } else {
     set interval [clear_interval $x1 $x2 $y1 $y2 $vdd_straps $gap]
     if { $interval eq {} || [lindex $interval 1] - [lindex $interval 0] < 20 * $dbu } {
       utl::error FLW 912 "No room for a VSS stub of 20 um at pad [$inst getName]."
     }
     lassign $interval x1 x2
-    odb::dbSBox_create $swire $tm1 $x1 $y1 $x2 $y2 STRIPE
+    set intervals [stub_boxes $swire $tm1 $x1 $x2 $bus_y $end_y $head_length $finger_most \
+      $finger_gap]
 
-    # TopVia2 array where the stub crosses its ring
+    # TopVia2 array where each finger crosses its ring
     # A VSS strap that lands on the ring inside the stub already has pdngen's via array
     # there, so the stub's own cuts keep clear of it (two arrays would break TV2.a/b).
+    foreach interval $intervals {
+    lassign $interval x1 x2
     for { set y [expr {$ry1 + $dbu}] } { $y + $dbu <= $ry2 } { incr y $pitch } {
       for { set x [expr {$x1 + $dbu}] } { $x + $dbu <= $x2 } { incr x $pitch } {
         set clear 1
@@ -158,6 +204,7 @@ foreach inst [$block getInsts] {
           incr vias
         }
       }
+    }
     }
   }
   incr stubs

@@ -57,10 +57,12 @@ sources.VSS = [["TopMetal1", 697.0, 309.0], ["TopMetal1", 1531.0, 309.0], ["TopM
                ["TopMetal1", 806.0, 2624.0], ["TopMetal1", 1595.0, 2624.0], ["TopMetal1", 2400.0, 2624.0]]
 
 # Decks
-# Over 10,000 cells the extra rules are left out, as at a release, which keeps the
-# decks to about 20 minutes on this die.
+# The extra rules run too: among them is the slit rule (Slt.c) for metal over 30 um wide,
+# which the supply pads' stubs broke while the extra rules were left out. They take the
+# decks from about 20 minutes to over an hour on this die. A release over 10,000 cells
+# leaves them out whatever this says.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"

@@ -490,3 +490,13 @@ decap, plus the twelve SRAMs.
      - DRC clean, LVS 26 of 26; no slew, capacitance or fanout miss; clocks 35 of 35
      - 1.56 cells + 0.85 SRAM (52.30%)
      - ``integrated_sixteenth.rst``
+   * - int-17
+     - clean clone of 45b419a (supply stubs in fingers, diodes at the SRAM and pad pins, extra rules on), ``make signoff NUM_CORES=12 ECO_PASSES=3``
+     - final layout, GDS, views, own checks (all pass but the antenna check on the GDS: six gates at 200.0 to 200.5); sign-off killed by the out-of-memory handler after 20 groups (slack fails, drc and lvs not judged)
+     - −0.344 (sign-off, ``a_select[53]``); pass-17a, a fourth ECO pass at four threads: +0.084
+     - 39
+     - met: +0.091 fast
+     - 0
+     - not judged (extra rules: 3 of 6 tiles clean; GDS cuts through the extra deck: no slit marker); no slew, capacitance or fanout miss; clocks 35 of 35; three ECO passes
+     - 52.75%
+     - ``integrated_seventeenth.rst``

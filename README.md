@@ -17,62 +17,74 @@ Release 1.0 is commit b98d54e, and its release run rel-1
 (`runs/release_first.rst`, `make signoff` on a clean clone) ends in SIGNOFF
 FAIL. **The chip is not signed off.**
 
-The figures below are those of run int-16 (`runs/integrated_sixteenth.rst`),
-the layout of the current RTL, with the soft reset's direct release of
-bb70ab9. Its database is int-15's (`make route NUM_CORES=12` on a clean clone
-of 9449bee, then `make signoff NUM_CORES=12 ECO_PASSES=3` at 6960524, whose
-ECO's third pass left its own check with nothing to repair), with one Metal2
-patch from `make do-patch` at eaddd56, finished, streamed and signed off
-again with `make do-signoff NUM_CORES=12` at 5d84a36. The RTL, constraints,
-ECO and flow are HEAD's. The sign-off run ends in **SIGNOFF OPEN**: 28 groups
-pass, slack (81 of 81), clocks (35 of 35), DRC (0 markers), LVS (26 of 26),
-electrical, antenna, grid, ir, parasitics, crossings (21 of 21), equivalence,
-the gate-level bench, bench, coverage and mutants among them, and routing is
-open on its 'tool:' row alone. Every own check passes.
+The figures below are those of run int-17 (`runs/integrated_seventeenth.rst`),
+built from the RTL in one run: `make signoff NUM_CORES=12 ECO_PASSES=3` on a
+clean clone of 45b419a, whose flow and checks are HEAD's. It is the first
+layout with the supply stubs cut into fingers for the kit's slit rule (Slt.c),
+with antenna diodes at every signal input of the SRAMs and pads and at every
+gate that their outputs drive, and with sign-off's extra rules switched on.
+The sign-off run, started beside the own checks by `make signoff`, was killed
+by the kernel's out-of-memory handler at about 19:12, after 20 of its groups
+had printed, while a fourth ECO pass on a copy (pass-17a) and two KLayout runs
+of the kit's extra deck on cuts of the GDS ran beside it on the 48 GiB machine.
+It wrote no verdict and no `runs/signoff.csv`, which is still int-16's. Of the
+groups it printed, 19 pass (lock, design, size, bench, placement, structure,
+antenna, coverage, crossings 21 of 21, equivalence, grid, parasitics,
+electrical 37 of 37, corners, power, exceptions, constrained, clocks 35 of 35,
+sdc) and slack fails on setup alone (78 of 81). drc, lvs, ir, routing, the
+gate-level bench, rtl, mutants and macros were not judged on int-17. Of the
+extra rules, three of the six tiles had finished, with no marker. Two cuts of
+the final GDS across the pad rings, run through the kit's `sg13g2_maximal.drc`
+by hand, show no slit marker. Every own check passes except the antenna check
+on the GDS.
 
-The two misses of int-15 are closed. Its M2.b marker was a 0.2099 µm notch
-inside the Metal2 of the reciprocal's net `_04360_`, which the router does not
-check. The patch step (`flow/metal_patch.tcl`, `flow/metal_patches.txt`)
-fills it with one rectangle of the net's own metal. Its fast-corner skew of
-0.602 ns came from our clock check, which timed both corners on the flow's
-nominal SPEF. The check now reads max RC at the slow corner and min RC at the
-fast one, as sign-off and the ECO do, and gives 0.511 and 0.567 ns on the same
-layout. int-16 was not rebuilt from the RTL in one run. A clean `make
-signoff NUM_CORES=12` should repeat int-15's database and then the patch, but
-that was not run. The picture above, the IR maps and `runs/signoff.csv` are
-int-16's.
+Open, each with its row in `signoff/pending`:
+
+- setup at the slow corner, −0.344 ns in func, bist and capture (39 of
+  11,753 endpoints in func), on the working store's select registers behind a
+  chain of 24 buffers that the third ECO pass put in. A fourth pass on the same
+  database (pass-17a, four threads, not signed off) reads +0.084 ns; the
+  Makefile's default is four passes, and int-17 was given three;
+- `antenna_gds`: our own antenna check on the GDS, which counts the SRAMs'
+  and pads' insides and a diode only from the metal that joins it, flags six
+  gates on three nets of the working store at a ratio of 200.0 to 200.5
+  against 200. No SRAM or pad net is flagged;
+- the routing check's top-layer item, a 'tool:' row (below).
+
+The picture above and the IR maps are int-17's.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV, sign-off's maximum
 RC and the specified uncertainty unless a row says otherwise, on the final
-layout of run int-16 (int-15's database with the patch of eaddd56, signed off at
-5d84a36) unless a row names another run.
+layout of run int-17 (a clean clone of 45b419a) unless a row names another
+run. A row that names int-16 gives int-16's figure (int-15's database with the
+patch of eaddd56, signed off at 5d84a36), where int-17 has none of its own.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup | 7.3982 ns, WNS ≥ 0 | +0.048 ns in func and bist (`u_link_rx/data_reg[4]` from `rx_data[4]`), +0.049 ns in capture (int-14 −0.004 ns, int-12 +0.106 ns) | int-16 | met |
+| core clock, setup | 7.3982 ns, WNS ≥ 0 | −0.344 ns in func, bist and capture at the slow corner, `old_next_valid` to the working store's `a_select[53]`, 39 of 11,753 endpoints (int-16 +0.048 ns); a fourth ECO pass on the same database reads +0.084 ns (pass-17a, not signed off) | int-17 | not met |
 | placed timing | WNS ≥ −0.37 ns (5% of the period) at placement, scan flops in | −0.178 ns with the slow corner's capacitance on a clean clone of the RTL with C1 and C2 mended (ci-8 on the RTL before 703f5af: −0.028 ns) | ci-13 | met |
-| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | +0.170 ns (int-12 +0.101, rel-1 −0.053) | int-16 | met |
-| hold and removal, fast and slow | ≥ 0 | +0.071 ns at the fast corner in func, bist, shift and capture (bank 4 `expect_now`); removal +0.156 ns (shift and capture, fast), recovery +0.220 ns | int-16 | met |
+| host link out, `rx_ready` | 9.6 ns output delay against `rx_clk` | its slack items pass (int-16 +0.170 ns) | int-17 | met |
+| hold and removal, fast and slow | ≥ 0 | +0.091 ns at the fast corner in every mode (the ECO's check and sign-off's reports); every hold, removal and recovery item passes | int-17 | met |
 | lane cycles per bin | ≤ 96 | 96.0 (bin_cycles 95.997, one lane) | int-16, bench test=workload | met |
 | latency, last input word to last output word | ≤ 120 µs | 82.7 µs | int-16, bench test=workload | met |
-| core clock tree insertion | ≤ 3.5 ns from the pad | 3.406 ns slow (max RC), 1.858 ns fast (min RC) | int-16, `make check-clock-tree` | met |
-| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.511 ns slow (max RC), 0.567 ns fast (min RC), both to bank 9's falling-edge `port_data[43]`; int-15 read 0.483 and 0.602 ns on the nominal SPEF | int-16, `make check-clock-tree` | met |
-| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met (int-14: 178.58 ps at 2 pins) | int-16 | met |
+| core clock tree insertion | ≤ 3.5 ns from the pad | 3.305 ns slow (max RC), 1.714 ns fast (min RC) | int-17, `make check-clock-tree` | met |
+| core clock skew | ≤ 0.6 ns over every leaf of `core_clk` and `core_div2_clk` | 0.547 ns slow (max RC), 0.448 ns fast (min RC) | int-17, `make check-clock-tree` | met |
+| clock trees at sign-off | fanout ≤ 8, clock-pin slew ≤ 150 ps at typical, port registers in their window | 35 of 35 items met | int-17 | met |
 | cells | planned 81,000 logic cells at one lane (first estimate about 33,000 for two lanes) | 92,157 at synthesis, of which 80,859 logic (sign-off's count, buffers and ties aside) | int-15 synthesis, int-16 | met |
-| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.30% of the core on the final layout | int-16, `make check-utilization` | met |
-| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (180.2 mW of standard cells): VDD 7.03 mV (0.65%), VSS 6.60 mV (0.61%), no local strap needed; sign-off's ir at test=virus's power: 3.58 mV (0.33%) | int-16 | met |
-| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 144.8 mW of standard cells, 1.48 times the workload's 97.6 mW | int-16, `make capture-power` | met |
-| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; 8 capture patterns on all 16 chains give the same 82,640 bits as on the placed netlist | int-16 | met |
-| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-16, rel-1 | met |
+| die and core utilization | square die of at most 8,604,132 µm², core at 53% | 2,933.28 µm square (8,604,132 µm²); 52.75% of the core on the final layout, 3,249 block diodes in (int-16 52.30%) | int-17, `make check-utilization` | met |
+| IR drop at 1.25 × virus power | ≤ 2% (21.6 mV) on VDD and on VSS | our own run at 1.25 × the capture virus (180.3 mW of standard cells): VDD 7.25 mV (0.67%), VSS 6.55 mV (0.61%), no local strap needed; sign-off's ir was not judged on int-17 (int-16: 3.58 mV) | int-17 | met |
+| virus power | ≥ 1.3 × workload | scan capture cycle `capture_4` ranks first and takes 144.3 mW of standard cells, 1.48 times the workload's 97.8 mW | int-17, `make capture-power` | met |
+| scan | 16 chains, rx_data to tx_data | 16 chains of 645 to 646 scan flops shift a pattern through on the final netlist; 8 capture patterns on all 16 chains give the same 82,640 bits as on the placed netlist | int-17 | met |
+| memory BIST | March C- on all twelve SRAMs over SPI on the final netlist | 12 of 12 pass (1,280 writes and 1,280 reads at each BIST port); a stuck bit forced into SRAM 6 and a coupling fault into SRAM 11 are each found in their SRAM alone (`make test-gate-sims`, rel-1) | int-17, rel-1 | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 with the dropout stream's returning microphones (bench-16, on c4ce8a7's RTL, bench and cases); int-16's whole run, with the bench before them, 28 of 30 and 16 of 20; the five survivors reasoned in `doc/testbench.rst` | bench-16, int-16 | met |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.05% of branches | int-16, bench-16 | met |
-| DRC, LVS, seal ring and fill | clean | 0 markers of the kit's main and density decks (int-15's M2.b notch filled by the patch step); the extra rules were not run (`[decks] extra_rules = false`, as sign-off's release does above 10,000 cells); LVS 26 of 26; seal ring and fill in the GDS | int-16 | met |
-| antenna | none over the ratio | none | int-16 | met |
-| slew, capacitance, fanout | Liberty limits | met: 37 of 37 items, clocks included | int-16 | met |
-| power grid and parasitics | every supply pin on its net, every net extracted | met | int-16 | met |
-| hand-off views | each view read back within 0.05 ns | every view read back; the widest gap is `spi_miso` hold at the slow corner, 5.063 ns on the model against 5.032 ns on the layout | int-16, `make check-views` | met |
+| DRC, LVS, seal ring and fill | clean | not judged on int-17: the sign-off run was killed before its drc and lvs ended; of the extra rules, three of six tiles ended with no marker, and two cuts across the pad rings through the kit's extra deck show no slit (Slt) marker; seal ring and fill in the GDS (`make check-views`). int-16: 0 markers of the main and density decks, extra rules not run, LVS 26 of 26 | int-17, int-16 | open |
+| antenna | none over the ratio | sign-off's antenna (LEF models): none. Our `make check-antenna-gds` on the GDS, blocks' insides in, a diode counted from the metal that joins it: six gates on three nets of the working store at 200.0 to 200.5 against 200, none at an SRAM or pad | int-17 | not met |
+| slew, capacitance, fanout | Liberty limits | met: 37 of 37 items, clocks included | int-17 | met |
+| power grid and parasitics | every supply pin on its net, every net extracted | met | int-17 | met |
+| hand-off views | each view read back within 0.05 ns | every view read back; the widest gap is `spi_miso` hold at the slow corner, 5.059 ns on the model against 5.026 ns on the layout | int-17, `make check-views` | met |
 
 ## RTL freeze and outline
 
@@ -106,23 +118,27 @@ simulations on the final netlist), the memory BIST on the final netlist, and a
 flow from RTL to a routed, filled GDS with seal ring on the fixed outline. The
 flow times with the capacitance that sign-off reads at each corner, and its
 ECO reads sign-off's extraction and every mode's constraints
-(`runs/timing_correlation.rst`). On int-16, int-15's `make signoff` database
-with one metal patch, setup, hold and removal are met in every mode at every corner,
-every slew, capacitance and fanout limit is met, `rx_ready` meets its budget,
-every clock item of sign-off is met, DRC and LVS are clean, our own clock
-tree checks are met at both corners, and the power virus and our own IR drop
-at 1.25 times its power meet their targets with the base grid alone. The
+(`runs/timing_correlation.rst`). On int-17, hold and removal are met in every
+mode at every corner, every slew, capacitance and fanout limit is met,
+`rx_ready` meets its budget, every clock item of sign-off is met, our own
+clock tree checks are met at both corners, and the power virus and our own IR
+drop at 1.25 times its power meet their targets with the base grid alone. The
 integration notes are in `doc/integration.rst`.
 
-Open, with its row in `signoff/pending`: the routing check's top-layer item, a
-'tool:' row (below). The chip is not signed off while it stands, since only
-SIGNOFF PASS is.
+Open: setup on int-17, our antenna check on the GDS, and the routing check's
+top-layer item, each with its row in `signoff/pending` (see State), and
+int-17's drc, lvs and the other groups that its killed sign-off run did not
+judge. The chip is not signed off, since only SIGNOFF PASS is.
 
 Weaknesses that stay: the ECO's falling-tree balance aims at the least skew
 but keeps no margin below the 0.6 ns limit (0.033 ns left at the fast corner on
-int-16); the metal patch list holds coordinates of int-15's routing, so a
+int-16; int-17 reads 0.448 ns); the metal patch list holds coordinates of int-15's routing, so a
 layout that the router draws differently leaves the patch out and relies on
-the DRC to show any notch of its own; the test-mode step takes a data pin only below zero
+the DRC to show any notch of its own (on int-17 it was left out, since
+`_04360_` has no Metal2 there); the ECO runs `repair_antennas` with its 20%
+margin only when the LEF-model check names a net, so nets just under the limit
+in that view keep no diode and may read over 200 on the GDS (int-17's three);
+the test-mode step takes a data pin only below zero
 slack, so a pin that the hold repair leaves a few picoseconds above zero can
 fall below it after the pass's routing (int-12's second pass,
 `taken_toggle`), and the next pass must take it; and the SRAM output rule
@@ -131,8 +147,8 @@ second pass, bank 1's `A_DOUT[9]`).
 
 The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5. It stays open with a 'tool:' row, and our own
-`make check-signal-layers` stands in: on int-16 it finds every one of the
-102,777 routed signal nets on Metal5 or below in the final DEF. The item was
+`make check-signal-layers` stands in: on int-17 it finds every one of the
+103,059 routed signal nets on Metal5 or below in the final DEF. The item was
 tried again with sign-off 1.6d on rel-1's layout, and again in the whole runs
 of int-7 to int-12 and int-14 to int-16, with the same result.
 

@@ -116,25 +116,28 @@ gds: finish
 
 # the same steps without the dependency check, on the results as they stand
 # The ECO runs in passes. Inside a pass the nets that the router moved without a change of
-# their own keep their old parasitics, and in int-4 the last reroute of the first pass
-# left setup at -0.43 ns, hold at -0.12 ns and 12 electrical misses that the pass's own
-# view did not show. Each later pass starts from the previous pass's database and its
-# fresh extraction, and none runs once the check after a pass finds nothing. In int-9 and
-# int-10 the third pass left one capacitance pin 3% and 2% over its limit, and one more
-# pass on int-10's result left nothing for the check or for sign-off's slack and
-# electrical groups (pass-10a), so there is room for a fourth.
-ECO_PASSES ?= 4
+# their own keep their old parasitics, and the nets that the repairs changed keep Steiner
+# estimates until the pass has routed them, so a pass that ends clean in its own view can
+# miss in the fresh extraction after it (in int-4: setup -0.43 ns, hold -0.12 ns and 12
+# electrical misses). Each pass therefore ends with a fresh extraction and a check of its
+# own (flow/eco_check.tcl), and the next pass starts from that database and extraction.
+# The passes go on until the check finds nothing, up to ECO_PASSES. A pass can end worse
+# than the one before it (int-17's third pass: -0.085 ns before it, -0.344 ns after), so
+# scripts/eco_clean.py ranks every pass by its check, and when the last pass is not
+# clean the best one's database and extraction go on to the finish, with a warning.
+ECO_PASSES ?= 6
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mwf_chip/$(ECO_VARIANT)
+ECO_BEST    = $(ECO_RESULTS)/best
 .PHONY: do-eco do-patch test-metal-patch do-finish do-gds
 do-eco:
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_1_eco.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route*.spef $(ECO_RESULTS)/6_1_fill*.spef
+	rm -rf $(ECO_BEST) $(ECO_REPORTS)/pass_* $(ECO_REPORTS)/eco_best.txt
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	ECO_STAGE=5_route $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	clean=1; \
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
 	  if [ $$pass -gt 1 ]; then \
-	    clean=0; $(PYTHON) scripts/eco_clean.py $(ECO_REPORTS) || clean=$$?; \
-	    if [ $$clean -eq 0 ]; then break; elif [ $$clean -ne 1 ]; then exit 1; fi; \
 	    mkdir -p $(ECO_REPORTS)/pass_$$((pass - 1)); \
 	    mv $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_*.log $(ECO_REPORTS)/pass_$$((pass - 1))/; \
 	    mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_route.odb; \
@@ -144,7 +147,27 @@ do-eco:
 	  test -f $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
 	  ECO_STAGE=6_1_fill $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_$$pass || exit 1; \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$pass || exit 1; \
-	done
+	  clean=0; \
+	  $(PYTHON) scripts/eco_clean.py $(ECO_REPORTS) --best $(ECO_REPORTS)/eco_best.txt --pass $$pass \
+	    > $(ECO_REPORTS)/eco_clean.log || clean=$$?; \
+	  cat $(ECO_REPORTS)/eco_clean.log; \
+	  if [ $$clean -eq 0 ]; then break; elif [ $$clean -ne 1 ]; then exit 1; fi; \
+	  if grep -q "^BEST pass $$pass$$" $(ECO_REPORTS)/eco_clean.log; then \
+	    rm -rf $(ECO_BEST); mkdir -p $(ECO_BEST); \
+	    cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill*.spef $(ECO_BEST)/ || exit 1; \
+	  fi; \
+	done; \
+	if [ $$clean -ne 0 ]; then \
+	  best=$$(sed -n 's/^pass \([0-9][0-9]*\) .*/\1/p' $(ECO_REPORTS)/eco_best.txt); \
+	  test -n "$$best" || exit 1; \
+	  echo "WARNING eco: misses left after $(ECO_PASSES) passes; pass $$best, the best by its check, goes on"; \
+	  if [ $$best -ne $(ECO_PASSES) ]; then \
+	    mkdir -p $(ECO_REPORTS)/pass_$(ECO_PASSES); \
+	    mv $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_*.log $(ECO_REPORTS)/pass_$(ECO_PASSES)/; \
+	    cp $(ECO_REPORTS)/pass_$$best/eco_*.rpt $(ECO_REPORTS)/pass_$$best/eco_*.log $(ECO_REPORTS)/; \
+	    cp $(ECO_BEST)/* $(ECO_RESULTS)/ || exit 1; \
+	  fi; \
+	fi
 
 # Metal patches of flow/metal_patches.txt on the ECO's result (flow/metal_patch.tcl): each
 # fills a notch between shapes of one net that the kit's DRC deck counts and the router

@@ -228,15 +228,34 @@ extracts the routed wires and then, in this order:
    among them) and unlocks,
 #. destroys the wires of every net that touches a new, resized or moved cell,
    routes those nets globally and then in detail,
+#. puts diodes on the routed wires against cumulative antenna limits 10% below
+   the LEF's (``eco_repair_near_car``) and routes them, then against the LEF's
+   own limits until the checker names no net: the kit's LEF gives each metal
+   layer a cumulative limit of 200 and no partial one, ``repair_antennas``
+   applies its ``-ratio_margin`` to partial ratios only, and on the GDS of
+   int-17 the kit's deck found six gates at 200.0 to 200.5 that the checker,
+   reading the LEF models, put at 199.5 to 199.9; on int-17's ECO database the
+   10% margin named 146 nets and put in 271 diodes,
 #. places the fillers again and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``.
 
 These steps make one round. Nets that the router moved without a change of
-their own keep their old parasitics inside a round, so the ECO runs in passes
-(``ECO_PASSES``, up to four in ``make signoff``), each from a fresh extraction of the
-previous pass's result, and a pass runs only if the check after the last one
-found a miss. A pass has one round by default (``ECO_ROUNDS``): in int-6 and
-int-7 a second round's new delay cell had no access point for its pin and the
-router stopped (DRT-0073).
+their own keep their old parasitics inside a round, and the nets that the
+repairs changed keep their estimates until they are routed, so a pass that
+ends clean in its own view can still miss in a fresh extraction. Each pass
+therefore ends with a fresh extraction and a check of its own
+(``flow/eco_check.tcl``: every scene's setup and hold, every corner's slew,
+capacitance and fanout limits, and the antenna checker), and the next pass
+starts from that database and extraction. The passes go on until a check
+finds nothing, up to ``ECO_PASSES`` (6 by default). A pass can end worse than
+the one before it: in int-17 the checks after three passes read setup
+−0.165, −0.085 and −0.344 ns at the slow corner. ``scripts/eco_clean.py``
+ranks each pass by its check, first by its most negative slack and then by
+its count of pins over a limit and antenna nets, keeps a copy of the best
+one's database and extraction in ``results/.../base_eco/best``, and when the
+last pass is not clean, that copy and its reports go on to the finish, and
+the Makefile prints a warning that names the pass. A pass has one round by
+default (``ECO_ROUNDS``): in int-6 and int-7 a second round's new delay cell
+had no access point for its pin and the router stopped (DRT-0073).
 
 Metal patches
 ~~~~~~~~~~~~~

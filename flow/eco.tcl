@@ -1024,6 +1024,42 @@ proc eco_antenna_nets { file } {
   return [lsort -unique $names]
 }
 
+# Antenna repair below the cumulative limits
+# The kit's LEF gives each metal layer a cumulative area ratio (200) and no partial one,
+# and repair_antennas applies its -ratio_margin to partial ratios alone, so the margin
+# leaves a gate at 199.9 as it is. The checker reads the LEF models: on the GDS of
+# int-17 the kit's deck (make check-antenna-gds) flagged six gates on three
+# working-store nets at 200.0 to 200.5 that the checker put at 199.5 to 199.9. Here each
+# layer's cumulative limit is lowered by the given percentage for one repair and then
+# set back, before anything reads or writes the database; on int-17's ECO database a
+# 10% margin named 146 nets and put in 271 diodes. Returns whether diodes went in.
+proc eco_repair_near_car { percent } {
+  set saved {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { ![$layer hasDefaultAntennaRule] } {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set car [$rule getCAR]
+    if { $car > 0 } {
+      lappend saved $rule $car
+      $rule setCAR [expr {$car * (1.0 - $percent / 100.0)}]
+    }
+  }
+  if { [llength $saved] == 0 } {
+    utl::error FLW 1205 "No layer has a cumulative antenna limit to lower."
+  }
+  set failed [catch {repair_antennas} inserted]
+  foreach {rule car} $saved {
+    $rule setCAR $car
+  }
+  if { $failed } {
+    utl::error FLW 1206 "Antenna repair below the cumulative limits failed: $inserted"
+  }
+  utl::info FLW 1204 "Antenna repair at cumulative limits $percent% below the LEF's: $inserted diodes."
+  return [expr {$inserted > 0}]
+}
+
 # Misses in the ECO's own view after a round: setup or hold in any scene, or a slew,
 # capacitance or fanout limit at any corner
 proc eco_misses {} {
@@ -1562,8 +1598,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   # Antennas
-  # A margin of 20% leaves room for the rerouted wires, which broke the rule again on
-  # 18 nets of int-2 at a margin of 10%. The router's congestion check stops the run
+  # The repair's margin of 20% binds only partial ratios, which the kit's LEF gives to
+  # the via layers alone (20); the metal layers' cumulative limits get their margin
+  # after routing (eco_repair_near_car). The router's congestion check stops the run
   # (GRT-0232) around the lane store, where the repairs crowd in, so the global route
   # may overflow there and detailed routing clears it.
   set antenna_nets [eco_antenna_nets $::env(REPORTS_DIR)/eco_antennas_before_$round.log]
@@ -1645,7 +1682,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # The diodes placed above sit on wires that the route then replaces: 213 nets broke
   # the rule before the one round of int-3b and 167 after it. As in the flow's own step
   # after detailed routing, each further diode goes on the wires as routed, and the
-  # router adds only its connection.
+  # router adds only its connection. Each round repairs first against cumulative limits
+  # 10% below the LEF's (eco_repair_near_car), so that a gate near the limit takes a
+  # diode too, and then against the LEF's own until the checker names no net.
+  if { [eco_repair_near_car 10] } {
+    detailed_route {*}$route_args
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set antenna_nets [eco_antenna_nets $::env(REPORTS_DIR)/eco_antennas_${round}_$pass.log]
     if { [llength $antenna_nets] == 0 } {

@@ -19,7 +19,11 @@ FAIL. **The chip is not signed off.**
 
 The figures below are those of run int-17 (`runs/integrated_seventeenth.rst`),
 built from the RTL in one run: `make signoff NUM_CORES=12 ECO_PASSES=3` on a
-clean clone of 45b419a, whose flow and checks are HEAD's. It is the first
+clean clone of 45b419a. HEAD's ECO differs from it: passes go on until the
+check after a pass is clean, up to six, and the best pass goes on when none
+is; and each round puts diodes on gates within 10% of the cumulative antenna
+limit (`doc/implementation.rst`, ECO). No layout of HEAD's ECO is recorded
+yet. int-17 is the first
 layout with the supply stubs cut into fingers for the kit's slit rule (Slt.c),
 with antenna diodes at every signal input of the SRAMs and pads and at every
 gate that their outputs drive, and with sign-off's extra rules switched on.
@@ -38,9 +42,10 @@ the final GDS across the pad rings, run through the kit's `sg13g2_maximal.drc`
 by hand, show no slit marker. Every own check passes except the antenna check
 on the GDS.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- setup at the slow corner, −0.344 ns in func, bist and capture (39 of
+- setup at the slow corner (no row in `signoff/pending`, so a sign-off run
+  on int-17 fails), −0.344 ns in func, bist and capture (39 of
   11,753 endpoints in func), on the working store's select registers behind a
   chain of 24 buffers that the third ECO pass put in. A fourth pass on the same
   database (pass-17a, four threads, not signed off) reads +0.084 ns; the
@@ -48,8 +53,9 @@ Open, each with its row in `signoff/pending`:
 - `antenna_gds`: our own antenna check on the GDS, which counts the SRAMs'
   and pads' insides and a diode only from the metal that joins it, flags six
   gates on three nets of the working store at a ratio of 200.0 to 200.5
-  against 200. No SRAM or pad net is flagged;
-- the routing check's top-layer item, a 'tool:' row (below).
+  against 200. No SRAM or pad net is flagged (its row in `signoff/pending`);
+- the routing check's top-layer item, a 'tool:' row in `signoff/pending`
+  (below).
 
 The picture above and the IR maps are int-17's.
 
@@ -126,7 +132,7 @@ drop at 1.25 times its power meet their targets with the base grid alone. The
 integration notes are in `doc/integration.rst`.
 
 Open: setup on int-17, our antenna check on the GDS, and the routing check's
-top-layer item, each with its row in `signoff/pending` (see State), and
+top-layer item (see State), and
 int-17's drc, lvs and the other groups that its killed sign-off run did not
 judge. The chip is not signed off, since only SIGNOFF PASS is.
 

@@ -141,9 +141,10 @@ but keeps no margin below the 0.6 ns limit (0.033 ns left at the fast corner on
 int-16; int-17 reads 0.448 ns); the metal patch list holds coordinates of int-15's routing, so a
 layout that the router draws differently leaves the patch out and relies on
 the DRC to show any notch of its own (on int-17 it was left out, since
-`_04360_` has no Metal2 there); the ECO runs `repair_antennas` with its 20%
-margin only when the LEF-model check names a net, so nets just under the limit
-in that view keep no diode and may read over 200 on the GDS (int-17's three);
+`_04360_` has no Metal2 there); the ECO's antenna repair reads the LEF
+models, with cumulative limits 10% below the LEF's, so a gate whose ratio on
+the GDS is more than a tenth above its LEF-model ratio keeps no diode (on
+int-17 the gap was 0.3%: 199.5 to 199.9 against 200.0 to 200.5);
 the test-mode step takes a data pin only below zero
 slack, so a pin that the hold repair leaves a few picoseconds above zero can
 fall below it after the pass's routing (int-12's second pass,
@@ -155,8 +156,9 @@ The routing check's top-layer item reads the bond-pad ports on TopMetal2 as
 signal nets above Metal5. It stays open with a 'tool:' row, and our own
 `make check-signal-layers` stands in: on int-17 it finds every one of the
 103,059 routed signal nets on Metal5 or below in the final DEF. The item was
-tried again with sign-off 1.6d on rel-1's layout, and again in the whole runs
-of int-7 to int-12 and int-14 to int-16, with the same result.
+tried again with sign-off 1.6d on rel-1's and on int-17's layout alone
+(`--only routing`), and again in the whole runs of int-7 to int-12 and int-14
+to int-16, with the same result.
 
 ## Hand-off views
 

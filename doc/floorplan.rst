@@ -81,7 +81,15 @@ as wide as the pad's bus (65 µm) broke it. Each stub is therefore a head of
 25 µm over the pad's bus, where the sign-off power source sits, and fingers
 under 20 µm wide with 6 µm between them from the head to the ring: three of
 17.665 and 17.67 µm on a VDD stub. With the 20 µm ring, no part of a stub holds a
-30 µm square. The
+30 µm square. A VSS finger that would end less than 2 µm from a VSS TopMetal1
+strap beside it is cut back to 2 µm from it, since the gap would break the
+layer's spacing rule TM1.b (1.64 µm): on int-18's layout two fingers ended
+0.15 µm and 1.32 µm from a strap. On the floorplan with the cut, a one-off
+script (not kept) over the database's supply shapes finds no two shapes of one
+supply net on TopMetal1 or TopMetal2 side by side in x closer than 1.64 µm
+(it finds the two gaps on int-18's database), and the stubs keep their 1,020
+TopVia2 cuts. No layout with the cut has been
+routed or signed off yet. The
 TopMetal2 straps leave 40 µm between lines, well above the 5 µm that the kit
 asks of wide lines running side by side.
 

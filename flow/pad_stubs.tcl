@@ -33,7 +33,8 @@ proc ring_segments { net } {
   return $segments
 }
 
-# TopMetal1 shapes of the other net, to keep the VSS stubs clear of the VDD straps
+# TopMetal1 shapes of a net: the VDD straps that the VSS stubs keep clear of, and the VSS
+# straps that their fingers keep at spacing from
 proc tm1_shapes { net } {
   set shapes {}
   foreach swire [$net getSWires] {
@@ -61,13 +62,44 @@ proc fingers { x1 x2 most gap } {
   return $intervals
 }
 
-# Head and fingers of a stub from the pad's bus (bus_y) towards the ring (end_y)
-proc stub_boxes { swire layer x1 x2 bus_y end_y head_length most gap } {
+# A finger's interval with each edge moved back to space from a shape of the same net
+# and layer that crosses the finger's y1..y2 and lies beside it closer than space, so
+# that the two leave no notch under the layer's spacing rule. On int-18 a VSS finger
+# ended 0.15 um short of a VSS strap on TopMetal1 (TM1.b, 1.64 um), and another 1.32 um
+# short. A shape that overlaps or abuts the finger merges with it and is left as it is.
+proc finger_clear { interval y1 y2 shapes space } {
+  lassign $interval fx1 fx2
+  foreach shape $shapes {
+    lassign $shape sx1 sy1 sx2 sy2
+    if { $sy2 <= $y1 || $sy1 >= $y2 } {
+      continue
+    }
+    if { $sx1 > $fx2 && $sx1 - $fx2 < $space } {
+      set fx2 [expr {$sx1 - $space}]
+    }
+    if { $sx2 < $fx1 && $fx1 - $sx2 < $space } {
+      set fx1 [expr {$sx2 + $space}]
+    }
+  }
+  return [list $fx1 $fx2]
+}
+
+# Head and fingers of a stub from the pad's bus (bus_y) towards the ring (end_y), the
+# fingers kept at space from the given shapes of the same net and layer (finger_clear)
+proc stub_boxes { swire layer x1 x2 bus_y end_y head_length most gap {shapes {}} {space 0} } {
   set head_end [expr {$bus_y < $end_y ? $bus_y + $head_length : $bus_y - $head_length}]
   odb::dbSBox_create $swire $layer $x1 [expr {min($bus_y, $head_end)}] $x2 \
     [expr {max($bus_y, $head_end)}] STRIPE
-  set intervals [fingers $x1 $x2 $most $gap]
+  set fy1 [expr {min($head_end, $end_y)}]
+  set fy2 [expr {max($head_end, $end_y)}]
+  set intervals [lmap interval [fingers $x1 $x2 $most $gap] {
+    finger_clear $interval $fy1 $fy2 $shapes $space
+  }]
   foreach interval $intervals {
+    lassign $interval fx1 fx2
+    if { $fx2 - $fx1 < 5 * [[ord::get_db_tech] getDbUnitsPerMicron] } {
+      utl::error FLW 916 "A stub finger of [expr {($fx2 - $fx1) / 1000.0}] um is under 5 um after keeping clear of its net's straps."
+    }
     lassign $interval fx1 fx2
     if { $fx2 - $fx1 >= 20 * [[ord::get_db_tech] getDbUnitsPerMicron] } {
       utl::error FLW 915 "A stub finger of [expr {($fx2 - $fx1) / 1000.0}] um is not under 20 um."
@@ -119,6 +151,8 @@ set pitch [expr {round(1.96 * $dbu)}]
 set head_length [expr {25 * $dbu}]
 set finger_most [expr {round(19.5 * $dbu)}]
 set finger_gap [expr {6 * $dbu}]
+# TopMetal1's spacing rule (TM1.b) is 1.64 um
+set strap_space [expr {2 * $dbu}]
 set stubs 0
 set vias  0
 
@@ -183,7 +217,7 @@ foreach inst [$block getInsts] {
     }
     lassign $interval x1 x2
     set intervals [stub_boxes $swire $tm1 $x1 $x2 $bus_y $end_y $head_length $finger_most \
-      $finger_gap]
+      $finger_gap $vss_straps $strap_space]
 
     # TopVia2 array where each finger crosses its ring
     # A VSS strap that lands on the ring inside the stub already has pdngen's via array

@@ -178,8 +178,9 @@ tool gives its drc about 20 minutes on a 3 x 3 mm die, and over an hour with
 the extra rules. ``[decks] extra_rules = true`` runs them, since they hold the
 slit rule (Slt.c) for metal over 30 µm wide, which the supply stubs broke
 while the extra rules were left out. A release of over 10,000 cells leaves
-them out whatever the setting says. From the times above, a whole run
-is expected to take one to two hours with ``-j 8``.
+them out whatever the setting says. On int-18, with ``-j 8`` beside the own
+checks, drc with the extra rules took 6,991 s, lvs 3,950 s, and the whole run
+from 01:16 to 03:13.
 
 Results
 -------

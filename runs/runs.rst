@@ -500,3 +500,13 @@ decap, plus the twelve SRAMs.
      - not judged (extra rules: 3 of 6 tiles clean; GDS cuts through the extra deck: no slit marker); no slew, capacitance or fanout miss; clocks 35 of 35; three ECO passes
      - 52.75%
      - ``integrated_seventeenth.rst``
+   * - int-18
+     - int-17's routed layout on its clone, ECO to views at 8f5c177 (passes until the check is clean; diodes within 10% of the cumulative antenna limit) with ``make views NUM_CORES=12``, then ``make do-signoff NUM_CORES=12`` at caf1d70
+     - final layout, GDS, views, whole sign-off (SIGNOFF FAIL: drc, three TM1.b markers at VSS stub fingers; routing tool row open) and own checks (all pass, the antenna check on the GDS included)
+     - +0.106 (sign-off, working store's select registers); ``rx_ready`` +0.164
+     - 0
+     - met: +0.091 fast
+     - 0
+     - three TM1.b markers at VSS stub fingers, no slit marker; LVS 26 of 26; no slew, capacitance or fanout miss; clocks 35 of 35; four ECO passes, the fourth clean
+     - 52.81%
+     - ``integrated_eighteenth.rst``

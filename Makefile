@@ -108,7 +108,9 @@ eco: route
 patch: eco
 	$(MAKE) --no-print-directory do-patch
 
-finish: patch
+# The metal patch step stays outside the chain: int-16 (448fcd4) was the layout that
+# needed it, and int-17 and int-18 left its one patch out (FLW-1102).
+finish: eco
 	$(MAKE) --no-print-directory do-finish
 
 gds: finish

@@ -16,7 +16,8 @@ target             does
                    ``route``)
 ``make eco``       the ECO on ``5_route.odb``, in the variant
                    ``FLOW_VARIANT_eco``
-``make patch``     metal patches on the ECO's result (``flow/metal_patch.tcl``)
+``make patch``     metal patches on the ECO's result (``flow/metal_patch.tcl``),
+                   outside the chain: ``make finish`` does not run it
 ``make finish``    extraction, final report and ``6_final.odb`` of the ECO
                    variant
 ``make gds``       GDS, then seal ring and fill (``flow/gds_finish.py``)
@@ -275,6 +276,10 @@ judges the layout as it is. The step keeps the ECO's result as
 ``6_1_eco.odb`` and writes ``6_1_fill.odb`` from it, so it can run again.
 ``make test-metal-patch`` plays three rectangles that each break one
 condition on int-15's ECO result and expects all three to be left out.
+The step and its test stay in the tree outside the build and CI: ``make
+finish`` follows the ECO directly, since the one patch is of int-15's
+routing, which int-16 was built from (448fcd4, where ``make finish`` ran the
+step), and int-17 and int-18 route ``_04360_`` without Metal2 there.
 
 The final report and the GDS of the ECO variant then come from the stock ORFS
 steps (``do-6_report``, ``do-gds``).

@@ -110,10 +110,12 @@ Open: drc's three TM1.b markers at two VSS stub fingers of int-18 (mended in the
 
 Weaknesses that stay: the ECO's falling-tree balance aims at the least skew
 but keeps no margin below the 0.6 ns limit (0.033 ns left at the fast corner on
-int-16; int-18 reads 0.463 ns); the metal patch list holds coordinates of int-15's routing, so a
-layout that the router draws differently leaves the patch out and relies on
-the DRC to show any notch of its own (on int-18 it was left out, since
-`_04360_` has no Metal2 there); the ECO's antenna repair reads the LEF
+int-16; int-18 reads 0.463 ns); the metal patch step (`make patch`, `flow/metal_patch.tcl`,
+`flow/metal_patches.txt`) holds one patch of int-15's routing and stays in the
+tree outside the build and CI: `make finish` runs it at 448fcd4, whose int-16
+needed it, and no longer at HEAD (int-18's build, at 8f5c177, still ran it
+and left the patch out, since `_04360_` has no Metal2 there), so a notch of
+the router's own is left to the DRC to show; the ECO's antenna repair reads the LEF
 models, with cumulative limits 10% below the LEF's, so a gate whose ratio on
 the GDS is more than a tenth above its LEF-model ratio keeps no diode (on
 int-17 the gap was 0.3%: 199.5 to 199.9 against 200.0 to 200.5); the ECO's

@@ -27,7 +27,9 @@ at every signal input of the SRAMs and pads and at every gate that their
 outputs drive, diodes on every gate within 10% of the cumulative antenna
 limit, and sign-off's extra rules switched on. The ECO's fourth pass was the
 first whose check on a fresh extraction found nothing, and the loop stopped
-there.
+there. HEAD's flow differs from int-18's in two places: the VSS stub fingers
+keep 2 µm from the VSS straps (012cb9c), and `make finish` no longer runs the
+metal patch step, which left its one patch out on int-18 (13a6506).
 
 Its sign-off run ended in **SIGNOFF FAIL** on one item: drc finds three TM1.b markers (TopMetal1 spacing, 1.64 µm) where two VSS stub fingers end 0.15 µm and 1.32 µm from VSS straps of the same net. Every other group passes but the routing tool row: slack 81 of 81 (setup +0.106 ns, hold +0.091 ns), lvs 26 of 26, the extra rules with the slit rule (Slt.c) in all six tiles, ir, electrical, clocks, the gate-level bench, rtl and mutants. Every own check passes, our antenna check on the GDS included (0 markers). 012cb9c cuts such fingers back to 2 µm from the strap; no routed layout carries that yet, and the TM1.b row stands in `signoff/pending` until one does. `runs/signoff.csv` is int-18's.
 
